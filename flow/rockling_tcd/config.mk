@@ -1,0 +1,50 @@
+# Top rockling_tcd
+
+export PLATFORM = asap7
+export DESIGN_NAME = rockling_tcd
+export SDC_FILE = $(RESULTS_DIR)/1_2_yosys.sdc
+
+# Libraries and macros
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+  $(WORK_HOME)/../tcd_port/views/tcd_port.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+  $(WORK_HOME)/../tcd_port/views/tcd_port_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
+  $(WORK_HOME)/../tcd_port/views/tcd_port_fast.lib
+
+# Flops stay LVT, like the clock buffers below. DFFHQx4 and DFFLQx4 have no scan twin. The
+# platform sets this list after us, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+
+# Floorplan
+-include $(RESULTS_DIR)/outline.mk
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/floorplan_dont_use.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/../scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/../scripts/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/../scripts/top_pins.tcl
+export TAPCELL_TCL = $(DESIGN_DIR)/../scripts/tapcell.tcl
+export PDN_TCL = $(DESIGN_DIR)/../scripts/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/sram_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/post_cts.tcl
+# Hold repair keeps 10 ps in hand, since flat timing across both levels reads hold inside
+# a partition some 5 ps worse than the partition alone.
+export HOLD_SLACK_MARGIN = 10
+
+# Finishing
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_layer_rc.tcl
+export GDS_ALLOW_EMPTY = fake.*
+export NUM_CORES = 4

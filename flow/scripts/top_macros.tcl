@@ -1,0 +1,83 @@
+# Top macros: partitions in two rows about the spine, SRAMs in a row at its west end
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_height [expr {double([$die dy]) / $dbu}]
+
+proc by_number {insts} {
+  set keyed {}
+  foreach inst $insts {
+    regexp {([0-9]+)\D*$} [$inst getName] -> number
+    lappend keyed [list $number $inst]
+  }
+  return [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+}
+
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    tcd_port { lappend partitions $inst }
+    fakeregfile_64x64 { lappend srams $inst }
+  }
+}
+set partitions [by_number $partitions]
+set srams [by_number $srams]
+
+# Partitions
+# Ports 0 to 3 sit north of the spine, 4 to 7 south of it. The south row is mirrored about
+# the x axis, so that every partition has its bus edge on the spine and its lanes on the
+# die edge, in the same lane order.
+set edge 10.0
+set channel 10.0
+set master [[lindex $partitions 0] getMaster]
+set partition_width [expr {double([$master getWidth]) / $dbu}]
+set partition_height [expr {double([$master getHeight]) / $dbu}]
+set spine_bottom [expr {$edge + $partition_height}]
+set spine_top [expr {$die_height - $edge - $partition_height}]
+set port 0
+foreach inst $partitions {
+  set column [expr {$port % 4}]
+  set x [expr {$edge + $column * ($partition_width + $channel)}]
+  if {$port < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $edge] -orientation MX -exact
+  }
+  $inst setPlacementStatus FIRM
+  incr port
+}
+
+# The top neither routes nor puts straps on M6 over a partition. A third of those tracks
+# belongs to the chip's line-side buses and the rest to the partition.
+set m6 [[ord::get_db_tech] findLayer M6]
+foreach inst $partitions {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# SRAMs
+# Their pins are all on the left edge. Pairs face each other across a 5 um channel (the
+# first of a pair mirrored), and the ninth faces east towards the aligner.
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set pin_channel 5.0
+set back_gap 3.024
+set x [expr {$edge + 12.0}]
+set y [expr {($spine_bottom + $spine_top - $sram_height) / 2}]
+set y [expr {round($y / 0.27) * 0.27}]
+set index 0
+foreach inst $srams {
+  set last [expr {$index == [llength $srams] - 1}]
+  if {$index % 2 == 0} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+    set x [expr {$x + $sram_width + ($last ? $back_gap : $pin_channel)}]
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+    set x [expr {$x + $sram_width + $back_gap}]
+  }
+  $inst setPlacementStatus FIRM
+  incr index
+}
+puts "Placed [llength $partitions] partitions and [llength $srams] SRAMs, SRAM row ends at [format %.1f $x] um"

@@ -1,0 +1,3 @@
+# DEF of one stage's database
+read_db $::env(STAGE_DB)
+write_def $::env(STAGE_DEF)
