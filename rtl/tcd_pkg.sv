@@ -157,4 +157,22 @@ package tcd_pkg;
     gray_to_count = value - PTR_BITS'(32 - FIFO_DEPTH);
   endfunction
 
+  // Core pipeline
+  localparam logic [1:0] SLOT_INIT = 2'd0;
+  localparam logic [1:0] SLOT_READ_COUNTERS = 2'd1;
+  localparam logic [1:0] SLOT_READ_STATUS = 2'd2;
+
+  typedef struct packed {
+    logic [1:0]  order_state;
+    logic [7:0]  lock_losses;
+    logic [23:0] block_errors;
+    logic [4:0]  fail_count;
+    logic [5:0]  window;
+    logic [5:0]  pass_run;
+    logic        lock;
+    logic        lock_epoch;
+    logic        fill_epoch;
+    logic [9:0]  fill;
+  } control_word_t;
+
 endpackage
