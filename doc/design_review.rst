@@ -1,0 +1,154 @@
+==========================
+Rockling-TCD design review
+==========================
+
+The plan was reviewed against the requirements before any design work. The review
+worked concrete cases through it step by step and recomputed its budgets, and it kept
+only faults that a failing case shows. The design fixed after it was reviewed again in
+the same way, which gave the SR rows. Each row below gives the failing case, its
+severity, the fix or the reason why none is needed, and the test or run that covers
+it. Test names are the testbench runs of the specification's verification plan.
+
+.. list-table:: Review result
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - Port 3 is held in reset, so its credit count stays at 0. The next word for
+       port 3 waits in R0, in_ready stays low and all 64 tributaries and the AHB
+       slots stop with it.
+     - high
+     - A word for a port whose port_up is low needs no credit and is dropped and
+       counted in R6. A slot takes any cycle in which R0 launches no word.
+     - +test=port_reset
+   * - DR-2
+     - The partition pulsed its FIFO_DEPTH first credits two edges after its reset
+       released, while the top still held the count at 0 until it saw port_up. Up to
+       four credits were lost on every port reset.
+     - high
+     - The partition pulses only for freed entries, and the top loads FIFO_DEPTH when
+       it sees port_up rise.
+     - +test=port_reset with the credit assertion, credit model
+   * - DR-3
+     - At depth 24 a plain Gray pointer counting modulo 48 wraps from 111000 to
+       000000, three bits at once, so the other side can see a count 16 away.
+     - high
+     - Both pointers use the offset Gray code G(n + 32 - FIFO_DEPTH), which changes
+       one bit per step, the wrap included.
+     - pointer assertion in every run, +test=workload over more than 100 wraps
+   * - DR-4
+     - Macro 8 is written at the end of R5, so a read misses the writes of up to five
+       older words of its tributary. With two tributaries alternating, the lock
+       fields came from two words back and lock took two to three times too long.
+     - high
+     - Every field is taken at its point of use from the youngest older word in the
+       stages ahead or in a history of the last five macro 8 writes.
+     - +test=spacing with the X-on-collision memory model, pipeline model
+   * - DR-5
+     - An unlocked tributary with back-to-back words fails in R5, but the three words
+       already cut write their old fill over the slipped one, so its boundary never
+       moves. A slip at f = 0 had no code either.
+     - high
+     - R5 sets a slip request, and the next word of the tributary to pass R2 takes the
+       slip, dropping its own first bit when f = 0.
+     - +test=back_to_back, +test=lock_offsets, pipeline model
+   * - DR-6
+     - A bit error turns POS 5 into 1 in a block of a locked tributary. R5 counts the
+       failure but the block is still sent, and P1 puts its rows out of order with
+       no error.
+     - high
+     - P1 applies the same chain rule through the shared function, and a failing
+       block becomes eight counted error blocks.
+     - +test=block_errors
+   * - DR-7
+     - After an hclk reset alone an AHB-side copy of the binding read back as
+       defaults while the core still used the old one. After a core reset alone a
+       stale acknowledge completed a new write that was then lost.
+     - high
+     - The configuration exists once, in the core domain. Either reset clears both
+       sides of the handshake, and an access during a core reset gets ERROR.
+     - +test=hclk_reset, +test=core_reset
+   * - DR-8
+     - A word waiting for a credit with the skid buffer full left R0 no free cycle,
+       so an AHB read never issued. Forcing a bubble every 17 cycles cut the aligner
+       to 512 Gb/s.
+     - high
+     - A slot takes any cycle in which R0 launches no word, credit waits included,
+       and in_ready falls for one cycle only after a slot has waited 1,024 cycles.
+     - +test=credit_stall, +test=ahb_traffic
+   * - DR-9
+     - At depth 24 the FIFO alone is 12,744 scan flops (4,645 um2), and the partition
+       of about 6,900 um2 fills the planned 131 x 82 um outline to 65%.
+     - medium
+     - The outline is derived from the synthesized area at 52% at RTL freeze, and
+       FIFO_DEPTH is set at the first synthesis.
+     - first synthesis in runs/, utilization check
+   * - DR-10
+     - An inverter as forwarded clock leaves the clock 50 ps early against the data
+       flop's 70 ps clock-to-output at the slow corner, and with OCV and wire spread
+       a lane reaches about 70 ps.
+     - medium
+     - The clock leaves through a flop and an XNOR on the lane's leaf buffer, matched
+       to the data, and the budget is split into four parts.
+     - lane skew table at both corners on extracted timing
+   * - DR-11
+     - After a credit wait the skid buffer stayed full under back-to-back input, and
+       every later word took one or two cycles more, up to 10 with the planned bus
+       repeater.
+     - medium
+     - After a wait in_ready stays low until the skid buffer is empty, and the bus has
+       no repeater stage.
+     - +test=credit_stall, latency script
+   * - DR-12
+     - Counted from the clock source, the 470 ps output delay of in_ready would leave
+       its register about 340 ps of clock insertion, less than a partition's 500 ps.
+     - none
+     - Not a fault, because the port budgets count from the mean clock arrival at the
+       port registers, so insertion cancels. Insertion budgets of 250 ps for the trunk
+       and 250 ps for the partition tree were added anyway.
+     - sign-off port budget check, clock skew script
+   * - SR-1
+     - An idle-only client sends F = 1 blocks of eight idle rows with zero payloads. At
+       485 of the 513 offsets, the 448 payload bits among them, the bit taken as F is
+       0, so the F = 0 rule passes every block and the tributary locks on a wrong
+       boundary.
+     - high
+     - The order rule is carried across blocks, an F = 0 block fails after 255 in a
+       row, and lock is taken only on a block with F = 1.
+     - +test=idle_lock
+   * - SR-2
+     - The asynchronously asserted output of the reset synchronizer drove the
+       synchronous resets directly. In a domain that keeps running, flops could enter
+       reset one edge apart, leaving a count or a pointer half reset.
+     - high
+     - Two plain flops after the synchronizer retime the assertion, so a running
+       domain enters and leaves reset on one edge.
+     - +test=reset_all, four-state reset simulation
+   * - SR-3
+     - The in_ready output delay of 470 ps appears to leave too little time once the
+       core_clk insertion delay is counted.
+     - none
+     - Not a fault, as for DR-12. The port budgets count from the mean clock arrival
+       at the port registers, so insertion cancels.
+     - sign-off port budget check
+   * - SR-4
+     - A word reserves a credit just before port_up falls. If port_up rises again
+       within six cycles, the top reloads FIFO_DEPTH before the word reaches R6, and
+       its returned credit gives the port FIFO_DEPTH + 1.
+     - high
+     - port_up stays low for at least 16 core cycles, which covers the six cycles from
+       R0 to R6.
+     - +test=port_reset with the credit assertion, credit model
+
+The same reviews found the following sound: the fill arithmetic and field widths, the
+residue in macros 0 to 7, one read and one write per macro per cycle, the credit loop
+against the minimum depth of 16, 400 Gb/s at 73.7% of the core cycles, the 72-bit lane
+word, the header walk, the crossbar and the bit interleave for legal blocks, the bus
+reach and the logic depth per stage at the slow corner, the pin counts on the partition
+and west edges, the 10 um channels, the free third of M6, the IR split and the top's
+size estimate.
