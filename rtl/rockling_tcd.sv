@@ -124,6 +124,8 @@ module rockling_tcd (
   logic [7:0]           bus_valid;
   logic [7:0]           credit;
   logic [7:0]           port_up;
+  logic [7:0]           partition_credit;
+  logic [7:0]           partition_port_up;
   logic [7:0][3:0]      type_errors;
   logic [7:0]           credit_return;
   logic [7:0]           drop_pulse;
@@ -459,6 +461,20 @@ module rockling_tcd (
     .write_data(control_write_data)
   );
 
+  // Partition status inputs
+  // The partitions lie up to 300 um from the credit logic, so credit and port_up are registered
+  // on arrival. The extra cycle lengthens the credit loop by one entry at most, and port_up
+  // still stays low for at least 16 cycles as seen here.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      credit <= '0;
+      port_up <= '0;
+    end else begin
+      credit <= partition_credit;
+      port_up <= partition_port_up;
+    end
+  end
+
   // Port partitions
   // Scan chain k runs through the core side of partition k and chain 8 + k through its port side.
   tcd_port u_port0 (
@@ -467,8 +483,8 @@ module rockling_tcd (
     .bus_block(bus_block),
     .bus_trib(bus_trib),
     .bus_valid(bus_valid[0]),
-    .credit(credit[0]),
-    .port_up(port_up[0]),
+    .credit(partition_credit[0]),
+    .port_up(partition_port_up[0]),
     .type_errors(type_errors[0]),
     .port_clk(port_clk0),
     .port_rst_n(port_rst_n0),
@@ -492,8 +508,8 @@ module rockling_tcd (
     .bus_block(bus_block),
     .bus_trib(bus_trib),
     .bus_valid(bus_valid[1]),
-    .credit(credit[1]),
-    .port_up(port_up[1]),
+    .credit(partition_credit[1]),
+    .port_up(partition_port_up[1]),
     .type_errors(type_errors[1]),
     .port_clk(port_clk1),
     .port_rst_n(port_rst_n1),
@@ -517,8 +533,8 @@ module rockling_tcd (
     .bus_block(bus_block),
     .bus_trib(bus_trib),
     .bus_valid(bus_valid[2]),
-    .credit(credit[2]),
-    .port_up(port_up[2]),
+    .credit(partition_credit[2]),
+    .port_up(partition_port_up[2]),
     .type_errors(type_errors[2]),
     .port_clk(port_clk2),
     .port_rst_n(port_rst_n2),
@@ -542,8 +558,8 @@ module rockling_tcd (
     .bus_block(bus_block),
     .bus_trib(bus_trib),
     .bus_valid(bus_valid[3]),
-    .credit(credit[3]),
-    .port_up(port_up[3]),
+    .credit(partition_credit[3]),
+    .port_up(partition_port_up[3]),
     .type_errors(type_errors[3]),
     .port_clk(port_clk3),
     .port_rst_n(port_rst_n3),
@@ -567,8 +583,8 @@ module rockling_tcd (
     .bus_block(bus_block),
     .bus_trib(bus_trib),
     .bus_valid(bus_valid[4]),
-    .credit(credit[4]),
-    .port_up(port_up[4]),
+    .credit(partition_credit[4]),
+    .port_up(partition_port_up[4]),
     .type_errors(type_errors[4]),
     .port_clk(port_clk4),
     .port_rst_n(port_rst_n4),
@@ -592,8 +608,8 @@ module rockling_tcd (
     .bus_block(bus_block),
     .bus_trib(bus_trib),
     .bus_valid(bus_valid[5]),
-    .credit(credit[5]),
-    .port_up(port_up[5]),
+    .credit(partition_credit[5]),
+    .port_up(partition_port_up[5]),
     .type_errors(type_errors[5]),
     .port_clk(port_clk5),
     .port_rst_n(port_rst_n5),
@@ -617,8 +633,8 @@ module rockling_tcd (
     .bus_block(bus_block),
     .bus_trib(bus_trib),
     .bus_valid(bus_valid[6]),
-    .credit(credit[6]),
-    .port_up(port_up[6]),
+    .credit(partition_credit[6]),
+    .port_up(partition_port_up[6]),
     .type_errors(type_errors[6]),
     .port_clk(port_clk6),
     .port_rst_n(port_rst_n6),
@@ -642,8 +658,8 @@ module rockling_tcd (
     .bus_block(bus_block),
     .bus_trib(bus_trib),
     .bus_valid(bus_valid[7]),
-    .credit(credit[7]),
-    .port_up(port_up[7]),
+    .credit(partition_credit[7]),
+    .port_up(partition_port_up[7]),
     .type_errors(type_errors[7]),
     .port_clk(port_clk7),
     .port_rst_n(port_rst_n7),
