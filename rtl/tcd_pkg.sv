@@ -2,7 +2,7 @@
 package tcd_pkg;
 
   // Sizes
-  localparam int FIFO_DEPTH = 24;
+  localparam int FIFO_DEPTH = 18;
   localparam int NUM_PORTS = 8;
   localparam int NUM_TRIBS = 64;
   localparam int WORD_BITS = 512;
