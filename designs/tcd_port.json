@@ -1,0 +1,97 @@
+{
+  "top": "tcd_port",
+  "files": [
+    "rtl/tcd_pkg.sv",
+    "rtl/tcd_sync.sv",
+    "rtl/tcd_reset_sync.sv",
+    "rtl/tcd_clock_gate.sv",
+    "rtl/tcd_port_input.sv",
+    "rtl/tcd_port_rebuild.sv",
+    "rtl/tcd_port_xbar.sv",
+    "rtl/tcd_port_check.sv",
+    "rtl/tcd_port_fifo.sv",
+    "rtl/tcd_port_output.sv",
+    "rtl/tcd_port_lane_clock.sv",
+    "rtl/tcd_port_link.sv",
+    "rtl/tcd_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "port_clk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "port_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tcd_tb",
+    "files": [
+      "rtl/tcd_ctx_ram.sv",
+      "rtl/tcd_ctrl_counter.sv",
+      "rtl/tcd_ctrl_bind.sv",
+      "rtl/tcd_ctrl_ahb.sv",
+      "rtl/tcd_ctrl_regs.sv",
+      "rtl/tcd_ctrl.sv",
+      "rtl/tcd_ingress.sv",
+      "rtl/tcd_aligner.sv",
+      "rtl/tcd_lock.sv",
+      "rtl/tcd_dispatch.sv",
+      "rtl/rockling_tcd.sv",
+      "tb/tcd_stimulus.sv",
+      "tb/tcd_model.sv",
+      "tb/tcd_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload",
+      "+test=back_to_back",
+      "+test=lock_offsets",
+      "+test=spacing",
+      "+test=block_errors",
+      "+test=port_reset",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=reset_all",
+      "+test=ahb_traffic",
+      "+test=credit_stall",
+      "+test=idle_lock"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/tcd_model.sv",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tcd_port/config.mk",
+    "sdc": [
+      "constraints/tcd_port.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ITU-T G.709, Annex B (513B code blocks)"
+    ]
+  }
+}

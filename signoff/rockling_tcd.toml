@@ -1,0 +1,121 @@
+# Top level: sign-off configuration
+include = "signoff/rockling_tcd.limits.toml"
+design = "designs/rockling_tcd.json"
+
+# The partition's views, written by its own run
+[vars]
+port_views = "build/tcd_port/views"
+
+[files]
+synth = "build/rockling_tcd/synth/rockling_tcd.v"
+def = "build/rockling_tcd/layout/final.def"
+gds = "build/rockling_tcd/layout/final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rockling_tcd.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rockling_tcd.shift.sdc"]
+
+# Port budgets, derived in the constraints document
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# The west edge keeps its functional budgets in shift
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "p*_lane*_data*"
+output_ns = [-0.572, 0.542]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.235]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.5]
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_ahb.request$*"]
+reason = "AHB request toggle, one change per access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_ahb.request_address*", "u_ctrl.u_ahb.request_write*", "u_ctrl.u_ahb.request_wdata*"]
+reason = "held request, taken only once the synchronized request toggle has changed"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl.u_regs.acknowledge*"]
+reason = "AHB acknowledge toggle, one change per access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.u_regs.response_data*", "u_ctrl.u_regs.response_error*"]
+reason = "held response, taken only once the synchronized acknowledge toggle has changed"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "port_rst_n*"]
+to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
+reason = "a partition takes its reset pins raw and synchronizes them in each of its domains, which its own crossing check verifies"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hrst_n"]
+modes = ["func"]
+reason = "reset pins, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "hrst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins drive the synchronous resets directly, past the synchronizers"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out low"
+
+# Macros
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "tcd_port"
+lef = "$port_views/tcd_port.lef"
+gds = "$port_views/tcd_port.gds"
+lib = { slow = "$port_views/tcd_port_slow.lib", typical = "$port_views/tcd_port_typical.lib", fast = "$port_views/tcd_port_fast.lib" }
