@@ -669,8 +669,9 @@ Where the order is free, either outcome is correct and the testbench must accept
      - The read shows the state left by every word ahead of the slot in R0 order.
        Where the slot falls among words accepted during the access is free.
    * - BIND write and traffic
-     - A word takes its binding when it enters R0 and keeps it to R6, together with
-       the credit of the port it was bound to. The write's OKAY comes after the core
+     - A word takes its binding in the cycle it leaves R0 and keeps it to R6, together
+       with the credit of the port it was bound to. A word that waits in R0 for a credit
+       therefore takes a binding written during the wait. The write's OKAY comes after the core
        has applied it, so every word accepted after the OKAY uses the new binding.
        Words accepted during the access may use either.
    * - BIND write that moves a local number to another tributary

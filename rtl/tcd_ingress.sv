@@ -1,5 +1,5 @@
 // Stage R0 takes demapper words into a register with a two-entry skid buffer behind it, looks
-// up the tributary's binding and reserves a credit of its port before the word enters the
+// up the tributary's binding and reserves a credit of its port as the word leaves for the
 // pipeline. A cycle in which R0 launches no word goes to a maintenance slot, and after reset
 // the same path carries the sweep of 64 init slots. We drive in_ready from a register, and we
 // keep it low after a credit wait until the skid buffer has drained.
@@ -80,9 +80,13 @@ module tcd_ingress (
   logic [7:0]             reserve;
 
   // Binding lookup
-  // The binding is looked up as the word enters R0 and held with it, so a binding written during
-  // a credit wait applies from the next word on.
+  // The binding is read from the R0 register rather than from the ingress pins, whose input
+  // delay leaves too little of the cycle for a 64-way select. A binding written during a credit
+  // wait therefore applies to the waiting word.
   assign entry_trib = skid_valid[0] ? skid_trib[0] : in_trib;
+  assign r0_enable = bind_enable[r0_trib];
+  assign r0_port = bind_port[r0_trib];
+  assign r0_local = bind_local[r0_trib];
 
   // Credit check and launch
   // A word of a port that is down needs no credit, so one port in reset never blocks the others.
@@ -164,9 +168,6 @@ module tcd_ingress (
 
   always_ff @(posedge r0_clk) begin
     r0_trib <= entry_trib;
-    r0_enable <= bind_enable[entry_trib];
-    r0_port <= bind_port[entry_trib];
-    r0_local <= bind_local[entry_trib];
     r0_data <= skid_valid[0] ? skid_data[0] : in_data;
   end
 
