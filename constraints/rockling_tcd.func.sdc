@@ -128,39 +128,36 @@ if {![llength [get_lib_cells -quiet */tcd_port]]} {
 }
 
 # Scan chains
-# Chains 0 to 7 run on core_clk, chain 8 + N on port_clkN and chain 16 on hclk. They carry
-# nothing in this mode, and every chain gets a quarter of the core period outside the block.
+# Chains 0 to 7 run on core_clk, chain 8 + N on port_clkN and chain 16 on hclk. Their inputs
+# get a quarter of the clock period outside the block.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$core_side -max 235 $core_scan_in
 set_input_delay {*}$core_side -min 0 $core_scan_in
-set_output_delay {*}$core_side -max 235 $core_scan_out
-set_output_delay {*}$core_side -min 0 $core_scan_out
 foreach port $ports {
     set chain [expr {8 + $port}]
     set port_side [at_mean_arrival port_clk$port]
     set_input_delay {*}$port_side -max 235 [get_ports scan_in[$chain]]
     set_input_delay {*}$port_side -min 0 [get_ports scan_in[$chain]]
-    set_output_delay {*}$port_side -max 235 [get_ports scan_out[$chain]]
-    set_output_delay {*}$port_side -min 0 [get_ports scan_out[$chain]]
 }
 set_input_delay {*}$hclk_side -max 235 [get_ports {scan_in[16]}]
 set_input_delay {*}$hclk_side -min 0 [get_ports {scan_in[16]}]
-set_output_delay {*}$hclk_side -max 235 [get_ports {scan_out[16]}]
-set_output_delay {*}$hclk_side -min 0 [get_ports {scan_out[16]}]
+# A scan output carries data only in shift mode, where the shift constraints time it at 10 ns.
+# Here it follows the last flop of a chain, up to 600 um away in a partition, and nothing reads it.
+set_false_path -to [get_ports scan_out[*]]
 
 # Reset pins
 # The core and hclk reset pins are asynchronous. They reach the reset synchronizers, and
 # through the test bypass the synchronous resets, so they are bounded and have no hold check.
 set reset_pins [get_ports {core_rst_n hrst_n}]
-set_max_delay 1000 -ignore_clock_latency -from $reset_pins
+set_max_delay 2000 -ignore_clock_latency -from $reset_pins
 # Asynchronous reset pins have no hold check
 set_false_path -hold -from $reset_pins
 
-# The partitions take core_rst_n and their port_rst_n pins unsynchronized and bound the rest
-# of the way to their own synchronizers.
+# The partitions take core_rst_n and their port_rst_n pins unsynchronized. A partition bounds
+# its own side to 1000 ps, and its view counts that side into the pin, so the top's bound on a
+# reset path through a partition is 2000 ps, half at each level.
 set partition_resets [get_pins {u_port*/core_rst_n u_port*/port_rst_n}]
-set_max_delay 1000 -ignore_clock_latency -to $partition_resets
+set_max_delay 2000 -ignore_clock_latency -to $partition_resets
 # Asynchronous reset inputs of the partitions have no hold check
 set_false_path -hold -to $partition_resets
 

@@ -49,11 +49,6 @@ modes = ["func"]
 input_ns = [0.0, 0.235]
 
 [[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.235]
-
-[[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
