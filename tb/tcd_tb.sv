@@ -1,0 +1,1823 @@
+// Self-checking top-level testbench of Rockling-TCD
+module tcd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import tcd_pkg::FIFO_DEPTH;
+  import tcd_stimulus::*;
+  import tcd_model::*;
+
+  localparam realtime PORT_PERIOD = 1.28;
+  localparam realtime HCLK_PERIOD = 2.0;
+  localparam realtime RESET_LENGTH = 32.0;
+  localparam int AHB_TIMEOUT = 2000;
+  localparam int HYPOTHESES = 4;
+  localparam int SLIP_GAPS [HYPOTHESES] = '{4, 3, 5, 6};
+  localparam int ROOM_MARGIN = 3;
+
+  // Register map
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_LOCK_CFG = 12'h004;
+  localparam bit [11:0] ADDR_STATUS = 12'h008;
+  localparam bit [11:0] ADDR_TRIB_INIT = 12'h00C;
+  localparam bit [31:0] ID_EXPECTED = 32'h5443_4401;
+  localparam bit [31:0] LOCK_CFG_DEFAULT = 32'h0000_1040;
+
+  function automatic bit [11:0] addr_bind(int t);
+    return 12'h100 + 12'(4 * t);
+  endfunction
+
+  function automatic bit [11:0] addr_type_err(int p);
+    return 12'h200 + 12'(8 * p);
+  endfunction
+
+  function automatic bit [11:0] addr_drop(int p);
+    return 12'h204 + 12'(8 * p);
+  endfunction
+
+  function automatic bit [11:0] addr_trib_cnt(int t);
+    return 12'h400 + 12'(8 * t);
+  endfunction
+
+  function automatic bit [11:0] addr_trib_stat(int t);
+    return 12'h404 + 12'(8 * t);
+  endfunction
+
+  function automatic real read_period();
+    real value;
+    if (!$value$plusargs("period_ns=%f", value)) value = 0.941;
+    return value;
+  endfunction
+
+  function automatic longint unsigned read_seed();
+    int value;
+    if (!$value$plusargs("seed=%d", value)) value = 1;
+    return longint'(value);
+  endfunction
+
+  // Clocks
+  logic core_clk = 1'b0;
+  logic hclk = 1'b0;
+  logic port_clk [8];
+  realtime core_period = 0.941;
+
+  initial begin : core_clock
+    realtime edge_time;
+    core_period = read_period();
+    edge_time = 0.5;
+    forever begin
+      #(edge_time - $realtime);
+      core_clk = !core_clk;
+      edge_time += core_period / 2.0;
+    end
+  end
+
+  initial begin : fabric_clock
+    realtime edge_time;
+    edge_time = 0.3;
+    forever begin
+      #(edge_time - $realtime);
+      hclk = !hclk;
+      edge_time += HCLK_PERIOD / 2.0;
+    end
+  end
+
+  for (genvar n = 0; n < 8; n++) begin : port_clock
+    initial begin
+      realtime edge_time;
+      bench_random phase_random;
+      phase_random = new(read_seed() * 977 + 64'(n) + 64'd11);
+      port_clk[n] = 1'b0;
+      edge_time = 0.01 * phase_random.below(128);
+      forever begin
+        #(edge_time - $realtime);
+        port_clk[n] = !port_clk[n];
+        edge_time += PORT_PERIOD / 2.0;
+      end
+    end
+  end
+
+  // Resets, all asserted from time zero
+  logic core_rst_n = 1'b0;
+  logic hrst_n = 1'b0;
+  logic port_rst_n [8] = '{default: 1'b0};
+
+  // Ingress
+  logic [511:0] in_data = '0;
+  logic [5:0] in_trib = '0;
+  logic in_valid = 1'b0;
+  wire in_ready;
+
+  // AHB-Lite, one master and one slave
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire [31:0] ahb_hrdata;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // Lanes and scan
+  wire [17:0] lane_data [8][4];
+  wire lane_clk [8][4];
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [16:0] scan_in = '0;
+  wire [16:0] scan_out;
+
+  // Design
+  rockling_tcd dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hclk(hclk),
+    .hrst_n(hrst_n),
+    .in_data(in_data),
+    .in_trib(in_trib),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .port_clk0(port_clk[0]),
+    .port_rst_n0(port_rst_n[0]),
+    .p0_lane0_data(lane_data[0][0]),
+    .p0_lane0_clk(lane_clk[0][0]),
+    .p0_lane1_data(lane_data[0][1]),
+    .p0_lane1_clk(lane_clk[0][1]),
+    .p0_lane2_data(lane_data[0][2]),
+    .p0_lane2_clk(lane_clk[0][2]),
+    .p0_lane3_data(lane_data[0][3]),
+    .p0_lane3_clk(lane_clk[0][3]),
+    .port_clk1(port_clk[1]),
+    .port_rst_n1(port_rst_n[1]),
+    .p1_lane0_data(lane_data[1][0]),
+    .p1_lane0_clk(lane_clk[1][0]),
+    .p1_lane1_data(lane_data[1][1]),
+    .p1_lane1_clk(lane_clk[1][1]),
+    .p1_lane2_data(lane_data[1][2]),
+    .p1_lane2_clk(lane_clk[1][2]),
+    .p1_lane3_data(lane_data[1][3]),
+    .p1_lane3_clk(lane_clk[1][3]),
+    .port_clk2(port_clk[2]),
+    .port_rst_n2(port_rst_n[2]),
+    .p2_lane0_data(lane_data[2][0]),
+    .p2_lane0_clk(lane_clk[2][0]),
+    .p2_lane1_data(lane_data[2][1]),
+    .p2_lane1_clk(lane_clk[2][1]),
+    .p2_lane2_data(lane_data[2][2]),
+    .p2_lane2_clk(lane_clk[2][2]),
+    .p2_lane3_data(lane_data[2][3]),
+    .p2_lane3_clk(lane_clk[2][3]),
+    .port_clk3(port_clk[3]),
+    .port_rst_n3(port_rst_n[3]),
+    .p3_lane0_data(lane_data[3][0]),
+    .p3_lane0_clk(lane_clk[3][0]),
+    .p3_lane1_data(lane_data[3][1]),
+    .p3_lane1_clk(lane_clk[3][1]),
+    .p3_lane2_data(lane_data[3][2]),
+    .p3_lane2_clk(lane_clk[3][2]),
+    .p3_lane3_data(lane_data[3][3]),
+    .p3_lane3_clk(lane_clk[3][3]),
+    .port_clk4(port_clk[4]),
+    .port_rst_n4(port_rst_n[4]),
+    .p4_lane0_data(lane_data[4][0]),
+    .p4_lane0_clk(lane_clk[4][0]),
+    .p4_lane1_data(lane_data[4][1]),
+    .p4_lane1_clk(lane_clk[4][1]),
+    .p4_lane2_data(lane_data[4][2]),
+    .p4_lane2_clk(lane_clk[4][2]),
+    .p4_lane3_data(lane_data[4][3]),
+    .p4_lane3_clk(lane_clk[4][3]),
+    .port_clk5(port_clk[5]),
+    .port_rst_n5(port_rst_n[5]),
+    .p5_lane0_data(lane_data[5][0]),
+    .p5_lane0_clk(lane_clk[5][0]),
+    .p5_lane1_data(lane_data[5][1]),
+    .p5_lane1_clk(lane_clk[5][1]),
+    .p5_lane2_data(lane_data[5][2]),
+    .p5_lane2_clk(lane_clk[5][2]),
+    .p5_lane3_data(lane_data[5][3]),
+    .p5_lane3_clk(lane_clk[5][3]),
+    .port_clk6(port_clk[6]),
+    .port_rst_n6(port_rst_n[6]),
+    .p6_lane0_data(lane_data[6][0]),
+    .p6_lane0_clk(lane_clk[6][0]),
+    .p6_lane1_data(lane_data[6][1]),
+    .p6_lane1_clk(lane_clk[6][1]),
+    .p6_lane2_data(lane_data[6][2]),
+    .p6_lane2_clk(lane_clk[6][2]),
+    .p6_lane3_data(lane_data[6][3]),
+    .p6_lane3_clk(lane_clk[6][3]),
+    .port_clk7(port_clk[7]),
+    .port_rst_n7(port_rst_n[7]),
+    .p7_lane0_data(lane_data[7][0]),
+    .p7_lane0_clk(lane_clk[7][0]),
+    .p7_lane1_data(lane_data[7][1]),
+    .p7_lane1_clk(lane_clk[7][1]),
+    .p7_lane2_data(lane_data[7][2]),
+    .p7_lane2_clk(lane_clk[7][2]),
+    .p7_lane3_data(lane_data[7][3]),
+    .p7_lane3_clk(lane_clk[7][3]),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run state
+  string test_name = "workload";
+  bench_random rng;
+  tcd_ref_model models [HYPOTHESES];
+  client_source sources [64];
+  int failures = 0;
+  realtime watchdog_limit = 20000.0;
+  bit finished = 1'b0;
+
+  // Failure reports; the first twenty are printed
+  function automatic void check_fail(string message);
+    failures++;
+    if (failures <= 20) $display("%0.3f ns ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic int alive_count();
+    int count;
+    count = 0;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (models[h] != null && models[h].alive()) count++;
+    end
+    return count;
+  endfunction
+
+  // The first surviving model steers the stimulus
+  function automatic tcd_ref_model reference();
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (models[h].alive()) return models[h];
+    end
+    return models[0];
+  endfunction
+
+  // Ingress driver state
+  longint core_cycle = 0;
+  longint words_accepted = 0;
+  bit ingress_enable = 1'b0;
+  bit core_reset_active = 1'b1;
+  bit offer_valid = 1'b0;
+  int offer_trib = 0;
+  bit [511:0] offer_data = '0;
+  int offer_queue[$];
+  bit auto_mode = 1'b0;
+  bit auto_shuffle = 1'b0;
+  int auto_tribs[$];
+  int auto_position = 0;
+  int word_budget [64];
+  bit pace_credits = 1'b0;
+  longint port_accepts [8][$];
+  longint last_accept_cycle [64];
+  longint spacing_seen [9];
+
+  // in_ready monitor state
+  bit watch_credit_waits = 1'b0;
+  bit ready_previous = 1'b0;
+  longint ready_low_cycles = 0;
+  longint ready_falls = 0;
+  longint core_release_cycle = 0;
+  bit sweep_pending = 1'b0;
+  longint core_reset_cycles = 0;
+
+  // Optional trace of one tributary's words (+trace_trib=N, or 64 for all)
+  int trace_trib = -1;
+
+  function automatic void record_accept();
+    int t;
+    bit traced;
+    t = offer_trib;
+    traced = (t == trace_trib || trace_trib == 64);
+    if (traced) $display("%0.3f ns cycle %0d word %0d in: %s", $realtime, core_cycle, words_accepted, reference().describe(t));
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      models[h].accept_word(core_cycle, words_accepted, $realtime, t, offer_data);
+    end
+    words_accepted++;
+    if (last_accept_cycle[t] >= 0 && core_cycle - last_accept_cycle[t] <= 8) begin
+      spacing_seen[int'(core_cycle - last_accept_cycle[t])]++;
+    end
+    last_accept_cycle[t] = core_cycle;
+    if (traced) $display("  out: %s", reference().describe(t));
+    if (reference().bind_enable[t]) port_accepts[reference().bind_port[t]].push_back(core_cycle);
+    offer_valid = 1'b0;
+  endfunction
+
+  // Credits in use at a port cannot exceed its queued blocks plus the words still in the pipeline
+  function automatic bit port_has_room(int t);
+    tcd_ref_model model;
+    int p;
+    model = reference();
+    if (!model.bind_enable[t]) return 1'b1;
+    p = int'(model.bind_port[t]);
+    while (port_accepts[p].size() != 0 && port_accepts[p][0] < core_cycle - 12) void'(port_accepts[p].pop_front());
+    return model.checkers[p].expected.size() + port_accepts[p].size() < FIFO_DEPTH - ROOM_MARGIN;
+  endfunction
+
+  function automatic void make_offer(int t);
+    offer_data = sources[t].next_word();
+    offer_trib = t;
+    offer_valid = 1'b1;
+    if (word_budget[t] > 0) word_budget[t]--;
+  endfunction
+
+  function automatic void shuffle_auto();
+    for (int i = auto_tribs.size() - 1; i > 0; i--) begin
+      int j;
+      int value;
+      j = rng.below(i + 1);
+      value = auto_tribs[i];
+      auto_tribs[i] = auto_tribs[j];
+      auto_tribs[j] = value;
+    end
+  endfunction
+
+  function automatic void next_offer();
+    if (offer_valid || !ingress_enable) return;
+    if (offer_queue.size() != 0) begin
+      if (offer_queue[0] < 0) begin
+        void'(offer_queue.pop_front());
+        return;
+      end
+      if (pace_credits && !port_has_room(offer_queue[0])) return;
+      make_offer(offer_queue.pop_front());
+      return;
+    end
+    if (!auto_mode || auto_tribs.size() == 0) return;
+    for (int i = 0; i < auto_tribs.size(); i++) begin
+      int t;
+      if (auto_position >= auto_tribs.size()) begin
+        auto_position = 0;
+        if (auto_shuffle) shuffle_auto();
+      end
+      t = auto_tribs[auto_position];
+      auto_position++;
+      if (word_budget[t] != 0 && (!pace_credits || port_has_room(t))) begin
+        make_offer(t);
+        return;
+      end
+    end
+  endfunction
+
+  function automatic void ready_monitor();
+    if (core_rst_n === 1'b0) core_reset_cycles++;
+    else core_reset_cycles = 0;
+    if (core_reset_cycles > 4 && in_ready !== 1'b0) check_fail("in_ready is not low during core reset");
+    if (!core_reset_active && $isunknown(in_ready)) check_fail("in_ready is unknown");
+    if (sweep_pending && core_rst_n === 1'b1) begin
+      if (in_ready === 1'b1) begin
+        sweep_pending = 1'b0;
+        if (core_cycle - core_release_cycle < 64) begin
+          check_fail($sformatf("in_ready rose %0d cycles after core reset, before the 64-slot sweep", core_cycle - core_release_cycle));
+        end
+      end
+    end
+    if (!sweep_pending && !core_reset_active && in_ready === 1'b0) begin
+      if (in_valid === 1'b1) ready_low_cycles++;
+      if (ready_previous) begin
+        ready_falls++;
+        if (watch_credit_waits) check_fail($sformatf("in_ready fell at cycle %0d while the testbench kept every port's credits free", core_cycle));
+      end
+    end
+    ready_previous = (in_ready === 1'b1);
+  endfunction
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    ready_monitor();
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      if (core_reset_active) offer_valid = 1'b0;
+      else record_accept();
+    end
+    if (core_reset_active) offer_valid = 1'b0;
+    else next_offer();
+    in_valid <= offer_valid;
+    in_trib <= 6'(offer_trib);
+    in_data <= offer_data;
+  end
+
+  // AHB-Lite master
+  longint ahb_accesses = 0;
+  int ahb_latency_max = 0;
+
+  task automatic ahb_idle();
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                              input bit [2:0] size, output bit [31:0] read_data, output bit error,
+                              output bit aborted, output int cycles);
+    bit error_first;
+    read_data = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+    cycles = 0;
+    @(posedge hclk);
+    if (hrst_n !== 1'b1) begin
+      aborted = 1'b1;
+      return;
+    end
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= size;
+    ahb_accesses++;
+
+    // Address phase
+    do begin
+      @(posedge hclk);
+      cycles++;
+      if (hrst_n !== 1'b1 || cycles > AHB_TIMEOUT) begin
+        if (hrst_n === 1'b1) check_fail($sformatf("AHB address phase at %h never ended", address));
+        ahb_idle();
+        aborted = 1'b1;
+        return;
+      end
+    end while (ahb_hready !== 1'b1);
+    ahb_idle();
+    ahb_hwdata <= write_data;
+
+    // Data phase
+    error_first = 1'b0;
+    forever begin
+      @(posedge hclk);
+      cycles++;
+      if (hrst_n !== 1'b1 || cycles > AHB_TIMEOUT) begin
+        if (hrst_n === 1'b1) check_fail($sformatf("AHB data phase at %h never ended", address));
+        aborted = 1'b1;
+        return;
+      end
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) check_fail($sformatf("AHB response at %h is unknown", address));
+      if (ahb_hready === 1'b1) begin
+        if (ahb_hresp === 1'b1 && !error_first) check_fail($sformatf("ERROR response at %h lasted one cycle", address));
+        if (ahb_hresp !== 1'b1 && error_first) check_fail($sformatf("ERROR response at %h ended with OKAY", address));
+        read_data = ahb_hrdata;
+        error = (ahb_hresp === 1'b1);
+        if (!write && !error && $isunknown(ahb_hrdata)) check_fail($sformatf("read data at %h is unknown", address));
+        break;
+      end
+      if (ahb_hresp === 1'b1) error_first = 1'b1;
+    end
+    if (cycles > ahb_latency_max) ahb_latency_max = cycles;
+  endtask
+
+  task automatic reg_read(input bit [11:0] address, output bit [31:0] data, output bit error);
+    bit aborted;
+    int cycles;
+    ahb_transfer(1'b0, address, '0, 3'b010, data, error, aborted, cycles);
+    if (aborted) error = 1'b1;
+  endtask
+
+  task automatic reg_write(input bit [11:0] address, input bit [31:0] data);
+    bit [31:0] unused;
+    bit error;
+    bit aborted;
+    int cycles;
+    ahb_transfer(1'b1, address, data, 3'b010, unused, error, aborted, cycles);
+    if (error || aborted) begin
+      check_fail($sformatf("write of %h to %h was refused", data, address));
+      return;
+    end
+    for (int h = 0; h < HYPOTHESES; h++) models[h].write_register(address, data, words_accepted);
+  endtask
+
+  task automatic expect_read(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask);
+    bit [31:0] data;
+    bit error;
+    reg_read(address, data, error);
+    if (error) check_fail($sformatf("read of %h ended with ERROR", address));
+    else if ((data & mask) != (expected & mask)) check_fail($sformatf("read of %h gave %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic expect_error(input bit write, input bit [11:0] address, input bit [2:0] size);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    ahb_transfer(write, address, 32'hA5A5_5A5A, size, data, error, aborted, cycles);
+    if (!error || aborted) check_fail($sformatf("access to %h with size %0d did not end with ERROR", address, size));
+  endtask
+
+  // Slot reads, bracketed by the words accepted around the access
+  longint slot_reads = 0;
+  realtime slot_latency_max = 0;
+
+  task automatic check_trib_stat(input int t);
+    bit [31:0] data;
+    bit error;
+    longint first;
+    realtime start;
+    first = words_accepted - 3;
+    start = $realtime;
+    reg_read(addr_trib_stat(t), data, error);
+    slot_reads++;
+    if ($realtime - start > slot_latency_max) slot_latency_max = $realtime - start;
+    if (error) begin
+      check_fail($sformatf("TRIB_STAT[%0d] read ended with ERROR", t));
+      return;
+    end
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      bit [31:0] model_value;
+      if (models[h].alive() && !models[h].check_trib_stat(t, data, first, words_accepted, model_value)) begin
+        models[h].fail($sformatf("TRIB_STAT[%0d] read %h, model %h at %0.3f ns", t, data, model_value, $realtime));
+      end
+    end
+  endtask
+
+  task automatic check_trib_cnt(input int t);
+    bit [31:0] data;
+    bit error;
+    longint first;
+    realtime start;
+    first = words_accepted - 3;
+    start = $realtime;
+    reg_read(addr_trib_cnt(t), data, error);
+    slot_reads++;
+    if ($realtime - start > slot_latency_max) slot_latency_max = $realtime - start;
+    if (error) begin
+      check_fail($sformatf("TRIB_CNT[%0d] read ended with ERROR", t));
+      return;
+    end
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      bit [31:0] model_value;
+      if (models[h].alive() && !models[h].check_trib_cnt(t, data, first, words_accepted, model_value)) begin
+        models[h].fail($sformatf("TRIB_CNT[%0d] read %h, model %h at %0.3f ns", t, data, model_value, $realtime));
+      end
+    end
+  endtask
+
+  task automatic check_type_err(input int p, input bit final_read);
+    bit [31:0] data;
+    bit error;
+    reg_read(addr_type_err(p), data, error);
+    if (error) begin
+      check_fail($sformatf("TYPE_ERR[%0d] read ended with ERROR", p));
+      return;
+    end
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      longint owed;
+      owed = models[h].ports[p].type_errors - models[h].type_errors_read[p];
+      if (models[h].alive() && !models[h].check_type_errors(p, data, final_read)) begin
+        models[h].fail($sformatf("TYPE_ERR[%0d] read %0d, model owes %0d", p, data, owed));
+      end
+    end
+  endtask
+
+  task automatic read_drop(input int p, output longint value);
+    bit [31:0] data;
+    bit error;
+    reg_read(addr_drop(p), data, error);
+    value = longint'(data);
+    if (error) begin
+      check_fail($sformatf("DROP[%0d] read ended with ERROR", p));
+      value = 0;
+    end
+  endtask
+
+  // Lane receivers: each lane is sampled on its own forwarded clock
+  bit receive_enable = 1'b0;
+  bit [17:0] lane_queue [8][4][$];
+  realtime lane_change [8][4];
+  longint valid_words [8];
+  longint idle_words [8];
+  bit previous_valid [8];
+  realtime latency_min = 1.0e9;
+  realtime latency_max = 0;
+  realtime idle_latency_min = 1.0e9;
+  realtime idle_latency_max = 0;
+  realtime paced_latency_max = 0;
+  int latency_phase = 0;
+  realtime latency_phase_start = 0;
+  realtime phase_latency_min [4];
+  realtime phase_latency_max [4];
+  int phase_latency_count [4];
+
+  bit [71:0] recent_words [8][$];
+
+  function automatic void lane_word_received(int n, bit [71:0] word);
+    bit idle_start;
+    recent_words[n].push_back(word);
+    if (recent_words[n].size() > 24) void'(recent_words[n].pop_front());
+    idle_start = !previous_valid[n];
+    previous_valid[n] = word[69];
+    if (!word[69]) begin
+      idle_words[n]++;
+      if (word != '0) check_fail($sformatf("port %0d lane word %h has valid low but is not zero", n, word));
+      return;
+    end
+    valid_words[n]++;
+    if ((^word[35:0]) != word[70]) check_fail($sformatf("port %0d lane word %h: parity bit 70 wrong", n, word));
+    if ((^word[69:36]) != word[71]) check_fail($sformatf("port %0d lane word %h: parity bit 71 wrong", n, word));
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      bit first_slot;
+      realtime latency;
+      if (!models[h].alive()) continue;
+      models[h].checkers[n].receive(word, $realtime, first_slot, latency);
+      if (models[h] == reference() && first_slot) begin
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+        if (idle_start) begin
+          if (latency < idle_latency_min) idle_latency_min = latency;
+          if (latency > idle_latency_max) idle_latency_max = latency;
+          if (pace_credits && latency > paced_latency_max) paced_latency_max = latency;
+          if ($realtime - latency >= latency_phase_start) begin
+            if (latency < phase_latency_min[latency_phase]) phase_latency_min[latency_phase] = latency;
+            if (latency > phase_latency_max[latency_phase]) phase_latency_max[latency_phase] = latency;
+            phase_latency_count[latency_phase]++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void assemble(int n);
+    bit [71:0] word;
+    for (int l = 0; l < 4; l++) begin
+      if (lane_queue[n][l].size() == 0) return;
+    end
+    for (int l = 0; l < 4; l++) word[18 * l +: 18] = lane_queue[n][l].pop_front();
+    lane_word_received(n, word);
+  endfunction
+
+  for (genvar n = 0; n < 8; n++) begin : receiver
+    for (genvar l = 0; l < 4; l++) begin : lane
+      always @(lane_data[n][l]) lane_change[n][l] = $realtime;
+
+      always @(posedge lane_clk[n][l]) begin
+        if (receive_enable) begin
+          if ($isunknown(lane_data[n][l])) begin
+            check_fail($sformatf("port %0d lane %0d data unknown at its clock edge", n, l));
+          end
+          if ($realtime - lane_change[n][l] < 0.25 * PORT_PERIOD) begin
+            check_fail($sformatf("port %0d lane %0d data changed %0.3f ns before its clock edge", n, l, $realtime - lane_change[n][l]));
+          end
+          lane_queue[n][l].push_back(lane_data[n][l]);
+          assemble(n);
+        end
+      end
+    end
+
+    // Lanes idle during a port reset: data zero and clock high
+    int reset_cycles = 0;
+    always @(posedge port_clk[n]) begin
+      if (port_rst_n[n] === 1'b0) reset_cycles++;
+      else reset_cycles = 0;
+      if (receive_enable && reset_cycles > 6) begin
+        for (int l = 0; l < 4; l++) begin
+          if (lane_clk[n][l] !== 1'b1 || lane_data[n][l] !== '0) begin
+            check_fail($sformatf("port %0d lane %0d not idle in port reset", n, l));
+          end
+        end
+      end
+    end
+  end
+
+  // Reset pulses
+  task automatic assert_port_reset(input int p);
+    port_rst_n[p] = 1'b0;
+    for (int h = 0; h < HYPOTHESES; h++) models[h].checkers[p].note_port_reset();
+  endtask
+
+  task automatic release_port_reset(input int p);
+    port_rst_n[p] = 1'b1;
+    for (int h = 0; h < HYPOTHESES; h++) models[h].checkers[p].note_port_release($realtime);
+    for (int l = 0; l < 4; l++) lane_queue[p][l].delete();
+  endtask
+
+  task automatic pulse_port_reset(input int p, input realtime length);
+    assert_port_reset(p);
+    #(length);
+    release_port_reset(p);
+  endtask
+
+  realtime core_reset_time = 0;
+
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    core_reset_active = 1'b1;
+    ingress_enable = 1'b0;
+    auto_mode = 1'b0;
+    offer_queue.delete();
+    for (int h = 0; h < HYPOTHESES; h++) models[h].reset_core();
+  endtask
+
+  task automatic release_core_reset();
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    sweep_pending = 1'b1;
+  endtask
+
+  // Waits on the model state, polled
+  function automatic bit queues_empty();
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (models[h].alive() && !models[h].queues_empty()) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit all_locked(int tribs[$]);
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (!models[h].alive()) continue;
+      foreach (tribs[i]) begin
+        if (!models[h].locked_true(tribs[i])) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_locked(input int tribs[$], input realtime timeout);
+    realtime deadline;
+    deadline = $realtime + timeout;
+    while (!all_locked(tribs) && $realtime < deadline) #10;
+    if (!all_locked(tribs)) begin
+      foreach (tribs[i]) begin
+        if (!reference().locked_true(tribs[i])) begin
+          check_fail($sformatf("not locked on its true boundary after %0.0f ns: %s", timeout, reference().describe(tribs[i])));
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_offers_done(input realtime timeout);
+    realtime deadline;
+    deadline = $realtime + timeout;
+    while ((offer_valid || offer_queue.size() != 0) && $realtime < deadline) @(posedge core_clk);
+    if (offer_valid || offer_queue.size() != 0) check_fail("ingress words still waiting for in_ready");
+  endtask
+
+  task automatic stop_traffic();
+    auto_mode = 1'b0;
+    wait_offers_done(4000.0);
+  endtask
+
+  task automatic wait_drained(input realtime timeout);
+    realtime deadline;
+    deadline = $realtime + timeout;
+    while (!queues_empty() && $realtime < deadline) #20;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      for (int p = 0; p < 8; p++) begin
+        if (models[h].alive() && models[h].checkers[p].expected.size() != 0) begin
+          models[h].checkers[p].fail($sformatf("%0d blocks never left the port", models[h].checkers[p].expected.size()));
+        end
+      end
+    end
+    #(16 * PORT_PERIOD);
+  endtask
+
+  task automatic wait_room(input realtime timeout);
+    realtime deadline;
+    deadline = $realtime + timeout;
+    while ($realtime < deadline) begin
+      bit room;
+      room = 1'b1;
+      for (int p = 0; p < 8; p++) begin
+        if (reference().checkers[p].expected.size() > 4) room = 1'b0;
+      end
+      if (room) return;
+      #20;
+    end
+  endtask
+
+  task automatic wait_recovered(input int p, input realtime timeout);
+    realtime deadline;
+    bit done;
+    deadline = $realtime + timeout;
+    do begin
+      #10;
+      done = 1'b1;
+      for (int h = 0; h < HYPOTHESES; h++) begin
+        if (models[h].alive() && !models[h].checkers[p].delivered_after_release) done = 1'b0;
+      end
+    end while (!done && $realtime < deadline);
+    if (!done) check_fail($sformatf("port %0d sent no block within %0.0f ns of its reset release", p, timeout));
+  endtask
+
+  task automatic close_port_reset(input int p, input longint drops);
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (!models[h].alive()) continue;
+      models[h].checkers[p].settle();
+      models[h].checkers[p].close_reset(drops);
+    end
+  endtask
+
+  // Bring-up and configuration
+  task automatic wait_init(input bit expect_refusal);
+    bit [31:0] data;
+    bit error;
+    realtime deadline;
+    if (expect_refusal) begin
+      reg_read(ADDR_ID, data, error);
+      if (!error) check_fail("access in the first cycle after core reset did not end with ERROR");
+    end
+    deadline = $realtime + 2000.0;
+    while (sweep_pending && $realtime < deadline) @(posedge core_clk);
+    if (sweep_pending) check_fail("in_ready never rose after core reset");
+    do begin
+      reg_read(ADDR_STATUS, data, error);
+    end while ((error || !data[0]) && $realtime < deadline);
+    if (error || !data[0]) check_fail("STATUS.init_done never set");
+    core_reset_active = 1'b0;
+    for (int h = 0; h < HYPOTHESES; h++) models[h].purge_old_segments();
+    ingress_enable = 1'b1;
+  endtask
+
+  task automatic bring_up(input realtime length);
+    #(length - $realtime);
+    hrst_n = 1'b1;
+    for (int p = 0; p < 8; p++) release_port_reset(p);
+    release_core_reset();
+    receive_enable = 1'b1;
+    wait_init(1'b0);
+    expect_read(ADDR_ID, ID_EXPECTED, '1);
+    expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
+  endtask
+
+  task automatic configure(input int lock_count, input int unlock_count);
+    reg_write(ADDR_LOCK_CFG, {19'd0, 5'(unlock_count), 1'b0, 7'(lock_count)});
+  endtask
+
+  task automatic bind_trib(input int t, input int p, input int local_trib);
+    reg_write(addr_bind(t), {21'd0, 3'(local_trib), 1'b0, 3'(p), 3'd0, 1'b1});
+  endtask
+
+  function automatic void start_source(int t, traffic_t traffic, int junk_bits, int skip_bits);
+    start_seeded_source(t, traffic, junk_bits, skip_bits, rng.next64() ^ longint'(t));
+  endfunction
+
+  function automatic void start_seeded_source(int t, traffic_t traffic, int junk_bits, int skip_bits, longint unsigned seed);
+    sources[t] = new(seed, traffic, junk_bits, skip_bits);
+    for (int h = 0; h < HYPOTHESES; h++) models[h].set_true_offset(t, sources[t].true_offset);
+    word_budget[t] = -1;
+    last_accept_cycle[t] = -1;
+  endfunction
+
+  function automatic void offer_words(int t, int count);
+    repeat (count) offer_queue.push_back(t);
+  endfunction
+
+  function automatic void offer_idle(int count);
+    repeat (count) offer_queue.push_back(-1);
+  endfunction
+
+  function automatic longint valid_total();
+    longint total;
+    total = 0;
+    for (int p = 0; p < 8; p++) total += valid_words[p];
+    return total;
+  endfunction
+
+  // Blocks per port cycle over a window, against the full rate of one lane word per cycle
+  task automatic measure_rate(input int ports[$], input realtime window, output real lowest);
+    longint start_count [8];
+    for (int p = 0; p < 8; p++) start_count[p] = valid_words[p];
+    #(window);
+    lowest = 1.0;
+    foreach (ports[i]) begin
+      real rate;
+      rate = real'(valid_words[ports[i]] - start_count[ports[i]]) * PORT_PERIOD / window;
+      if (rate < lowest) lowest = rate;
+    end
+  endtask
+
+  task automatic final_counters(input int tribs[$]);
+    for (int p = 0; p < 8; p++) check_type_err(p, 1'b1);
+    foreach (tribs[i]) begin
+      check_trib_stat(tribs[i]);
+      check_trib_cnt(tribs[i]);
+    end
+  endtask
+
+  // Workload: all eight ports at full rate, 64 tributaries
+  task automatic run_workload();
+    int tribs[$];
+    int sample[$];
+    longint start_total;
+    realtime start_time;
+    real gbps;
+    bring_up(40.0);
+    configure(4, 16);
+    auto_shuffle = 1'b1;
+    pace_credits = 1'b1;
+    auto_mode = 1'b1;
+    for (int t = 0; t < 64; t++) begin
+      start_source(t, TRAFFIC_FRAMES, 0, 0);
+      bind_trib(t, t % 8, t / 8);
+      auto_tribs.push_back(t);
+      tribs.push_back(t);
+    end
+    wait_locked(tribs, 3000.0);
+    #300.0;
+
+    // Steady-state window
+    start_total = valid_total();
+    start_time = $realtime;
+    fork
+      #2000.0;
+      begin
+        for (int t = 0; t < 64; t += 9) check_trib_stat(t);
+        for (int p = 0; p < 8; p++) check_type_err(p, 1'b0);
+      end
+    join
+    gbps = 64.0 * real'(valid_total() - start_total) / ($realtime - start_time);
+    $display("FIGURE client_gbps %0.1f", gbps);
+    if (gbps < 399.0) check_fail($sformatf("client rate %0.1f Gb/s is below 399 Gb/s", gbps));
+
+    stop_traffic();
+    wait_drained(1500.0);
+    for (int t = 0; t < 64; t += 9) sample.push_back(t);
+    final_counters(sample);
+  endtask
+
+  // Offset among the candidates at which a back-to-back lock takes a slip at a fill of zero
+  function automatic int zero_fill_offset(longint unsigned seed, int candidates[$]);
+    tcd_ref_model trial;
+    client_source stream;
+    int gap;
+    gap = reference().slip_gap;
+    foreach (candidates[i]) begin
+      trial = new("trial", gap);
+      trial.lock_count = reference().lock_count;
+      trial.unlock_count = reference().unlock_count;
+      stream = new(seed, TRAFFIC_FRAMES, candidates[i], 0);
+      stream.dense_ones = 1'b1;
+      trial.set_true_offset(0, stream.true_offset);
+      for (longint cycle = 0; cycle < 8000 && !trial.locked_true(0); cycle++) begin
+        trial.accept_word(cycle, cycle, 0, 0, stream.next_word());
+      end
+      if (trial.tribs[0].slips_at_zero > 0) return candidates[i];
+    end
+    return candidates[0];
+  endfunction
+
+  // Back-to-back words of one tributary, from an offset and then locked
+  task automatic lock_back_to_back(input int t, input int p, input int junk, input int burst, input longint unsigned seed);
+    int tribs[$];
+    tribs.push_back(t);
+    start_seeded_source(t, TRAFFIC_FRAMES, junk, 0, seed);
+    sources[t].dense_ones = (junk > 16);
+    bind_trib(t, p, 0);
+    watch_credit_waits = 1'b1;
+    auto_tribs.delete();
+    auto_tribs.push_back(t);
+    auto_mode = 1'b1;
+    while (!all_locked(tribs) && $realtime < watchdog_limit - 2000.0) @(posedge core_clk);
+    watch_credit_waits = 1'b0;
+    if (!all_locked(tribs)) check_fail($sformatf("tributary %0d never locked from offset %0d", t, junk));
+    word_budget[t] = burst;
+    wait_offers_done(2000.0);
+    while (word_budget[t] != 0 && $realtime < watchdog_limit - 2000.0) @(posedge core_clk);
+    stop_traffic();
+    wait_drained(2000.0);
+    $display("tributary %0d: offset %0d, locked after %0d words (%0d slips, %0d stale blocks)",
+             t, junk, reference().tribs[t].words - longint'(burst), reference().tribs[t].slips, reference().tribs[t].stale_blocks);
+  endtask
+
+  task automatic run_back_to_back();
+    int tribs[$];
+    int candidates[$];
+    longint unsigned seed;
+    bring_up(40.0);
+    configure(4, 4);
+    lock_back_to_back(7, 2, 5, 60, rng.next64());
+    seed = rng.next64();
+    candidates = '{130, 143, 156, 169, 182, 195, 208, 221};
+    lock_back_to_back(40, 5, zero_fill_offset(seed, candidates), 40, seed);
+    lock_back_to_back(41, 6, 257, 40, rng.next64());
+    lock_back_to_back(42, 7, 0, 120, rng.next64());
+    tribs = '{7, 40, 41, 42};
+    final_counters(tribs);
+    if (reference().tribs[40].slips_at_zero == 0) check_fail("no slip was taken at a fill of zero");
+  endtask
+
+  // Lock from many start offsets, four tributaries at a time
+  task automatic run_lock_offsets();
+    int offsets[12] = '{0, 1, 2, 3, 64, 127, 255, 256, 400, 510, 511, 512};
+    int tribs[$];
+    longint slips_zero;
+    longint slips_one;
+    bring_up(40.0);
+    configure(4, 4);
+    pace_credits = 1'b1;
+    watch_credit_waits = 1'b1;
+    for (int group = 0; group < 3; group++) begin
+      int members[$];
+      auto_tribs.delete();
+      for (int i = 0; i < 4; i++) begin
+        int t;
+        t = 16 + 4 * group + i;
+        members.push_back(t);
+        tribs.push_back(t);
+        start_source(t, TRAFFIC_FRAMES, offsets[4 * group + i], 0);
+        sources[t].dense_ones = 1'b1;
+        bind_trib(t, (4 * group + i) % 8, group);
+        auto_tribs.push_back(t);
+      end
+      auto_mode = 1'b1;
+      while (!all_locked(members) && $realtime < watchdog_limit - 3000.0) begin
+        #10.0;
+        foreach (members[i]) begin
+          if (all_locked('{members[i]}) && word_budget[members[i]] < 0) word_budget[members[i]] = 6;
+        end
+      end
+      foreach (members[i]) begin
+        if (word_budget[members[i]] < 0) word_budget[members[i]] = 6;
+      end
+      stop_traffic();
+    end
+    wait_locked(tribs, 10.0);
+    watch_credit_waits = 1'b0;
+    wait_drained(2000.0);
+    final_counters(tribs);
+    slips_zero = 0;
+    slips_one = 0;
+    foreach (tribs[i]) begin
+      slips_zero += reference().tribs[tribs[i]].slips_at_zero;
+      slips_one += reference().tribs[tribs[i]].slips_at_one;
+      $display("tributary %0d: offset %0d, %0d words, %0d slips, %0d stale blocks", tribs[i],
+               offsets[i], reference().tribs[tribs[i]].words, reference().tribs[tribs[i]].slips,
+               reference().tribs[tribs[i]].stale_blocks);
+    end
+    $display("slips taken at fill 0: %0d, at fill 1: %0d", slips_zero, slips_one);
+    if (slips_zero == 0 || slips_one == 0) check_fail("offsets did not put a slip at a fill of 0 and of 1");
+  endtask
+
+  // Word spacing from 1 to 8 cycles with 2 to 8 tributaries
+  task automatic run_spacing();
+    int sizes[4] = '{2, 3, 5, 8};
+    int tribs[$];
+    bring_up(40.0);
+    configure(3, 2);
+    for (int t = 48; t < 64; t++) start_source(t, TRAFFIC_FRAMES, 0, 0);
+    pace_credits = 1'b1;
+    watch_credit_waits = 1'b1;
+    for (int group = 0; group < 4; group++) begin
+      int members[$];
+      for (int i = 0; i < sizes[group]; i++) begin
+        int t;
+        t = 8 * group + i;
+        members.push_back(t);
+        tribs.push_back(t);
+        start_source(t, TRAFFIC_FRAMES, 3 + i, 0);
+        bind_trib(t, i, group);
+      end
+      for (int spacing = 1; spacing <= 8; spacing++) begin
+        int probe;
+        int other;
+        int filler;
+        int sent [64];
+        wait_room(2000.0);
+        probe = members[spacing % members.size()];
+        other = 0;
+        filler = 0;
+        foreach (members[i]) sent[members[i]] = 0;
+        if (spacing % 2 == 0) begin
+          foreach (members[i]) begin
+            if (rng.chance(50)) begin
+              sources[members[i]].insert_bits(1 + rng.below(4));
+              for (int h = 0; h < HYPOTHESES; h++) models[h].set_true_offset(members[i], sources[members[i]].true_offset);
+            end else begin
+              sources[members[i]].faults.push_back(FAULT_DUP_POS);
+            end
+          end
+        end
+
+        // The probe tributary exactly spacing cycles apart, the others and unbound fillers between
+        for (int k = 0; k < 12; k++) begin
+          offer_queue.push_back(probe);
+          for (int slot = 1; slot < spacing; slot++) begin
+            int candidate;
+            candidate = -1;
+            for (int tries = 0; tries < members.size(); tries++) begin
+              int member;
+              member = members[(other + tries) % members.size()];
+              if (member != probe && sent[member] < 12) begin
+                candidate = member;
+                other = (other + tries + 1) % members.size();
+                break;
+              end
+            end
+            if (candidate < 0) begin
+              candidate = 48 + filler % 16;
+              filler++;
+            end else begin
+              sent[candidate]++;
+            end
+            offer_queue.push_back(candidate);
+          end
+        end
+        wait_offers_done(3000.0);
+      end
+
+      // Let every member relock before the next group
+      auto_tribs = members;
+      auto_mode = 1'b1;
+      while (!all_locked(members) && $realtime < watchdog_limit - 3000.0) #10.0;
+      stop_traffic();
+      auto_tribs.delete();
+      foreach (members[i]) check_trib_stat(members[i]);
+    end
+    watch_credit_waits = 1'b0;
+    wait_drained(2000.0);
+    final_counters(tribs);
+    for (int spacing = 1; spacing <= 8; spacing++) begin
+      $display("words of one tributary %0d cycles apart: %0d", spacing, spacing_seen[spacing]);
+      if (spacing_seen[spacing] == 0) check_fail($sformatf("no two words of a tributary came %0d cycles apart", spacing));
+    end
+  endtask
+
+  task automatic wait_faults_sent(input int tribs[$], input realtime timeout);
+    realtime deadline;
+    bit pending;
+    deadline = $realtime + timeout;
+    do begin
+      #20.0;
+      pending = 1'b0;
+      foreach (tribs[i]) begin
+        if (sources[tribs[i]].faults.size() != 0) pending = 1'b1;
+      end
+    end while (pending && $realtime < deadline);
+  endtask
+
+  // Failing blocks of locked tributaries
+  task automatic run_block_errors();
+    fault_t kinds[8] = '{FAULT_DUP_POS, FAULT_FALL_POS, FAULT_NO_LAST, FAULT_ZERO_TYPE,
+                         FAULT_D_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE, FAULT_T_OUTSIDE};
+    int tribs[$];
+    int window_trib;
+    bring_up(40.0);
+    configure(3, 16);
+    pace_credits = 1'b1;
+    for (int t = 0; t < 16; t++) begin
+      start_source(t, TRAFFIC_FRAMES, 0, 0);
+      bind_trib(t, t % 8, t / 8);
+      auto_tribs.push_back(t);
+      tribs.push_back(t);
+    end
+    auto_mode = 1'b1;
+    wait_locked(tribs, 2000.0);
+
+    // Every kind of fault, below the unlock count
+    foreach (tribs[i]) begin
+      for (int k = 0; k < 8; k++) sources[tribs[i]].faults.push_back(kinds[(k + i) % 8]);
+    end
+    wait_faults_sent(tribs, 3000.0);
+    #100.0;
+    stop_traffic();
+    wait_drained(2000.0);
+    final_counters(tribs);
+    foreach (tribs[i]) begin
+      if (sources[tribs[i]].faults.size() != 0) check_fail($sformatf("faults of tributary %0d were not all sent", tribs[i]));
+    end
+
+    // Lock loss at the unlock count, then relock, on two tributaries with a clean window
+    configure(3, 3);
+    for (int t = 16; t < 18; t++) begin
+      start_source(t, TRAFFIC_FRAMES, 0, 0);
+      bind_trib(t, t % 8, 2);
+      tribs.push_back(t);
+    end
+    auto_tribs = '{16, 17};
+    auto_mode = 1'b1;
+    wait_locked(tribs, 1000.0);
+    for (int k = 0; k < 3; k++) begin
+      sources[16].faults.push_back(FAULT_NO_LAST);
+      sources[17].faults.push_back(FAULT_ZERO_TYPE);
+    end
+    wait_faults_sent(tribs, 3000.0);
+    #200.0;
+    wait_locked(tribs, 1000.0);
+    stop_traffic();
+    wait_drained(2000.0);
+    final_counters(tribs);
+    if (reference().tribs[16].losses == 0 || reference().tribs[17].losses == 0) check_fail("the unlock count did not unlock");
+
+    // Failure window on a tributary that is not bound
+    window_trib = 48;
+    start_source(window_trib, TRAFFIC_FRAMES, 0, 0);
+    configure(3, 2);
+    offer_words(window_trib, 20);
+    wait_offers_done(1000.0);
+    for (int k = 0; k < 3; k++) begin
+      sources[window_trib].faults.push_back(FAULT_ZERO_TYPE);
+      offer_words(window_trib, 70);
+      wait_offers_done(1000.0);
+    end
+    check_trib_stat(window_trib);
+    check_trib_cnt(window_trib);
+    sources[window_trib].faults.push_back(FAULT_ZERO_TYPE);
+    sources[window_trib].faults.push_back(FAULT_ZERO_TYPE);
+    offer_words(window_trib, 20);
+    wait_offers_done(1000.0);
+    check_trib_stat(window_trib);
+    check_trib_cnt(window_trib);
+    if (reference().tribs[window_trib].losses != 1) check_fail("failures in separate windows or the unlock count misbehaved in the model run");
+
+    // Tributary init clears the context
+    reg_write(ADDR_TRIB_INIT, 32'(window_trib));
+    #100.0;
+    check_trib_stat(window_trib);
+    check_trib_cnt(window_trib);
+    expect_read(ADDR_TRIB_INIT, 32'd0, '1);
+  endtask
+
+  // Port resets in mid-traffic
+  task automatic run_port_reset();
+    int tribs[$];
+    int others[$];
+    real lowest;
+    longint drops;
+    longint more;
+    bring_up(40.0);
+    configure(4, 16);
+    auto_shuffle = 1'b1;
+    for (int t = 0; t < 16; t++) begin
+      start_source(t, TRAFFIC_CONTAINED, 0, 0);
+      bind_trib(t, t % 8, t / 8);
+      auto_tribs.push_back(t);
+      tribs.push_back(t);
+    end
+    auto_mode = 1'b1;
+    wait_locked(tribs, 2000.0);
+    #300.0;
+
+    // One port held down while the others run at full rate
+    for (int p = 0; p < 8; p++) begin
+      if (p != 3) others.push_back(p);
+    end
+    assert_port_reset(3);
+    fork
+      begin
+        #1000.0;
+        release_port_reset(3);
+      end
+      begin
+        #50.0;
+        measure_rate(others, 800.0, lowest);
+      end
+      begin
+        #100.0;
+        check_trib_stat(3);
+        check_trib_cnt(11);
+        read_drop(3, drops);
+      end
+    join
+    if (lowest < 0.99) check_fail($sformatf("other ports fell to %0.3f of full rate while port 3 was in reset", lowest));
+    read_drop(3, more);
+    drops += more;
+    wait_recovered(3, 1000.0);
+    read_drop(3, more);
+    drops += more;
+    close_port_reset(3, drops);
+    $display("port 3 held in reset for 1000 ns: DROP %0d", drops);
+
+    // Short resets at random ports and phases, one in each slot of an entry
+    for (int k = 0; k < 20; k++) begin
+      int p;
+      realtime deadline;
+      p = rng.below(8);
+      deadline = $realtime + 200.0;
+      while (reference().checkers[p].slot != k % 8 && $realtime < deadline) @(posedge port_clk[p]);
+      #(0.01 * rng.below(128));
+      pulse_port_reset(p, RESET_LENGTH);
+      read_drop(p, drops);
+      wait_recovered(p, 1000.0);
+      read_drop(p, more);
+      drops += more;
+      close_port_reset(p, drops);
+    end
+
+    // Credits intact: every port back at full rate
+    #400.0;
+    measure_rate('{0, 1, 2, 3, 4, 5, 6, 7}, 500.0, lowest);
+    if (lowest < 0.99) check_fail($sformatf("a port ran at %0.3f of full rate after the resets", lowest));
+    stop_traffic();
+    wait_drained(2000.0);
+    for (int p = 0; p < 8; p++) begin
+      read_drop(p, drops);
+      if (drops != 0) check_fail($sformatf("DROP[%0d] counted %0d with the port up", p, drops));
+    end
+    final_counters('{0, 5, 11});
+  endtask
+
+  // Core reset in mid-traffic, at several points of a transfer
+  task automatic restart_traffic(input int tribs[$]);
+    configure(4, 16);
+    auto_tribs.delete();
+    foreach (tribs[i]) begin
+      start_source(tribs[i], TRAFFIC_CONTAINED, 0, 0);
+      bind_trib(tribs[i], tribs[i] % 8, tribs[i] / 8);
+      auto_tribs.push_back(tribs[i]);
+    end
+    auto_shuffle = 1'b1;
+    auto_mode = 1'b1;
+    wait_locked(tribs, 2000.0);
+  endtask
+
+  task automatic check_defaults(input int tribs[$]);
+    bit [31:0] data;
+    bit error;
+    expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
+    expect_read(addr_bind(20), 32'd0, '1);
+    foreach (tribs[i]) expect_read(addr_bind(tribs[i]), 32'd0, '1);
+    for (int p = 0; p < 8; p++) begin
+      expect_read(addr_type_err(p), 32'd0, '1);
+      expect_read(addr_drop(p), 32'd0, '1);
+    end
+    foreach (tribs[i]) check_trib_stat(tribs[i]);
+  endtask
+
+  task automatic run_core_reset();
+    int tribs[$];
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    bring_up(40.0);
+    for (int t = 0; t < 8; t++) tribs.push_back(t);
+    restart_traffic(tribs);
+    #200.0;
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k <= round; k++) expect_read(ADDR_ID, ID_EXPECTED, '1);
+      if (round == 0) begin
+        // A write issued during the reset must fail
+        assert_core_reset();
+        #8.0;
+        ahb_transfer(1'b1, addr_bind(20), 32'h0000_0311, 3'b010, data, error, aborted, cycles);
+        if (!error) check_fail("write during core reset did not end with ERROR");
+      end else begin
+        // Reset round - 1 hclk cycles into an access, in the middle of a FIFO entry
+        while (reference().checkers[round].slot != round && $realtime < watchdog_limit - 3000.0) @(posedge port_clk[round]);
+        fork
+          ahb_transfer(round % 2 == 1, (round % 2 == 1) ? addr_bind(20) : ADDR_LOCK_CFG, 32'h0000_0311, 3'b010,
+                       data, error, aborted, cycles);
+          begin
+            repeat (round) @(posedge hclk);
+            #0.1;
+            assert_core_reset();
+          end
+        join
+        if (aborted) check_fail($sformatf("access in flight at a core reset %0d cycles in never ended", round - 1));
+      end
+      #(core_reset_time + RESET_LENGTH - $realtime);
+      release_core_reset();
+      wait_init(1'b1);
+      check_defaults(tribs);
+      restart_traffic(tribs);
+      #150.0;
+    end
+    stop_traffic();
+    wait_drained(2000.0);
+    final_counters(tribs);
+  endtask
+
+  // hclk reset in mid-traffic, in each cycle of an access
+  task automatic run_hclk_reset();
+    int tribs[$];
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    bit [31:0] lock_before;
+    bring_up(40.0);
+    for (int t = 0; t < 8; t++) tribs.push_back(t);
+    restart_traffic(tribs);
+    #100.0;
+    for (int offset = 0; offset < 8; offset++) begin
+      bit [31:0] written;
+      bit [11:0] address;
+      for (int k = 0; k < offset % 2 + 1; k++) expect_read(ADDR_STATUS, 32'h0000_FF01, '1);
+      address = (offset % 2 == 0) ? ADDR_LOCK_CFG : addr_bind(40 + offset);
+      written = (offset % 2 == 0) ? {19'd0, 5'(10 + offset), 1'b0, 7'(4)} : {21'd0, 3'(offset % 8), 1'b0, 3'(offset % 8), 3'd0, 1'b0};
+      lock_before = reference().lock_cfg();
+      fork
+        begin
+          ahb_transfer(1'b1, address, written, 3'b010, data, error, aborted, cycles);
+        end
+        begin
+          repeat (offset + 1) @(posedge hclk);
+          #0.1;
+          hrst_n = 1'b0;
+          #(RESET_LENGTH);
+          hrst_n = 1'b1;
+        end
+      join
+
+      // First cycle after the reset
+      ahb_transfer(1'b0, ADDR_ID, '0, 3'b010, data, error, aborted, cycles);
+      if (error || aborted || data != ID_EXPECTED) begin
+        check_fail($sformatf("ID read in the first cycle after an hclk reset %0d cycles into an access gave %h, ERROR %0d, after %0d cycles",
+                             offset, data, error, cycles));
+      end
+
+      // The write in flight took effect in full or not at all
+      reg_read(address, data, error);
+      if (error) begin
+        check_fail($sformatf("read of %h after hclk reset ended with ERROR", address));
+      end else if (address == ADDR_LOCK_CFG) begin
+        if (data != lock_before && data != written) check_fail($sformatf("LOCK_CFG after hclk reset is %h", data));
+        for (int h = 0; h < HYPOTHESES; h++) models[h].write_register(address, data, words_accepted);
+      end else begin
+        if (data != 32'd0 && data != written) check_fail($sformatf("BIND after hclk reset is %h", data));
+      end
+      foreach (tribs[i]) expect_read(addr_bind(tribs[i]), reference().bind_value(tribs[i]), '1);
+    end
+    #200.0;
+    stop_traffic();
+    wait_drained(2000.0);
+    final_counters(tribs);
+  endtask
+
+  // All resets together at the minimum length
+  task automatic run_reset_all();
+    int tribs[$];
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    bring_up(RESET_LENGTH);
+    for (int t = 0; t < 8; t++) tribs.push_back(t * 9 % 64);
+    restart_traffic(tribs);
+    #150.0;
+    for (int order = 0; order < 3; order++) begin
+      fork
+        begin
+          ahb_transfer(1'b0, ADDR_STATUS, '0, 3'b010, data, error, aborted, cycles);
+        end
+        begin
+          @(posedge hclk);
+          #0.2;
+          hrst_n = 1'b0;
+          for (int p = 0; p < 8; p++) assert_port_reset(p);
+          assert_core_reset();
+        end
+      join
+      #(RESET_LENGTH);
+      case (order)
+        0: begin
+          hrst_n = 1'b1;
+          for (int p = 0; p < 8; p++) release_port_reset(p);
+          release_core_reset();
+        end
+        1: begin
+          for (int p = 0; p < 8; p++) release_port_reset(p);
+          #6.0;
+          hrst_n = 1'b1;
+          #6.0;
+          release_core_reset();
+        end
+        default: begin
+          release_core_reset();
+          #6.0;
+          hrst_n = 1'b1;
+          #10.0;
+          for (int p = 0; p < 8; p++) release_port_reset(p);
+        end
+      endcase
+      wait_init(1'b1);
+      check_defaults(tribs);
+      expect_read(ADDR_STATUS, 32'h0000_FF01, '1);
+      for (int p = 0; p < 8; p++) close_port_reset(p, 0);
+      restart_traffic(tribs);
+      #150.0;
+    end
+    stop_traffic();
+    wait_drained(2000.0);
+    final_counters(tribs);
+  endtask
+
+  // Counter reads against traffic and backpressure
+  task automatic run_ahb_traffic();
+    int tribs[$];
+    longint start_cycle;
+    longint start_words;
+    longint start_low;
+    longint reads;
+    bit [31:0] data;
+    bit error;
+    bring_up(40.0);
+
+    // Register map errors and read-only writes
+    expect_error(1'b0, 12'h010, 3'b010);
+    expect_error(1'b0, 12'h240, 3'b010);
+    expect_error(1'b0, 12'h600, 3'b010);
+    expect_error(1'b1, 12'hFFC, 3'b010);
+    expect_error(1'b0, ADDR_ID + 12'd2, 3'b010);
+    expect_error(1'b0, ADDR_ID, 3'b001);
+    expect_error(1'b1, ADDR_LOCK_CFG, 3'b000);
+    reg_write(ADDR_ID, 32'hFFFF_FFFF);
+    expect_read(ADDR_ID, ID_EXPECTED, '1);
+    expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
+
+    configure(4, 16);
+    for (int t = 0; t < 16; t++) begin
+      start_source(t, TRAFFIC_FRAMES, 0, 0);
+      bind_trib(t, t % 8, t / 8);
+      tribs.push_back(t);
+    end
+    for (int t = 48; t < 64; t++) start_source(t, TRAFFIC_FRAMES, 0, 0);
+
+    // Port 0 oversubscribed with in_valid held high
+    auto_tribs = '{0, 8};
+    auto_mode = 1'b1;
+    #300.0;
+    for (int k = 0; k < 6; k++) begin
+      if (k % 2 == 0) check_trib_stat(k % 4 == 0 ? 0 : 8);
+      else check_trib_cnt(k % 4 == 1 ? 0 : 8);
+      check_type_err(0, 1'b0);
+    end
+    $display("slot reads with port 0 oversubscribed: longest %0.1f ns", slot_latency_max);
+    if (slot_latency_max > 1024.0 * core_period + 100.0) check_fail($sformatf("a slot read took %0.1f ns under backpressure", slot_latency_max));
+    stop_traffic();
+    wait_drained(3000.0);
+
+    // One word every cycle with no credit wait: slots must force their way in
+    auto_tribs.delete();
+    for (int i = 0; i < 64; i++) auto_tribs.push_back(i % 4 == 0 ? (i / 4) : 48 + (i % 16));
+    auto_shuffle = 1'b0;
+    pace_credits = 1'b1;
+    auto_mode = 1'b1;
+    #200.0;
+    start_cycle = core_cycle;
+    start_words = words_accepted;
+    start_low = ready_low_cycles;
+    slot_latency_max = 0;
+    reads = slot_reads;
+    check_trib_stat(1);
+    expect_read(ADDR_LOCK_CFG, reference().lock_cfg(), '1);
+    check_trib_cnt(2);
+    expect_read(ADDR_STATUS, 32'h0000_FF01, '1);
+    reads = slot_reads - reads;
+    $display("%0d words in %0d cycles with %0d slot reads; in_ready low %0d cycles; longest slot read %0.1f ns",
+             words_accepted - start_words, core_cycle - start_cycle, reads, ready_low_cycles - start_low, slot_latency_max);
+    if (slot_latency_max > 1024.0 * core_period + 100.0) check_fail($sformatf("a slot read took %0.1f ns", slot_latency_max));
+    if (real'(words_accepted - start_words) < 0.99 * real'(core_cycle - start_cycle)) check_fail("ingress fell below one word per cycle with slots waiting");
+    stop_traffic();
+    wait_drained(2000.0);
+    final_counters(tribs);
+  endtask
+
+  // One credit stall, then 200 cycles of sustained input
+  task automatic run_credit_stall();
+    int tribs[$];
+    longint falls;
+    longint first_cycle;
+    longint first_words;
+    longint start_low;
+    bring_up(40.0);
+    configure(4, 16);
+    for (int t = 0; t < 8; t++) begin
+      start_source(t, TRAFFIC_FRAMES, 0, 0);
+      bind_trib(t, t, 0);
+      tribs.push_back(t);
+    end
+    start_source(8, TRAFFIC_FRAMES, 0, 0);
+    bind_trib(8, 0, 1);
+    tribs.push_back(8);
+    for (int t = 32; t < 64; t++) start_source(t, TRAFFIC_FRAMES, 0, 0);
+    auto_tribs = tribs;
+    auto_mode = 1'b1;
+    wait_locked(tribs, 2000.0);
+    stop_traffic();
+    wait_drained(1000.0);
+
+    // Baseline latency with every port idle when its block arrives
+    latency_phase = 1;
+    latency_phase_start = $realtime;
+    for (int k = 0; k < 40; k++) begin
+      offer_queue.push_back(k % 8);
+      offer_idle(12);
+    end
+    wait_offers_done(2000.0);
+    wait_drained(1000.0);
+
+    // Stall: one word waits for a port 0 credit while words for other ports fill the skid buffer
+    latency_phase = 2;
+    falls = ready_falls;
+    for (int k = 0; k <= FIFO_DEPTH; k++) offer_queue.push_back(k % 2 == 0 ? 0 : 8);
+    for (int k = 0; k < 240; k++) begin
+      if (k % 12 < 7) offer_queue.push_back(1 + k % 12);
+      else offer_queue.push_back(32 + k % 32);
+    end
+    while (ready_falls == falls && offer_queue.size() > 200) @(posedge core_clk);
+    if (ready_falls == falls) check_fail("the burst to port 0 never waited for a credit");
+    while (in_ready !== 1'b1) @(posedge core_clk);
+
+    // Sustained input after the stall: every word goes straight in
+    @(posedge core_clk);
+    latency_phase = 3;
+    latency_phase_start = $realtime;
+    start_low = ready_low_cycles;
+    first_cycle = core_cycle;
+    first_words = words_accepted;
+    wait_offers_done(2000.0);
+    $display("after the stall: %0d words in %0d cycles, in_ready low %0d cycles",
+             words_accepted - first_words, core_cycle - first_cycle, ready_low_cycles - start_low);
+    if (ready_low_cycles != start_low) check_fail($sformatf("in_ready fell for %0d cycles during sustained input after the stall", ready_low_cycles - start_low));
+    if (words_accepted - first_words < 200) check_fail("fewer than 200 words of sustained input followed the stall");
+    wait_drained(2000.0);
+    $display("idle-port latency ingress to lane: before the stall %0.3f..%0.3f ns (%0d blocks), after it %0.3f..%0.3f ns (%0d blocks)",
+             phase_latency_min[1], phase_latency_max[1], phase_latency_count[1],
+             phase_latency_min[3], phase_latency_max[3], phase_latency_count[3]);
+    if (phase_latency_count[3] < 20) check_fail("too few blocks found their port idle after the stall");
+    if (phase_latency_max[3] > phase_latency_max[1] + 0.3) check_fail("blocks after the stall took longer than before it");
+    final_counters(tribs);
+  endtask
+
+  // Idle-only clients starting inside the zero bits of idle rows
+  task automatic run_idle_lock();
+    int starts[4] = '{20, 200, 420, 500};
+    int tribs[$];
+    bring_up(40.0);
+    configure(4, 4);
+    pace_credits = 1'b1;
+    watch_credit_waits = 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      int t;
+      t = 3 + 17 * i;
+      start_source(t, TRAFFIC_IDLE, 0, starts[i]);
+      bind_trib(t, 2 * i, i);
+      tribs.push_back(t);
+      auto_tribs.push_back(t);
+    end
+    auto_mode = 1'b1;
+    while (!all_locked(tribs) && $realtime < watchdog_limit - 2000.0) begin
+      #10.0;
+      foreach (tribs[i]) begin
+        if (all_locked('{tribs[i]}) && word_budget[tribs[i]] < 0) word_budget[tribs[i]] = 8;
+      end
+    end
+    stop_traffic();
+    watch_credit_waits = 1'b0;
+    wait_locked(tribs, 10.0);
+    wait_drained(2000.0);
+    final_counters(tribs);
+    foreach (tribs[i]) begin
+      $display("idle tributary %0d: started at bit %0d of a block, %0d words, %0d slips, %0d stale blocks",
+               tribs[i], starts[i], reference().tribs[tribs[i]].words, reference().tribs[tribs[i]].slips,
+               reference().tribs[tribs[i]].stale_blocks);
+    end
+  endtask
+
+  // Summary and verdict
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("SUMMARY %s: %0d words accepted, %0d valid lane words, %0d AHB accesses (longest %0d hclk cycles), %0d slot reads",
+             test_name, words_accepted, valid_total(), ahb_accesses, ahb_latency_max, slot_reads);
+    if (latency_max > 0) begin
+      $display("LATENCY ingress to lane: %0.3f..%0.3f ns, blocks that found their port idle %0.3f..%0.3f ns",
+               latency_min, latency_max, idle_latency_min, idle_latency_max);
+      if (paced_latency_max > 24.0) check_fail($sformatf("a block took %0.3f ns from ingress to an idle port's lanes", paced_latency_max));
+    end
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (models[h].alive()) $display("MODEL %s: matches", models[h].name);
+      else $display("MODEL %s: %s", models[h].name, models[h].first_failure());
+    end
+    if (alive_count() == 0) check_fail("the design matches no model");
+    if (failures == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Report each model variant when it stops matching
+  bit reported [HYPOTHESES];
+
+  initial begin : model_reports
+    for (int h = 0; h < HYPOTHESES; h++) reported[h] = 1'b0;
+    forever begin
+      #20.0;
+      for (int h = 0; h < HYPOTHESES; h++) begin
+        if (!reported[h] && models[h] != null && !models[h].alive()) begin
+          int p;
+          reported[h] = 1'b1;
+          $display("%0.3f ns MODEL '%s' stops matching: %s", $realtime, models[h].name, models[h].first_failure());
+          p = models[h].failed_port();
+          if (alive_count() == 0 && p >= 0) begin
+            for (int t = 0; t < 64; t++) begin
+              if (models[h].bind_enable[t] && int'(models[h].bind_port[t]) == p) $display("  %s", models[h].describe(t));
+            end
+            for (int i = 0; i < 2 && i < models[h].checkers[p].expected.size(); i++) begin
+              for (int k = 0; k < 8; k++) begin
+                $display("  expected block %0d slot %0d: %h", i, k,
+                         lane_word(models[h].checkers[p].expected[i].slots[k], models[h].checkers[p].expected[i].local_trib));
+              end
+            end
+            for (int i = 0; i < recent_words[p].size(); i++) $display("  port %0d received: %h", p, recent_words[p][i]);
+          end
+        end
+      end
+    end
+  end
+
+  initial begin : watchdog
+    forever begin
+      #100.0;
+      if (!finished && $realtime > watchdog_limit) begin
+        check_fail("watchdog: the run did not finish in time");
+        finish_run();
+      end
+      if (!finished && models[0] != null && alive_count() == 0) finish_run();
+      if (!finished && failures > 50) finish_run();
+    end
+  end
+
+  initial begin : main
+    rng = new(read_seed());
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("trace_trib=%d", trace_trib)) trace_trib = -1;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      models[h] = new($sformatf("slip taken %0d cycles after the failing word", SLIP_GAPS[h]), SLIP_GAPS[h]);
+      models[h].set_core_period(read_period());
+    end
+    for (int t = 0; t < 64; t++) begin
+      word_budget[t] = -1;
+      last_accept_cycle[t] = -1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      phase_latency_min[i] = 1.0e9;
+      phase_latency_max[i] = 0;
+      phase_latency_count[i] = 0;
+    end
+    for (int p = 0; p < 8; p++) begin
+      valid_words[p] = 0;
+      idle_words[p] = 0;
+      previous_valid[p] = 1'b0;
+      for (int l = 0; l < 4; l++) lane_change[p][l] = 0;
+    end
+    for (int s = 0; s <= 8; s++) spacing_seen[s] = 0;
+    $display("RUN %s, seed %0d, core_clk period %0.3f ns", test_name, read_seed(), read_period());
+    case (test_name)
+      "workload": begin
+        watchdog_limit = 9000.0;
+        run_workload();
+      end
+      "back_to_back": begin
+        watchdog_limit = 12000.0;
+        run_back_to_back();
+      end
+      "lock_offsets": begin
+        watchdog_limit = 12000.0;
+        run_lock_offsets();
+      end
+      "spacing": begin
+        watchdog_limit = 12000.0;
+        run_spacing();
+      end
+      "block_errors": begin
+        watchdog_limit = 12000.0;
+        run_block_errors();
+      end
+      "port_reset": begin
+        watchdog_limit = 15000.0;
+        run_port_reset();
+      end
+      "core_reset": begin
+        watchdog_limit = 12000.0;
+        run_core_reset();
+      end
+      "hclk_reset": begin
+        watchdog_limit = 9000.0;
+        run_hclk_reset();
+      end
+      "reset_all": begin
+        watchdog_limit = 9000.0;
+        run_reset_all();
+      end
+      "ahb_traffic": begin
+        watchdog_limit = 12000.0;
+        run_ahb_traffic();
+      end
+      "credit_stall": begin
+        watchdog_limit = 9000.0;
+        run_credit_stall();
+      end
+      "idle_lock": begin
+        watchdog_limit = 15000.0;
+        run_idle_lock();
+      end
+      default: check_fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
