@@ -26,6 +26,10 @@ placed eight times holds the crossbar, the checks and the elastic FIFO of each p
        hook-up and what software must do
    * - `Design review <design_review.rst>`_
      - the faults found in the plan, their fixes and the tests that cover them
+   * - `Constraints <constraints.rst>`_
+     - the derivation of every port budget, crossing bound and exception
+   * - `Protocol models <models.rst>`_
+     - the two Murphi models, what they leave out and the counterexamples they found
 
 The run records and the table of results are kept in runs/, and the tools that run each
 step are listed in tools/README.rst.
