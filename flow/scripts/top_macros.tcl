@@ -81,3 +81,25 @@ foreach inst $srams {
   incr index
 }
 puts "Placed [llength $partitions] partitions and [llength $srams] SRAMs, SRAM row ends at [format %.1f $x] um"
+
+# Dispatch region
+# The R6 bus registers sit at the middle of the spine, so that the bus reaches the farthest
+# partition in under 300 um either way. Without it the placer pulls them west towards the
+# SRAMs and the bus to u_port7 runs 550 um. The lock unit stays free: fenced by its
+# registers alone, its logic spread between the SRAMs and the fence.
+set region_width 60.0
+set middle [expr {double([$die xMin] + [$die xMax]) / 2 / $dbu}]
+set region [odb::dbRegion_create $block dispatch]
+odb::dbBox_create $region \
+  [expr {round(($middle - $region_width / 2) * $dbu)}] [expr {round($spine_bottom * $dbu)}] \
+  [expr {round(($middle + $region_width / 2) * $dbu)}] [expr {round($spine_top * $dbu)}]
+$region setRegionType INCLUSIVE
+set group [odb::dbGroup_create $region dispatch]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_dispatch.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "Dispatch region: $members registers about x = [format %.1f $middle] um"
