@@ -66,6 +66,17 @@ level alone.
      - 36,848, 5,412.4
      - `top_placement <top_placement.rst>`_
    * - top-2
+     - 60d45ea
+     - rockling_tcd
+     - placement
+     - -625.0 / met / met
+     - -6,490.7
+     - not run
+     - not run
+     - not run
+     - not recorded
+     - `top_placement <top_placement.rst>`_
+   * - top-3
      - b19afad
      - rockling_tcd
      - placement
@@ -76,7 +87,7 @@ level alone.
      - not run
      - 37,912, 5,475.8
      - `top_placement <top_placement.rst>`_
-   * - top-3
+   * - top-4
      - c29ef2e, lock fenced
      - rockling_tcd
      - placement
@@ -87,7 +98,7 @@ level alone.
      - not run
      - not recorded
      - `top_placement <top_placement.rst>`_
-   * - top-4
+   * - top-5
      - c29ef2e
      - rockling_tcd
      - placement
