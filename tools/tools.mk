@@ -69,3 +69,6 @@ $(EQUIV_PORT)/equiv.log: build/tcd_port/synth/tcd_port.v
 	cd $(EQUIV_PORT) && $(check_equivalence) job.yaml 2>&1 | tee equiv.log
 
 comma := ,
+
+# Equivalence of the placed partition
+include tools/equiv.mk
