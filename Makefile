@@ -120,3 +120,6 @@ picture_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	$(wildcard $(PORT)/views/tcd_port.lef)
+include mk/checks.mk
+include mk/ci.mk
+include model/model.mk

@@ -141,6 +141,16 @@ foreach port $ports {
 }
 set_input_delay {*}$hclk_side -max 235 [get_ports {scan_in[16]}]
 set_input_delay {*}$hclk_side -min 0 [get_ports {scan_in[16]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$core_side -max 235 $core_scan_out
+set_output_delay {*}$core_side -min 0 $core_scan_out
+foreach port $ports {
+    set port_side [at_mean_arrival port_clk$port]
+    set_output_delay {*}$port_side -max 235 [get_ports scan_out[[expr {8 + $port}]]]
+    set_output_delay {*}$port_side -min 0 [get_ports scan_out[[expr {8 + $port}]]]
+}
+set_output_delay {*}$hclk_side -max 235 [get_ports {scan_out[16]}]
+set_output_delay {*}$hclk_side -min 0 [get_ports {scan_out[16]}]
 # A scan output carries data only in shift mode, where the shift constraints time it at 10 ns.
 # Here it follows the last flop of a chain, up to 600 um away in a partition, and nothing reads it.
 set_false_path -to [get_ports scan_out[*]]
