@@ -61,8 +61,9 @@ reaches are running. The pins can be released in any order.
 * core_rst_n also resets the hclk side of the handshake and each partition's port side.
   After it rises, the block runs a 64-cycle initialization sweep and answers every AHB
   transfer with ERROR until the sweep has ended, about 75 core cycles later.
-* After hrst_n rises, the block answers ERROR to any transfer in the first four hclk
-  cycles, so the fabric should wait that long before its first access.
+* The fabric can start its first transfer in the first hclk cycle after hrst_n rises.
+  The block holds it with wait states until its AHB slave has left reset, so that
+  access ends about 22 ns (eleven hclk cycles) after the rise.
 * A port reset alone restarts one port while the other seven run on. An hclk reset
   alone leaves the traffic and the configuration as they were.
 

@@ -456,9 +456,14 @@ served like NONSEQ ones, and IDLE and BUSY transfers get a zero-wait OKAY.
 * Writes to RO and RC registers are ignored and get OKAY. Reserved bits read as 0 and
   writes to them are ignored.
 * ahb_hrdata is valid in the last cycle of an OKAY read.
-* While hrst_n is low, ahb_hreadyout is high and ahb_hresp is 0. The slave serves
-  transfers from the fifth hclk edge after hrst_n rises, and a transfer sampled before
-  then gets ERROR.
+* While hrst_n is low, ahb_hreadyout is high and ahb_hresp is 0. The slave leaves its
+  own reset at the fifth hclk edge after hrst_n rises. A transfer sampled at one of the
+  first four edges is held with wait states until then and is served normally after it.
+  For example, an ID read sampled at the second edge ends at the eleventh, three cycles
+  later than the same read outside reset.
+* A transfer sampled while hrst_n is still low, which AHB-Lite does not allow, is held
+  the same way for five cycles. If the slave is still in reset after them, the transfer
+  ends with OKAY and has no effect.
 
 Register map
 ~~~~~~~~~~~~

@@ -4,7 +4,8 @@
 // with the address, direction and write data held behind it. It inserts wait states until the
 // acknowledge toggle comes back, then ends the data phase with OKAY and the held read data, or
 // with the two-cycle ERROR response. We answer size and alignment faults here, and every
-// transfer that is sampled while the core or this side is in reset.
+// transfer that is sampled while the core is in reset. A transfer sampled in the tail of our own
+// reset is parked with wait states and starts as soon as that reset ends.
 module tcd_ctrl_ahb (
   input  logic        hclk,
   input  logic        hclk_reset_n,
@@ -32,12 +33,20 @@ module tcd_ctrl_ahb (
   logic core_reachable;
   logic sample;
   logic size_ok;
+  logic accept;
+  logic hold;
+  logic launch;
+  logic launch_ok;
   logic start;
   logic reject;
   logic abort;
   logic answered;
   logic capture;
   logic waiting;
+  logic parked;
+  logic parked_size_ok;
+  logic [4:0] settling;
+  logic parked_open;
   logic error_first;
   logic error_last;
 
@@ -52,17 +61,36 @@ module tcd_ctrl_ahb (
   assign core_reachable = hclk_reset_n & core_reset_hclk_n;
   assign sample = ahb_hsel & ahb_htrans_active & ahb_hready;
   assign size_ok = (ahb_hsize == 3'b010) & (ahb_haddr[1:0] == 2'b00);
-  assign start = sample & size_ok & core_reachable;
-  assign reject = sample & ~(size_ok & core_reachable);
+  assign accept = sample & size_ok & core_reachable;
+  assign hold = sample & ~hclk_reset_n;
+
+  // Parked transfer
+  // Our reset releases four or five edges after the pin, so a transfer sampled just after
+  // hrst_n rises cannot yet be told from one sampled while it is still low. We hold HREADYOUT
+  // low for five cycles, which covers the release with an edge to spare, and start the transfer
+  // once our reset has ended. A transfer that still finds us in reset then is dropped with OKAY,
+  // like one in flight at the assertion.
+  assign parked_open = parked & ((settling != 5'd0) | hclk_reset_n);
+  assign launch = parked & hclk_reset_n;
+  assign launch_ok = parked_size_ok & core_reset_hclk_n;
+
+  always_ff @(posedge hclk) begin
+    settling <= {settling[3:0], hold};
+    parked <= hold | (parked_open & ~launch);
+    if (hold) begin
+      parked_size_ok <= size_ok;
+    end
+  end
 
   // Data phase end
+  assign start = accept | (launch & launch_ok);
+  assign reject = (sample & hclk_reset_n & ~(size_ok & core_reset_hclk_n)) | (launch & ~launch_ok);
   assign abort = (capture | waiting) & hclk_reset_n & ~core_reset_hclk_n;
   assign answered = waiting & core_reachable & (acknowledge_sync == request);
 
   // Transfer state
   // The resets reach these flops through core_reachable. During our own reset a transfer in
-  // flight is dropped with HREADYOUT high, as the bus expects, but a transfer sampled in the
-  // release tail still gets ERROR, so none passes unanswered.
+  // flight is dropped with HREADYOUT high, as the bus expects.
   always_ff @(posedge hclk) begin
     capture <= start;
     waiting <= (capture | waiting) & core_reachable & ~answered;
@@ -80,8 +108,10 @@ module tcd_ctrl_ahb (
   end
 
   // Held request
+  // A parked transfer loads these while the request toggle is held clear. The core side leaves
+  // the same reset with its acknowledge clear, so it reads them only after our next toggle.
   always_ff @(posedge hclk) begin
-    if (start) begin
+    if (accept | hold) begin
       request_address <= ahb_haddr[11:2];
       request_write <= ahb_hwrite;
     end
@@ -101,7 +131,7 @@ module tcd_ctrl_ahb (
     end
   end
 
-  assign ahb_hreadyout = ~(capture | waiting | error_first);
+  assign ahb_hreadyout = ~(capture | waiting | parked_open | error_first);
   assign ahb_hresp = error_first | error_last;
 
 endmodule
