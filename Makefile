@@ -25,7 +25,8 @@ func_sdc = constraints/$(1).func.sdc
 synth-port: $(PORT)/synth/tcd_port.v
 floorplan-port: $(PORT)/layout/2_floorplan.def
 place-port: $(PORT)/layout/3_place.def
-views-port: $(PORT)/views/tcd_port.lef $(PORT)/views/tcd_port_slow.lib $(PORT)/views/tcd_port_fast.lib
+views-port: $(PORT)/views/tcd_port.lef $(PORT)/views/tcd_port_slow.lib $(PORT)/views/tcd_port_fast.lib \
+	$(PORT)/views/tcd_port_typical.lib
 synth-top: $(TOP)/synth/rockling_tcd.v
 floorplan-top: $(TOP)/layout/2_floorplan.def
 place-top: $(TOP)/layout/3_place.def

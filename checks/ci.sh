@@ -36,7 +36,7 @@ step port_equivalence make equiv-placed-port
 # Early sign-off of both levels
 step port_early signoff run signoff/tcd_port.toml --early build/tcd_port/layout/3_place.def \
   --out build/ci/signoff_port_early
-step top_synthesis make synth-top
+step top_synthesis make views-port synth-top
 step top_early signoff run signoff/rockling_tcd.toml --early build/rockling_tcd/synth/rockling_tcd.v \
   --out build/ci/signoff_top_early
 

@@ -35,6 +35,9 @@ report routing_layer [expr {[info exists max_layer] && $max_layer eq $expected_l
 set top_number [[[ord::get_db_tech] findLayer $expected_layer] getRoutingLevel]
 set high_pins 0
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_number} {
@@ -43,7 +46,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-report pin_layers [expr {$high_pins == 0}] "$high_pins pins above $expected_layer"
+report pin_layers [expr {$high_pins == 0}] "$high_pins signal pins above $expected_layer"
 
 # Pin sides
 proc pin_side {bterm} {

@@ -92,8 +92,17 @@ foreach port [all_outputs] {
     lappend endpoints $name
   }
 }
+# Outputs that the level's constraints leave untimed on purpose, with a false path and a
+# written reason, are named by the caller (PLACED_UNTIMED, glob patterns)
+set untimed [expr {[info exists ::env(PLACED_UNTIMED)] ? $::env(PLACED_UNTIMED) : {}}]
 foreach item $endpoints {
-  if {$item ni $clock_sources && ![has_slack $item]} {
+  set excused 0
+  foreach pattern $untimed {
+    if {[string match $pattern $item]} {
+      set excused 1
+    }
+  }
+  if {$item ni $clock_sources && !$excused && ![has_slack $item]} {
     fail unconstrained_endpoint $item
   }
 }

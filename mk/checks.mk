@@ -21,9 +21,10 @@ check-placed-port: $(PORT)/layout/3_place.odb
 	$(call check_placed,tcd_port,$(slow_libs),$(cell_lefs),$(call func_sdc,tcd_port)) 2>&1 \
 		| tee $(PORT)/checks/placed.log; test $${PIPESTATUS[0]} -eq 0
 
+# The top's scan outputs are false paths in func, where they carry no data (see its SDC)
 check-placed-top: $(TOP)/layout/3_place.odb $(PORT)/views/tcd_port_slow.lib $(PORT)/views/tcd_port.lef
 	mkdir -p $(TOP)/checks
-	$(call check_placed,rockling_tcd,$(slow_libs) $(platform_dir)/lib/NLDM/fakeregfile_64x64.lib \
+	PLACED_UNTIMED="scan_out*" $(call check_placed,rockling_tcd,$(slow_libs) $(platform_dir)/lib/NLDM/fakeregfile_64x64.lib \
 		$(PORT)/views/tcd_port_slow.lib,$(cell_lefs) $(platform_dir)/lef/fakeregfile_64x64.lef \
 		$(PORT)/views/tcd_port.lef,$(call func_sdc,rockling_tcd)) 2>&1 \
 		| tee $(TOP)/checks/placed.log; test $${PIPESTATUS[0]} -eq 0

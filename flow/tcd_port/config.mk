@@ -10,6 +10,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The top's sign-off also times a typical corner, so the views include one
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # Flops stay LVT, like the clock buffers below. DFFHQx4 and DFFLQx4 have no scan twin. The
 # platform sets this list after us, hence the override.
