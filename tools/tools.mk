@@ -72,3 +72,4 @@ comma := ,
 
 # Equivalence of the placed partition
 include tools/equiv.mk
+include tools/scan.mk
