@@ -124,3 +124,4 @@ picture_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 include mk/checks.mk
 include mk/ci.mk
 include model/model.mk
+include mk/scan.mk
