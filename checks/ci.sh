@@ -32,6 +32,7 @@ step port_placed_checks make check-placed-port
 step port_floorplan make check-floorplan-port
 step check_faults make test-checks test-floorplan-check
 step port_equivalence make equiv-placed-port
+step port_scan make check-scan-port test-scan-check
 
 # Early sign-off of both levels
 step port_early signoff run signoff/tcd_port.toml --early build/tcd_port/layout/3_place.def \
