@@ -23,8 +23,8 @@ step() {
 }
 
 # Specification, testbench and mutants on the RTL
-step top_bench signoff run signoff/rockling_tcd.toml --only lock,design,bench --out build/ci/signoff_top
-step port_bench signoff run signoff/tcd_port.toml --only lock,design,bench --out build/ci/signoff_port
+step top_bench signoff run -j 4 signoff/rockling_tcd.toml --only lock,design,bench,mutants --out build/ci/signoff_top
+step port_bench signoff run -j 4 signoff/tcd_port.toml --only lock,design,bench,mutants --out build/ci/signoff_port
 
 # Partition through placement, with its own checks
 step port_place make place-port
@@ -35,10 +35,10 @@ step port_equivalence make equiv-placed-port
 step port_scan make check-scan-port test-scan-check
 
 # Early sign-off of both levels
-step port_early signoff run signoff/tcd_port.toml --early build/tcd_port/layout/3_place.def \
+step port_early signoff run -j 4 signoff/tcd_port.toml --early build/tcd_port/layout/3_place.def \
   --out build/ci/signoff_port_early
 step top_synthesis make views-port synth-top
-step top_early signoff run signoff/rockling_tcd.toml --early build/rockling_tcd/synth/rockling_tcd.v \
+step top_early signoff run -j 4 signoff/rockling_tcd.toml --early build/rockling_tcd/synth/rockling_tcd.v \
   --out build/ci/signoff_top_early
 
 if [ "$failed" -gt 0 ]; then

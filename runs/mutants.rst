@@ -1,0 +1,44 @@
+Mutants
+=======
+
+The sign-off command's mutant check was run on both levels with the twelve testbench
+runs, once every run passed (``signoff run ... --only lock,design,bench,mutants -j 4``).
+The partition draws its mutants from its own RTL and is tested where it stands, in the
+top's testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 85% of 30)
+     - control logic (bar 70% of 20)
+     - time
+   * - tcd_port
+     - passed
+     - passed
+     - 245 s
+   * - rockling_tcd
+     - 21 of 30 (70%), open
+     - passed
+     - 922 s
+
+Survivors at the top, from ``build/signoff/.../mutants/mutants.csv``::
+
+    3   rtl/tcd_pkg.sv:101: the case match for 'CLASS_D: next = ORDER_INSIDE;' stuck at 1 (u_port0.u_check.tail_state)
+    4   rtl/tcd_ctrl_bind.sv:36: bit 0 of a constant inverted in 'if (!core_reset_n) begin' (g_entry[35].entry_port)
+    14  rtl/tcd_port_link.sv:74: bit 4 of 'low_cycles + 5'd1' inverted (u_port7.u_link.low_cycles)
+    17  rtl/tcd_ctrl_counter.sv:15: count[18] stuck at 0 (g_port[7].u_type_errors)
+    18  rtl/tcd_reset_sync.sv:28: test_mode stuck at 0 (u_port3.u_link.u_port_reset_port)
+    19  rtl/tcd_ctx_ram.sv:12: clock inverted at pin wclk of u_ctx_ram0.u_macro
+    23  rtl/tcd_port_rebuild.sv:81: u_port7.u_rebuild.g_position[0].match[1] stuck at 0
+    27  rtl/tcd_pkg.sv:93: bit 0 of the value after 'CLASS_S: next = ORDER_INSIDE;' inverted (u_port7.u_check.tail_error)
+    28  rtl/tcd_pkg.sv:109: bit 1 of a constant inverted in 'CLASS_S: next = ORDER_INSIDE;' (u_port7.u_check.tail_state)
+
+Survivors at the partition: the order rule's start class in P2 and P3 (two draws), the
+port_up rise conditions (three draws: the FIFO-empty term, the 16-cycle term and the
+port-side release synchronizer). Most of them point at the same gaps: the order check
+inside a frame is not exercised at the partition's outputs, the exact rise of port_up is
+not observed, the binding table's reset values are not read back, and a write on the
+wrong edge of the context RAM clock does not change what the bench sees. These need
+better tests, which is the next work on the testbench. A 32-bit counter's bit 18 and the
+test-mode reset bypass cannot be reached by a short functional run.
