@@ -125,3 +125,4 @@ include mk/checks.mk
 include mk/ci.mk
 include model/model.mk
 include mk/scan.mk
+include mk/layout_late.mk

@@ -37,9 +37,23 @@ export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/post_cts.tcl
-# Hold repair keeps 10 ps in hand, since flat timing across both levels reads hold inside
-# a partition some 5 ps worse than the partition alone.
-export HOLD_SLACK_MARGIN = 10
+# The core chain is walked leaf by leaf after the tree, since its FIFO neighbours sit under
+# different entry clock gates. The port chain meets hold as stitched and drives the lane
+# pins, so it stays.
+export SCAN_REORDER = scan_in[0]
+# The lane clock's inverters, XNOR and port buffer go to SLVT. Repair sizes the lane data
+# path but never this clock path, which otherwise arrives 60 to 110 ps late on its data at
+# the slow corner.
+export FORWARDED_CLOCK_VT = SL
+# Hold repair keeps 5 ps in hand, since flat timing across both levels reads hold inside a
+# partition some 5 ps worse than the partition alone.
+export HOLD_SLACK_MARGIN = 5
+
+# Routing
+# Repair after global routing keeps 10 ps of setup in hand, since sign-off read the lane
+# outputs 9 ps worse than the global routes did. It is set for this step alone, because
+# the floorplan step repairs setup with the same setting.
+do-5_1_grt: export SETUP_SLACK_MARGIN = 10
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*

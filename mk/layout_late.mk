@@ -1,0 +1,54 @@
+# Clock tree, routing and finishing of the port partition
+
+.PHONY: cts-port grt-port route-port final-port pictures-port-late
+
+cts-port: $(PORT)/layout/4_cts.odb
+grt-port: $(PORT)/layout/5_1_grt.odb $(PORT)/reports/5_1_grt_timing.txt
+route-port: $(PORT)/layout/5_route.odb
+final-port: $(PORT)/layout/final.def $(PORT)/layout/final.gds $(PORT)/reports/6_final_timing.txt
+pictures-port-late: build/pictures/tcd_port_grt.png build/pictures/tcd_port_final.png
+
+# Clock tree
+$(eval $(call stage,tcd_port,4_1_cts,3_place.odb,\
+	$(SCRIPTS)/post_cts.tcl $(SCRIPTS)/scan_reorder.tcl $(call func_sdc,tcd_port)))
+$(eval $(call stage,tcd_port,4_cts,4_1_cts.odb))
+
+# Global and detailed routing
+$(eval $(call stage,tcd_port,5_1_grt,4_cts.odb))
+$(eval $(call stage,tcd_port,5_2_route,5_1_grt.odb))
+$(eval $(call stage,tcd_port,5_3_fillcell,5_2_route.odb))
+$(eval $(call stage,tcd_port,5_route,5_3_fillcell.odb,,do-5_route.sdc))
+
+# Finishing
+# The final report step writes the database and DEF of 6_final itself.
+$(eval $(call stage,tcd_port,6_1_fill,5_route.odb,,do-6_1_fill.sdc))
+
+$(PORT)/layout/6_final.odb $(PORT)/layout/6_final.def &: $(PORT)/layout/6_1_fill.odb
+	$(call layout_flow,tcd_port,do-6_final.sdc do-6_report)
+
+$(PORT)/layout/6_final.gds: $(PORT)/layout/6_final.def
+	$(call layout_flow,tcd_port,do-gds)
+
+# Sign-off reads the final stage under its own names
+$(PORT)/layout/final.def: $(PORT)/layout/6_final.def
+	cp $< $@
+
+$(PORT)/layout/final.gds: $(PORT)/layout/6_final.gds
+	cp $< $@
+
+# Timing, clocks and congestion at a routing stage, both corners
+$(PORT)/reports/%_timing.txt: $(PORT)/layout/%.odb $(SCRIPTS)/report_routed.tcl
+	mkdir -p $(@D)
+	$(call layout_flow,tcd_port,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
+		RUN_LOG_NAME_STEM=$*_timing REPORT_STAGE=$*) > $@
+
+# Pictures of the late stages
+build/pictures/tcd_port_grt.png: $(PORT)/layout/5_1_grt.def $(SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(picture_lefs)" \
+		$(PICTURE_TOOL) $(SCRIPTS)/picture.tcl 2>&1 | tee $(@D)/tcd_port_grt.log
+
+build/pictures/tcd_port_final.png: $(PORT)/layout/6_final.def $(SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(picture_lefs)" \
+		$(PICTURE_TOOL) $(SCRIPTS)/picture.tcl 2>&1 | tee $(@D)/tcd_port_final.log
