@@ -2,10 +2,11 @@ Runs
 ====
 
 Every run that decided something, newest last. Slack is at the slow corner with 5% OCV
-and the specification's uncertainty, with ideal clocks, before any timing repair (the
-flow repairs timing only after the clock tree). Hold, overflow and DRC need the clock
-tree and routing, which no run has reached yet. Area is the standard-cell area of the
-level alone.
+and the specification's uncertainty. Placement runs have ideal clocks and no timing
+repair (the flow repairs timing only after the clock tree); the port-route runs give
+slack at global route with propagated clocks and hold at the fast corner. DRC is the
+router's own count, since no run of the kit's deck has been made yet. Area is the
+standard-cell area of the level alone.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +110,36 @@ level alone.
      - not run
      - 37,943, 5,470.4
      - `top_placement <top_placement.rst>`_
+   * - port-route-1
+     - 5a2c79b with a 5 ps hold margin
+     - tcd_port
+     - detailed route
+     - +7.9 / met / none
+     - 0
+     - +10.3 fast
+     - 0
+     - 0 (router)
+     - 28,548, not recorded
+     - `port_route <port_route.rst>`_
+   * - port-route-2
+     - as port-route-1, 10 ps setup margin
+     - tcd_port
+     - global route
+     - +7.7 / met / none
+     - 0
+     - +10.2 fast
+     - 0
+     - not run
+     - 28,553, not recorded
+     - `port_route <port_route.rst>`_
+   * - port-route-3
+     - 68e08f5
+     - tcd_port
+     - GDS
+     - +23.5 / met / none
+     - 0
+     - +9.2 fast
+     - 0
+     - 0 (router)
+     - 28,672, 6,294.0
+     - `port_route <port_route.rst>`_
