@@ -374,8 +374,10 @@ is 0 otherwise. The top adds it to TYPE_ERR[N].
 port_up falls on the next core_clk edge after the partition sees either of its resets
 through its synchronizers. It rises only when the partition's core side is out of
 reset, the release of its port side has been seen, its FIFO is empty, and port_up has
-been low for at least 16 core cycles. While port_up is low the partition discards
-every block with bus_valid high.
+been low for at least 16 core cycles. The 16 cycles are counted from the cycle in which
+the partition's core side leaves reset, so port_up rises at the earliest on the 17th core
+edge after that release. While port_up is low the partition discards every block with
+bus_valid high.
 
 The top keeps a credit count for each port, from 0 to FIFO_DEPTH, with these rules.
 

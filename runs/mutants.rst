@@ -13,14 +13,22 @@ top's testbench.
      - all modules (bar 85% of 30)
      - control logic (bar 70% of 20)
      - time
-   * - tcd_port
-     - passed
-     - passed
+   * - tcd_port, first
+     - 29 of 30
+     - 16 of 20
      - 245 s
-   * - rockling_tcd
+   * - rockling_tcd, first
      - 21 of 30 (70%), open
-     - passed
+     - 17 of 20
      - 922 s
+   * - rockling_tcd, better tests
+     - 26 of 30 (86.7%)
+     - 20 of 20
+     - about 600 s
+   * - tcd_port, better tests
+     - 30 of 30
+     - 18 of 20
+     - a sweep of our own over the same mutant netlist, not the sign-off check
 
 Survivors at the top, from ``build/signoff/.../mutants/mutants.csv``::
 
@@ -39,6 +47,25 @@ port_up rise conditions (three draws: the FIFO-empty term, the 16-cycle term and
 port-side release synchronizer). Most of them point at the same gaps: the order check
 inside a frame is not exercised at the partition's outputs, the exact rise of port_up is
 not observed, the binding table's reset values are not read back, and a write on the
-wrong edge of the context RAM clock does not change what the bench sees. These need
-better tests, which is the next work on the testbench. A 32-bit counter's bit 18 and the
-test-mode reset bypass cannot be reached by a short functional run.
+wrong edge of the context RAM clock does not change what the bench sees. The testbench then gained five tests, in the same twelve runs: the order check inside a
+frame (24 blocks of mixed class on every locked tributary, so that every slot meets every
+class in every order state), a read of all 64 BIND entries after a core reset, an AHB read
+that meets a core reset, the exact first cycle in which a port takes blocks again after a
+port reset (edge 22 after release on all eight ports), and port resets in test mode. The
+top's draw then caught 26 of 30 and 20 of 20.
+
+Four survivors are left at the top and two at the partition. Each has a reason why no
+short test reaches it:
+
+* 14: the inverted bit still takes ``low_cycles`` to 16 after exactly 16 steps, so port_up
+  rises on the same edge.
+* 17: bit 18 of a 32-bit TYPE_ERR counter matters only after 262,144 error blocks on one
+  port, about 0.3 ms of traffic.
+* 19: a write on the falling edge changes only a read of the same tributary one cycle
+  later, which the aligner always takes from its residue bypass.
+* 23: row 1 can name position 0 only with a POS that breaks the chain rule, and such a
+  block becomes eight error blocks anyway.
+* Partition 96 and 106: at the specified clock rates the port side leaves reset about
+  11 core cycles after release and the FIFO is always empty after a flush, so the 16-cycle
+  count alone decides when port_up rises. Only a stopped port clock, which the
+  specification does not cover, would show either.

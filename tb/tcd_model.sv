@@ -9,6 +9,10 @@ package tcd_model;
   localparam bit [65:0] ERROR_SLOT = {2'b10, 8'h1E, {8{7'h1E}}};
   localparam int HISTORY_LIMIT = 4096;
 
+  // A partition leaves reset on the fifth core edge after its pin rises and then keeps port_up
+  // low for 16 cycles, so the top can send nothing from words accepted up to this edge
+  localparam int PORT_UP_EDGES = 21;
+
   typedef enum int {
     ORDER_UNKNOWN,
     ORDER_OUTSIDE,
@@ -139,9 +143,30 @@ package tcd_model;
   class port_model;
     order_t state[8];
     longint type_errors;
+    bit order_seen[8][3][4];
 
     function new();
       reset();
+      foreach (order_seen[p, s, k]) order_seen[p][s][k] = 1'b0;
+    endfunction
+
+    // Order steps taken so far, by position, state and block class (96 in all)
+    function int order_cases();
+      int count;
+      count = 0;
+      foreach (order_seen[p, s, k]) count += int'(order_seen[p][s][k]);
+      return count;
+    endfunction
+
+    function string order_gaps();
+      string state_names[3] = '{"unknown", "outside", "inside"};
+      string kind_names[4] = '{"D", "S", "T", "C"};
+      string text;
+      text = "";
+      foreach (order_seen[p, s, k]) begin
+        if (!order_seen[p][s][k]) text = {text, $sformatf(" %0d/%s/%s", p, state_names[s], kind_names[k])};
+      end
+      return text;
     endfunction
 
     function void reset();
@@ -162,6 +187,7 @@ package tcd_model;
       end
       rebuild(block, rows, entry.slots);
       for (int p = 0; p < 8; p++) begin
+        order_seen[p][int'(state[local_trib])][int'(slot_kind(entry.slots[p]))] = 1'b1;
         if (order_error(state[local_trib], slot_kind(entry.slots[p]))) begin
           entry.slots[p] = ERROR_SLOT;
           type_errors++;
@@ -185,6 +211,7 @@ package tcd_model;
     longint gap_blocks;
     longint gaps;
     longint flushed_blocks;
+    real first_after_release;
     bit failed;
     string failure;
 
@@ -200,6 +227,7 @@ package tcd_model;
       gap_blocks = 0;
       gaps = 0;
       flushed_blocks = 0;
+      first_after_release = 0;
       failed = 1'b0;
       failure = "";
     endfunction
@@ -232,11 +260,6 @@ package tcd_model;
         if (slot != 0 || !word_matches(expected[0], 0, word)) begin
           for (int j = 1; j < expected.size(); j++) begin
             if (word_matches(expected[j], 0, word)) begin
-              if (expected[j].accept_time < release_time - 8.0 * core_period) begin
-                fail($sformatf("block of tributary %0d accepted at %0.3f ns left after a port reset released at %0.3f ns",
-                               expected[j].trib, expected[j].accept_time, release_time));
-                return;
-              end
               gap_blocks += longint'(j);
               gaps++;
               repeat (j) void'(expected.pop_front());
@@ -249,6 +272,12 @@ package tcd_model;
           fail($sformatf("lane word %h at %0.3f ns is no block left after the port reset", word, now));
           return;
         end
+        if (expected[0].accept_time < up_time()) begin
+          fail($sformatf("block of tributary %0d accepted %0.1f core cycles after a port reset release left the port",
+                         expected[0].trib, (expected[0].accept_time - release_time) / core_period));
+          return;
+        end
+        first_after_release = (expected[0].accept_time - release_time) / core_period;
       end
 
       if (word_matches(expected[0], slot, word)) begin
@@ -260,6 +289,12 @@ package tcd_model;
       fail($sformatf("lane word %h at %0.3f ns, expected %h (tributary %0d, block word %0d, slot %0d, %0d blocks queued)",
                      word, now, lane_word(expected[0].slots[slot], expected[0].local_trib),
                      expected[0].trib, expected[0].word_index, slot, expected.size()));
+    endfunction
+
+    // Earliest acceptance time of a word whose block may follow a port reset. The 10 ps margin
+    // covers a release that falls on a core edge.
+    function realtime up_time();
+      return release_time + real'(PORT_UP_EDGES) * core_period - 0.01;
     endfunction
 
     function void accept_slot();
@@ -285,7 +320,7 @@ package tcd_model;
     // Blocks of a reset still queued when no later block arrived count as missing
     function void settle();
       if (resets_pending == 0) return;
-      while (expected.size() != 0 && expected[0].accept_time < release_time - 8.0 * core_period) begin
+      while (expected.size() != 0 && expected[0].accept_time < up_time()) begin
         void'(expected.pop_front());
         gap_blocks++;
         slot = 0;

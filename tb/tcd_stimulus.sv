@@ -49,6 +49,42 @@ package tcd_stimulus;
     FAULT_T_OUTSIDE
   } fault_t;
 
+  // Order state that a decoder holds between 66-bit blocks
+  typedef enum int {
+    FRAME_UNKNOWN,
+    FRAME_OUTSIDE,
+    FRAME_INSIDE
+  } frame_state_t;
+
+  // Order class of a 66-bit block: 0 data, 1 start, 2 terminate, 3 other control
+  function automatic int block_class(bit [65:0] block);
+    if (block[65:64] != 2'b10) return 0;
+    if (block[63:56] inside {8'h33, 8'h66, 8'h78}) return 1;
+    if (block[63:56] inside {8'h87, 8'h99, 8'hAA, 8'hB4, 8'hCC, 8'hD2, 8'hE1, 8'hFF}) return 2;
+    return 3;
+  endfunction
+
+  // One step of the order rule, with an error leaving the state unknown
+  function automatic frame_state_t frame_next(frame_state_t state, int kind);
+    case (state)
+      FRAME_OUTSIDE: begin
+        if (kind == 1) return FRAME_INSIDE;
+        if (kind == 3) return FRAME_OUTSIDE;
+        return FRAME_UNKNOWN;
+      end
+      FRAME_INSIDE: begin
+        if (kind == 0) return FRAME_INSIDE;
+        if (kind == 2) return FRAME_OUTSIDE;
+        return FRAME_UNKNOWN;
+      end
+      default: begin
+        if (kind == 0) return FRAME_UNKNOWN;
+        if (kind == 1) return FRAME_INSIDE;
+        return FRAME_OUTSIDE;
+      end
+    endcase
+  endfunction
+
   // CB_TYPE code of a 64B/66B block type field
   function automatic bit [3:0] type_code(bit [7:0] block_type);
     case (block_type)
@@ -82,6 +118,9 @@ package tcd_stimulus;
     int count;
     int skip;
     fault_t faults[$];
+    int mixed_left;
+    int mixed_uses[8][3][4];
+    frame_state_t frame;
     int true_offset;
     bit dense_ones;
     longint blocks_made;
@@ -98,6 +137,9 @@ package tcd_stimulus;
       count = 0;
       skip = skip_bits;
       dense_ones = 1'b0;
+      mixed_left = 0;
+      foreach (mixed_uses[p, state, kind]) mixed_uses[p][state][kind] = 0;
+      frame = FRAME_UNKNOWN;
       blocks_made = 0;
       words_made = 0;
       faults_made = 0;
@@ -194,6 +236,51 @@ package tcd_stimulus;
       end else begin
         for (int p = 0; p < 8; p++) group[p] = frame_block(outside[p]);
       end
+    endfunction
+
+    // Eight blocks of mixed class, which nearly always break the order rule somewhere. Each slot
+    // takes the class least used so far at its position and order state, looking one slot
+    // ahead, so that a few dozen blocks meet every step of the rule.
+    function void mixed_group(output bit [65:0] group[8]);
+      frame_state_t state;
+      state = frame;
+      for (int p = 0; p < 8; p++) begin
+        int best;
+        int best_score;
+        int first;
+        best = 0;
+        best_score = 1 << 30;
+        first = rng.below(4);
+        for (int i = 0; i < 4; i++) begin
+          int kind;
+          int score;
+          frame_state_t after;
+          kind = (first + i) % 4;
+          after = frame_next(state, kind);
+          score = 4 * mixed_uses[p][state][kind] + least_use((p + 1) % 8, after);
+          if (score < best_score) begin
+            best = kind;
+            best_score = score;
+          end
+        end
+        mixed_uses[p][state][best]++;
+        case (best)
+          0: group[p] = data_block();
+          1: group[p] = control_block(start_type());
+          2: group[p] = control_block(terminate_type());
+          default: group[p] = control_block(idle_type());
+        endcase
+        state = frame_next(state, best);
+      end
+    endfunction
+
+    function int least_use(int p, frame_state_t state);
+      int lowest;
+      lowest = mixed_uses[p][state][0];
+      for (int kind = 1; kind < 4; kind++) begin
+        if (mixed_uses[p][state][kind] < lowest) lowest = mixed_uses[p][state][kind];
+      end
+      return lowest;
     endfunction
 
     // Pack eight 66-bit blocks into one 513-bit block
@@ -294,13 +381,22 @@ package tcd_stimulus;
       bit outside[8];
       bit [512:0] block;
       bit want_idle;
+      bit mixed;
+      bit chain_broken;
       int rows;
       want_idle = (faults.size() != 0 && faults[0] == FAULT_NO_LAST);
-      client_group(group, outside, want_idle);
-      if (faults.size() != 0 && faults[0] inside {FAULT_D_OUTSIDE, FAULT_T_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE}) begin
-        if (order_fault(faults[0], group, outside)) begin
-          void'(faults.pop_front());
-          faults_made++;
+      mixed = (mixed_left > 0 && blocks_made % 8 < 2);
+      chain_broken = 1'b0;
+      if (mixed) begin
+        mixed_group(group);
+        mixed_left--;
+      end else begin
+        client_group(group, outside, want_idle);
+        if (faults.size() != 0 && faults[0] inside {FAULT_D_OUTSIDE, FAULT_T_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE}) begin
+          if (order_fault(faults[0], group, outside)) begin
+            void'(faults.pop_front());
+            faults_made++;
+          end
         end
       end
       block = pack(group);
@@ -308,11 +404,24 @@ package tcd_stimulus;
       for (int p = 0; p < 8; p++) begin
         if (group[p][65:64] == 2'b10) rows++;
       end
-      if (faults.size() != 0 && faults[0] inside {FAULT_DUP_POS, FAULT_FALL_POS, FAULT_NO_LAST, FAULT_ZERO_TYPE}) begin
+      if (!mixed && faults.size() != 0 && faults[0] inside {FAULT_DUP_POS, FAULT_FALL_POS, FAULT_NO_LAST, FAULT_ZERO_TYPE}) begin
         if (chain_fault(faults[0], block, rows)) begin
           void'(faults.pop_front());
           faults_made++;
+          chain_broken = 1'b1;
         end
+      end
+
+      // Follow the decoder's order state, and carry on from it after a mixed block
+      if (chain_broken) begin
+        frame = FRAME_UNKNOWN;
+      end else begin
+        for (int p = 0; p < 8; p++) frame = frame_next(frame, block_class(group[p]));
+      end
+      if (mixed) begin
+        in_frame = (frame == FRAME_INSIDE);
+        data_left = rng.below(41);
+        idle_left = rng.below(4);
       end
       blocks_made++;
       return block;

@@ -1153,7 +1153,7 @@ module tcd_tb;
       #20.0;
       pending = 1'b0;
       foreach (tribs[i]) begin
-        if (sources[tribs[i]].faults.size() != 0) pending = 1'b1;
+        if (sources[tribs[i]].faults.size() != 0 || sources[tribs[i]].mixed_left != 0) pending = 1'b1;
       end
     end while (pending && $realtime < deadline);
   endtask
@@ -1187,6 +1187,27 @@ module tcd_tb;
     final_counters(tribs);
     foreach (tribs[i]) begin
       if (sources[tribs[i]].faults.size() != 0) check_fail($sformatf("faults of tributary %0d were not all sent", tribs[i]));
+    end
+
+    // Blocks of mixed class on every port, two in every eight, so that each slot position meets
+    // every class in every order state. The unlock count is at its top so that the
+    // tributaries stay locked and the partitions see all of these blocks.
+    configure(3, 31);
+    foreach (tribs[i]) sources[tribs[i]].mixed_left = 24;
+    auto_mode = 1'b1;
+    wait_faults_sent(tribs, 4000.0);
+    #100.0;
+    stop_traffic();
+    wait_drained(2000.0);
+    final_counters(tribs);
+    for (int p = 0; p < 8; p++) begin
+      int cases;
+      cases = reference().ports[p].order_cases();
+      $display("port %0d: %0d type errors, %0d of 96 order steps", p, reference().ports[p].type_errors, cases);
+      if (cases < 96) check_fail($sformatf("port %0d never met these order steps (slot/state/class):%s", p, reference().ports[p].order_gaps()));
+    end
+    foreach (tribs[i]) begin
+      if (!reference().tribs[tribs[i]].lock) check_fail($sformatf("tributary %0d lost lock under blocks of mixed class", tribs[i]));
     end
 
     // Lock loss at the unlock count, then relock, on two tributaries with a clean window
@@ -1306,6 +1327,28 @@ module tcd_tb;
       close_port_reset(p, drops);
     end
 
+    // port_up rise time: with the other traffic stopped, the port's two tributaries offer a
+    // word in every cycle from the release on, and none before the rise may reach the lanes
+    stop_traffic();
+    wait_room(2000.0);
+    for (int p = 0; p < 8; p++) begin
+      assert_port_reset(p);
+      #(RESET_LENGTH);
+      release_port_reset(p);
+      for (int k = 0; k < 40; k++) offer_queue.push_back(k % 2 == 0 ? p : p + 8);
+      wait_recovered(p, 1000.0);
+      wait_offers_done(2000.0);
+      read_drop(p, drops);
+      close_port_reset(p, drops);
+      if (reference().checkers[p].first_after_release > PORT_UP_EDGES + 3) begin
+        check_fail($sformatf("port %0d took its first block %0.1f cycles after its reset release",
+                             p, reference().checkers[p].first_after_release));
+      end
+      $display("port %0d: first block after the reset accepted %0.1f core cycles after the release, DROP %0d",
+               p, reference().checkers[p].first_after_release, drops);
+    end
+    auto_mode = 1'b1;
+
     // Credits intact: every port back at full rate
     #400.0;
     measure_rate('{0, 1, 2, 3, 4, 5, 6, 7}, 500.0, lowest);
@@ -1333,12 +1376,16 @@ module tcd_tb;
     wait_locked(tribs, 2000.0);
   endtask
 
-  task automatic check_defaults(input int tribs[$]);
+  task automatic check_defaults(input int tribs[$], input bit every_entry);
     bit [31:0] data;
     bit error;
     expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
-    expect_read(addr_bind(20), 32'd0, '1);
-    foreach (tribs[i]) expect_read(addr_bind(tribs[i]), 32'd0, '1);
+    if (every_entry) begin
+      for (int t = 0; t < 64; t++) expect_read(addr_bind(t), 32'd0, '1);
+    end else begin
+      expect_read(addr_bind(20), 32'd0, '1);
+      foreach (tribs[i]) expect_read(addr_bind(tribs[i]), 32'd0, '1);
+    end
     for (int p = 0; p < 8; p++) begin
       expect_read(addr_type_err(p), 32'd0, '1);
       expect_read(addr_drop(p), 32'd0, '1);
@@ -1357,8 +1404,15 @@ module tcd_tb;
     restart_traffic(tribs);
     #200.0;
     for (int round = 0; round < 6; round++) begin
+      bit [31:0] lock_before;
       for (int k = 0; k <= round; k++) expect_read(ADDR_ID, ID_EXPECTED, '1);
+      lock_before = reference().lock_cfg();
       if (round == 0) begin
+        // Every binding entry set, with no traffic on the new ones, so that the reset must clear each
+        for (int t = 0; t < 64; t++) begin
+          if (!reference().bind_enable[t]) bind_trib(t, 7 - t % 8, t / 8);
+        end
+
         // A write issued during the reset must fail
         assert_core_reset();
         #8.0;
@@ -1377,11 +1431,16 @@ module tcd_tb;
           end
         join
         if (aborted) check_fail($sformatf("access in flight at a core reset %0d cycles in never ended", round - 1));
+
+        // A read that ends with OKAY was served before the reset, so it carries the register's value
+        if (round % 2 == 0 && !error && !aborted && data != lock_before && data != LOCK_CFG_DEFAULT) begin
+          check_fail($sformatf("LOCK_CFG read in flight at a core reset %0d cycles in ended with OKAY and %h", round - 1, data));
+        end
       end
       #(core_reset_time + RESET_LENGTH - $realtime);
       release_core_reset();
       wait_init(1'b1);
-      check_defaults(tribs);
+      check_defaults(tribs, round == 0);
       restart_traffic(tribs);
       #150.0;
     end
@@ -1494,7 +1553,7 @@ module tcd_tb;
         end
       endcase
       wait_init(1'b1);
-      check_defaults(tribs);
+      check_defaults(tribs, 1'b0);
       expect_read(ADDR_STATUS, 32'h0000_FF01, '1);
       for (int p = 0; p < 8; p++) close_port_reset(p, 0);
       restart_traffic(tribs);
@@ -1503,6 +1562,46 @@ module tcd_tb;
     stop_traffic();
     wait_drained(2000.0);
     final_counters(tribs);
+
+    // Port resets in scan capture (test_mode high, scan_en low), where each pin reaches the
+    // flops of both partition domains on the first edge
+    test_mode = 1'b1;
+    for (int p = 0; p < 8; p++) test_mode_port_reset(p);
+    #20.0;
+    test_mode = 1'b0;
+    for (int p = 0; p < 8; p++) close_port_reset(p, 0);
+    auto_mode = 1'b1;
+    #150.0;
+    stop_traffic();
+    wait_drained(2000.0);
+    final_counters(tribs);
+  endtask
+
+  // The pin moves just after a falling edge so that it never meets a rising one. Without
+  // test_mode the lanes would still run on the second edge into the reset, and stay idle
+  // until the fifth edge after it.
+  task automatic test_mode_port_reset(input int p);
+    @(negedge port_clk[p]);
+    #0.1;
+    assert_port_reset(p);
+    repeat (2) @(posedge port_clk[p]);
+    #0.2;
+    for (int l = 0; l < 4; l++) begin
+      if (lane_clk[p][l] !== 1'b1 || lane_data[p][l] !== '0) begin
+        check_fail($sformatf("port %0d lane %0d still ran on the second port_clk edge of a reset in test_mode", p, l));
+      end
+    end
+    #(RESET_LENGTH);
+    @(negedge port_clk[p]);
+    #0.1;
+    release_port_reset(p);
+    repeat (2) @(posedge port_clk[p]);
+    #0.2;
+    for (int l = 0; l < 4; l++) begin
+      if (lane_clk[p][l] !== 1'b0) begin
+        check_fail($sformatf("port %0d lane %0d clock was not running on the second port_clk edge after a reset in test_mode", p, l));
+      end
+    end
   endtask
 
   // Counter reads against traffic and backpressure
@@ -1792,7 +1891,7 @@ module tcd_tb;
         run_port_reset();
       end
       "core_reset": begin
-        watchdog_limit = 12000.0;
+        watchdog_limit = 15000.0;
         run_core_reset();
       end
       "hclk_reset": begin
