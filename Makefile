@@ -126,3 +126,4 @@ include mk/ci.mk
 include model/model.mk
 include mk/scan.mk
 include mk/layout_late.mk
+include mk/signoff.mk
