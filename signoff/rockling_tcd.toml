@@ -112,5 +112,5 @@ model = ["models/fakeregfile_64x64.sv"]
 [[macro]]
 name = "tcd_port"
 lef = "$port_views/tcd_port.lef"
-gds = "$port_views/tcd_port.gds"
+gds = "build/tcd_port/layout/final.gds"
 lib = { slow = "$port_views/tcd_port_slow.lib", typical = "$port_views/tcd_port_typical.lib", fast = "$port_views/tcd_port_fast.lib" }
