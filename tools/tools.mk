@@ -23,6 +23,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
 	FLOW_FUNC_SDC=$(CURDIR)/$(call func_sdc,$(1)) \
 	NUM_CORES=$(THREADS) \
+	$(if $(filter rockling_tcd,$(1)),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/router_noise_off.tcl) \
 	-o $(CURDIR)/build/$(1)/layout/1_2_yosys.v \
 	-o $(CURDIR)/build/$(1)/layout/1_2_yosys.sdc \
 	$(2)
