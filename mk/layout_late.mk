@@ -52,3 +52,36 @@ build/pictures/tcd_port_final.png: $(PORT)/layout/6_final.def $(SCRIPTS)/picture
 	mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(picture_lefs)" \
 		$(PICTURE_TOOL) $(SCRIPTS)/picture.tcl 2>&1 | tee $(@D)/tcd_port_final.log
+
+# Partition views from the routed partition
+# The top's clock tree is balanced to the clock latency that these views give, so they are
+# written again from the routed database, one session a corner as for the placed views. The
+# stamp stands for all four files.
+.PHONY: views-port-final
+views-port-final: $(PORT)/views/6_final.done
+
+$(PORT)/views/6_final.done: $(PORT)/layout/6_final.odb $(SCRIPTS)/write_views.tcl $(call func_sdc,tcd_port)
+	mkdir -p $(@D)
+	for corner in slow fast typical; do \
+		$(call layout_flow,tcd_port,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_final_$$corner CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(@D) \
+			VIEW_SOURCE=6_final) || exit 1; \
+	done
+	touch $@
+
+# Clock tree and global routing of the top
+.PHONY: cts-top grt-top
+
+cts-top: $(TOP)/layout/4_cts.odb
+grt-top: $(TOP)/layout/5_1_grt.odb $(TOP)/reports/5_1_grt_timing.txt
+
+$(eval $(call stage,rockling_tcd,4_1_cts,3_place.odb,\
+	$(SCRIPTS)/sram_clocks.tcl $(SCRIPTS)/top_post_cts.tcl $(SCRIPTS)/scan_reorder.tcl \
+	$(call func_sdc,rockling_tcd) $(PORT)/views/6_final.done))
+$(eval $(call stage,rockling_tcd,4_cts,4_1_cts.odb))
+$(eval $(call stage,rockling_tcd,5_1_grt,4_cts.odb))
+
+$(TOP)/reports/%_timing.txt: $(TOP)/layout/%.odb $(SCRIPTS)/report_routed.tcl
+	mkdir -p $(@D)
+	$(call layout_flow,rockling_tcd,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
+		RUN_LOG_NAME_STEM=$*_timing REPORT_STAGE=$*) > $@

@@ -36,13 +36,18 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../scripts/scan_stitch.tcl
 
-# Clock tree
+# Clock tree and routing
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/post_cts.tcl
-# Hold repair keeps 10 ps in hand, since flat timing across both levels reads hold inside
-# a partition some 5 ps worse than the partition alone.
-export HOLD_SLACK_MARGIN = 10
+export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_post_cts.tcl
+# The SRAMs are clocked ahead of their registers, since each input needs 50 ps of hold
+export SRAM_CLOCK_ADVANCE = 40
+# The top's core segments and its hclk chain are walked leaf by leaf, as in the partition.
+# Each core segment ends at its partition's chain, which keeps its place.
+export SCAN_REORDER = scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
+  scan_in[6] scan_in[7] scan_in[16]
+export HOLD_SLACK_MARGIN = 5
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_layer_rc.tcl
