@@ -143,3 +143,14 @@ standard-cell area of the level alone.
      - 0 (router)
      - 28,672, 6,294.0
      - `port_route <port_route.rst>`_
+   * - top-route-3
+     - see top_route
+     - rockling_tcd
+     - global route
+     - +4.8 / met / met
+     - 0
+     - -0.5 slow (5 lane outputs), +10.6 fast
+     - 10,642 over the adjusted capacity, no edge short of tracks
+     - not run
+     - 42,736, 6,087.7
+     - `top_route <top_route.rst>`_

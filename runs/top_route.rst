@@ -26,8 +26,8 @@ stopped. Before the repair the same routes had overflowed on 13,185 tracks, none
 an edge without free tracks.
 
 Every later run turns that crosstalk buffering off before global routing. The design repair
-then added 54 buffers. The router's setting for it is not an OpenROAD command, so it must
-go in with the tool files. Until then ``make grt-top`` stops as top-route-1 did.
+then added 54 buffers. The router's setting for it is not an OpenROAD command, so it is a
+global-route hook among the tool files, which the make include passes to the top alone.
 
 SRAM clocks
 -----------
@@ -200,8 +200,8 @@ than the lane window allows.
 Not done
 --------
 
-The crosstalk buffering must be turned off through the tool files before ``make grt-top``
-can run unattended. The partitions' lane data and lane clock outputs at the top must be
+The crosstalk buffering is now turned off by a global-route hook among the tool files, so
+``make grt-top`` runs unattended; that make path itself has not been rerun since. The partitions' lane data and lane clock outputs at the top must be
 balanced by hand, after which the hold repair at global routing should stop near 520
 buffers. The gated branches of the ingress and dispatch registers should come within
 about 10 ps of the free leaves, which would remove most of the remaining hold buffers.
