@@ -127,3 +127,4 @@ include model/model.mk
 include mk/scan.mk
 include mk/layout_late.mk
 include mk/signoff.mk
+include mk/lane.mk
