@@ -7,9 +7,18 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
+# A stage is rebuilt when the content of an input changes, not its date, so each tracked file
+# that is unchanged since the last build gets that build's date back first.
+CONTENT_DATES := $(shell python3 mk/content_dates.py 2>&1 >/dev/null || echo failed)
+ifeq ($(lastword $(CONTENT_DATES)),failed)
+$(error mk/content_dates.py failed: $(CONTENT_DATES))
+endif
+
 PORT := build/tcd_port
 TOP := build/rockling_tcd
 SCRIPTS := flow/scripts
+# The partition views that the top's synthesis reads
+PORT_VIEW_DIR ?= $(PORT)/views
 
 # Sources
 PORT_SOURCES := rtl/tcd_pkg.sv $(sort $(wildcard rtl/tcd_port*.sv)) \
@@ -25,8 +34,7 @@ func_sdc = constraints/$(1).func.sdc
 synth-port: $(PORT)/synth/tcd_port.v
 floorplan-port: $(PORT)/layout/2_floorplan.def
 place-port: $(PORT)/layout/3_place.def
-views-port: $(PORT)/views/tcd_port.lef $(PORT)/views/tcd_port_slow.lib $(PORT)/views/tcd_port_fast.lib \
-	$(PORT)/views/tcd_port_typical.lib
+views-port: $(PORT)/views/6_final.done
 synth-top: $(TOP)/synth/rockling_tcd.v
 floorplan-top: $(TOP)/layout/2_floorplan.def
 place-top: $(TOP)/layout/3_place.def
@@ -42,10 +50,10 @@ $(PORT)/synth/tcd_port.v: $(PORT_SOURCES) $(call func_sdc,tcd_port) tools/synth.
 		netlist $@ stages $(@D)/stages reference $(@D)/tcd_port.ref.v 2>&1 | tee $(@D)/synth.log
 
 $(TOP)/synth/rockling_tcd.v: $(TOP_SOURCES) $(call func_sdc,rockling_tcd) tools/synth.tcl \
-		$(PORT)/views/tcd_port_slow.lib $(PORT)/views/tcd_port.lef
+		$(PORT_VIEW_DIR)/tcd_port_slow.lib $(PORT_VIEW_DIR)/tcd_port.lef
 	mkdir -p $(@D)
 	$(synthesize) top rockling_tcd sources "$(TOP_SOURCES)" sdc $(call func_sdc,rockling_tcd) \
-		block_lib $(PORT)/views/tcd_port_slow.lib block_lef $(PORT)/views/tcd_port.lef \
+		block_lib $(PORT_VIEW_DIR)/tcd_port_slow.lib block_lef $(PORT_VIEW_DIR)/tcd_port.lef \
 		netlist $@ stages $(@D)/stages reference $(@D)/rockling_tcd.ref.v 2>&1 | tee $(@D)/synth.log
 
 # Layout stages
@@ -102,14 +110,24 @@ build/%/reports/3_place_slow.txt: build/%/layout/3_place.odb $(SCRIPTS)/report_p
 		RUN_LOG_NAME_STEM=3_place_slow REPORT_STAGE=3_place) > $@
 
 # Partition views
-# Each corner is written in a session of its own, since a session with both corners
-# loaded gives the fast view the slow clock-to-output.
-$(PORT)/views/tcd_port_%.lib: $(PORT)/layout/3_place.odb $(SCRIPTS)/write_views.tcl $(call func_sdc,tcd_port)
+# The views come from the routed partition (mk/layout_late.mk, views-port-final), so that the
+# top is synthesized, placed and balanced against the clock latency and boundary timing of
+# the layout that it instantiates.
+PORT_VIEWS := $(PORT)/views/tcd_port.lef $(PORT)/views/tcd_port_slow.lib \
+	$(PORT)/views/tcd_port_fast.lib $(PORT)/views/tcd_port_typical.lib
+$(PORT_VIEWS): $(PORT)/views/6_final.done
+	@test -f $@
+
+# Views of the placed partition, for the top's early checks in CI only, where the partition
+# is not routed. Each corner is written in a session of its own, since a session with both
+# corners loaded gives the fast view the slow clock-to-output.
+$(PORT)/views_placed/tcd_port_%.lib: $(PORT)/layout/3_place.odb $(SCRIPTS)/write_views.tcl \
+		$(call func_sdc,tcd_port)
 	mkdir -p $(@D)
 	$(call layout_flow,tcd_port,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/write_views.tcl \
-		RUN_LOG_NAME_STEM=views_$* CORNERS=$* VIEW_DIR=$(CURDIR)/$(@D) VIEW_SOURCE=3_place)
+		RUN_LOG_NAME_STEM=views_placed_$* CORNERS=$* VIEW_DIR=$(CURDIR)/$(@D) VIEW_SOURCE=3_place)
 
-$(PORT)/views/tcd_port.lef: $(PORT)/views/tcd_port_slow.lib
+$(PORT)/views_placed/tcd_port.lef: $(PORT)/views_placed/tcd_port_slow.lib
 
 # Pictures
 build/pictures/%.png: build/%/layout/3_place.def $(SCRIPTS)/picture.tcl

@@ -37,9 +37,11 @@ step port_scan make check-scan-port test-scan-check
 # Early sign-off of both levels
 step port_early signoff run -j 4 signoff/tcd_port.toml --early build/tcd_port/layout/3_place.def \
   --out build/ci/signoff_port_early
-step top_synthesis make views-port synth-top
+# The partition is not routed here, so the top is synthesized and checked against the placed
+# partition's views.
+step top_synthesis make synth-top PORT_VIEW_DIR=build/tcd_port/views_placed
 step top_early signoff run -j 4 signoff/rockling_tcd.toml --early build/rockling_tcd/synth/rockling_tcd.v \
-  --out build/ci/signoff_top_early
+  -D port_views=build/tcd_port/views_placed --out build/ci/signoff_top_early
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
