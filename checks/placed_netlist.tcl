@@ -1,4 +1,4 @@
-# Netlists of a placed level for the equivalence check
+# Netlists of a placed or routed level, for simulation and the equivalence check
 read_db $::env(NETLIST_DB)
 write_verilog $::env(NETLIST_FULL)
 

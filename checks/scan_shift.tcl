@@ -1,6 +1,14 @@
-# Scan chain lengths and polarities of a placed level, for the shift testbench
+# Scan chain lengths and polarities of a placed or routed level, for the shift testbench
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
+
+# Chains of the blocks that this level instantiates, as their own check wrote them
+set block_chains [dict create]
+if {[info exists ::env(SCAN_BLOCK_FACTS)]} {
+  foreach file $::env(SCAN_BLOCK_FACTS) {
+    source $file
+  }
+}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -73,94 +81,174 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc count_of {key} {
+  if {[dict exists $::counts $key]} {
+    return [dict get $::counts $key]
+  }
+  return 0
+}
+
 # Walk from scan_out back to scan_in
-# Returns {flops inversions falling_flops_at_the_end status}.
+# Where a chain passes through a block instance, the block's own facts stand for its chain.
 proc walk_chain {block index} {
+  set walk [dict create own 0 inner 0 inverters 0 parity 0 falling 0 inner_falling 0 tail_falling 0 \
+    blocks {}]
   set out [$block findBTerm "scan_out\[$index\]"]
   if {$out eq "NULL" || [$out getNet] eq "NULL"} {
-    return [list 0 0 0 "scan_out\[$index\] is not connected"]
+    return [dict replace $walk status "scan_out\[$index\] is not connected"]
   }
   set net [$out getNet]
-  set flops 0
-  set inversions 0
-  set tail_falling 0
   set rising_seen 0
   while {1} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq "scan_in\[$index\]"} {
-        return [list $flops $inversions $tail_falling complete]
+        return [dict replace $walk status complete]
+      }
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [dict replace $walk status "reaches the input [$bterm getName]"]
       }
     }
     set driver [driver_of $net]
     if {$driver eq ""} {
-      return [list $flops $inversions $tail_falling "net [$net getName] has no driver"]
+      return [dict replace $walk status "net [$net getName] has no driver"]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
-      incr flops
-      incr inversions
+      dict incr walk own
+      dict set walk parity [expr {![dict get $walk parity]}]
       if {![lindex [flop_clock $inst] 1]} {
         set rising_seen 1
-      } elseif {!$rising_seen} {
-        incr tail_falling
+      } else {
+        dict incr walk falling
+        if {!$rising_seen} {
+          dict incr walk tail_falling
+        }
       }
       set net [[$inst findITerm SI] getNet]
+    } elseif {[dict exists $::block_chains $master]} {
+      set pin [[$driver getMTerm] getName]
+      set inner_chains [dict get $::block_chains $master]
+      if {![regexp {^scan_out\[([0-9]+)\]$} $pin -> inner] || $inner >= [llength $inner_chains]} {
+        return [dict replace $walk status "stops at $pin of [$inst getName] ($master)"]
+      }
+      set facts [lindex $inner_chains $inner]
+      if {![dict get $facts complete]} {
+        return [dict replace $walk status "enters chain $inner of [$inst getName], which is broken"]
+      }
+      dict incr walk inner [dict get $facts length]
+      dict set walk parity [expr {[dict get $walk parity] ^ [dict get $facts inverted]}]
+      dict incr walk inner_falling [dict get $facts falling]
+      if {!$rising_seen} {
+        dict incr walk tail_falling [dict get $facts falling_last]
+        if {[dict get $facts falling_last] < [dict get $facts length]} {
+          set rising_seen 1
+        }
+      }
+      dict set walk blocks [linsert [dict get $walk blocks] 0 \
+        "[dict get $facts length] in [$inst getName] chain $inner"]
+      set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
     } else {
       set inputs [signal_inputs $inst]
       if {[llength $inputs] != 1} {
-        return [list $flops $inversions $tail_falling "stops at [$inst getName] ($master)"]
+        return [dict replace $walk status "stops at [$inst getName] ($master)"]
       }
       if {[string match INV* $master]} {
-        incr inversions
+        dict incr walk inverters
+        dict set walk parity [expr {![dict get $walk parity]}]
       }
       set net [[lindex $inputs 0] getNet]
     }
     if {$net eq "NULL"} {
-      return [list $flops $inversions $tail_falling "stops at an open pin of [$inst getName]"]
+      return [dict replace $walk status "stops at an open pin of [$inst getName]"]
     }
   }
 }
 
 # Facts
-# The expected length is the count of every scan flop of the chain's clock, so a flop that the
-# stitching missed shows as a short chain in the simulation. Where the walk breaks off, the
-# polarity is taken from that count alone.
-set lengths {}
-set inverted {}
-set falling {}
-set falling_last {}
-set index 0
-foreach clock $::env(SCAN_CLOCKS) {
-  set length [expr {[dict exists $counts $clock,all] ? [dict get $counts $clock,all] : 0}]
-  set edge_count [expr {[dict exists $counts $clock,falling] ? [dict get $counts $clock,falling] : 0}]
-  lassign [walk_chain $block $index] walked inversions tail_falling status
-  puts "scan flops on $clock: $length, $edge_count on the falling edge"
-  if {$status eq "complete"} {
-    puts "chain $index walk: complete, $walked flops, [expr {$inversions - $walked}] inverters,\
-      the last $tail_falling on the falling edge, output [expr {$inversions % 2 ? "inverted" : "true"}]"
-  } else {
-    puts "chain $index walk: $status after $walked flops"
-    set inversions $length
+# Where a clock has one chain, the expected length is the count of every scan flop of that
+# clock, so a flop that the stitching missed shows as a short chain in the simulation. Where
+# several chains share a clock, each expects the flops that its walk found, and the testbench
+# checks that the chains of the clock together hold all of its flops. Where the walk breaks
+# off, the polarity is taken from the expected length alone.
+set clocks $::env(SCAN_CLOCKS)
+set clock_names {}
+foreach clock $clocks {
+  if {$clock in $clock_names} {
+    continue
   }
-  lappend lengths $length
-  lappend inverted [expr {$inversions % 2}]
-  lappend falling $edge_count
-  lappend falling_last $tail_falling
+  lappend clock_names $clock
+  if {[count_of $clock,all] > 0} {
+    puts "scan flops on $clock: [count_of $clock,all], [count_of $clock,falling] on the falling edge"
+  }
+}
+
+set chains {}
+set index 0
+foreach clock $clocks {
+  set walk [walk_chain $block $index]
+  set inner [dict get $walk inner]
+  if {[llength [lsearch -all -exact $clocks $clock]] > 1} {
+    set own [dict get $walk own]
+    set falling [expr {[dict get $walk falling] + [dict get $walk inner_falling]}]
+  } else {
+    set own [count_of $clock,all]
+    set falling [expr {[count_of $clock,falling] + [dict get $walk inner_falling]}]
+  }
+  set status [dict get $walk status]
+  if {$status eq "complete"} {
+    set parity [dict get $walk parity]
+    set inside ""
+    if {[llength [dict get $walk blocks]] > 0} {
+      set inside " and [join [dict get $walk blocks] {, }]"
+    }
+    puts "chain $index walk: complete, [dict get $walk own] flops$inside,\
+      [dict get $walk inverters] inverters, the last [dict get $walk tail_falling] on the falling edge,\
+      output [expr {$parity ? "inverted" : "true"}]"
+  } else {
+    puts "chain $index walk: $status after [expr {[dict get $walk own] + $inner}] flops"
+    set parity [expr {($own + $inner) % 2}]
+  }
+  lappend chains [dict create clock $clock own $own inner $inner inverted $parity falling $falling \
+    falling_last [dict get $walk tail_falling] complete [expr {$status eq "complete"}]]
   incr index
 }
 dict for {key count} $counts {
   lassign [split $key ,] root kind
-  if {$kind eq "all" && $root ni $::env(SCAN_CLOCKS)} {
+  if {$kind eq "all" && $root ni $clocks} {
     puts "scan flops outside the chains' clocks: $count on [expr {$root eq "" ? "no clock port" : $root}]"
   }
 }
 
+# Testbench facts
+proc chain_list {chains key} {
+  return [join [lmap chain $chains {dict get $chain $key}] {, }]
+}
+
+set lengths [lmap chain $chains {expr {[dict get $chain own] + [dict get $chain inner]}}]
 set facts [open $::env(SCAN_FACTS) w]
-puts $facts "localparam int CHAINS = [llength $lengths];"
-puts $facts "localparam string CHAIN_CLOCK \[CHAINS\] = '{[join [lmap clock $::env(SCAN_CLOCKS) {format {"%s"} $clock}] {, }]};"
+puts $facts "localparam int CHAINS = [llength $chains];"
+puts $facts "localparam string CHAIN_CLOCK \[CHAINS\] = '{[join [lmap clock $clocks {format {"%s"} $clock}] {, }]};"
 puts $facts "localparam int CHAIN_LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
-puts $facts "localparam bit CHAIN_INVERTED \[CHAINS\] = '{[join $inverted {, }]};"
-puts $facts "localparam int CHAIN_FALLING \[CHAINS\] = '{[join $falling {, }]};"
-puts $facts "localparam int CHAIN_FALLING_LAST \[CHAINS\] = '{[join $falling_last {, }]};"
+puts $facts "localparam bit CHAIN_INVERTED \[CHAINS\] = '{[chain_list $chains inverted]};"
+puts $facts "localparam int CHAIN_FALLING \[CHAINS\] = '{[chain_list $chains falling]};"
+puts $facts "localparam int CHAIN_FALLING_LAST \[CHAINS\] = '{[chain_list $chains falling_last]};"
+puts $facts "localparam int CHAIN_INNER \[CHAINS\] = '{[chain_list $chains inner]};"
+puts $facts "localparam bit CHAIN_WALKED \[CHAINS\] = '{[chain_list $chains complete]};"
+puts $facts "localparam int CLOCKS = [llength $clock_names];"
+puts $facts "localparam string CLOCK_NAME \[CLOCKS\] = '{[join [lmap clock $clock_names {format {"%s"} $clock}] {, }]};"
+puts $facts "localparam int CLOCK_FLOPS \[CLOCKS\] = '{[join [lmap clock $clock_names {count_of $clock,all}] {, }]};"
 close $facts
+
+# Chains of this level for the level above
+if {[info exists ::env(SCAN_SUMMARY)]} {
+  set summary [open $::env(SCAN_SUMMARY) w]
+  puts $summary "# Scan chains of [$block getName]"
+  set entries [lmap chain $chains length $lengths {
+    dict create clock [dict get $chain clock] length $length inverted [dict get $chain inverted] \
+      falling [dict get $chain falling] falling_last [dict get $chain falling_last] \
+      complete [dict get $chain complete]
+  }]
+  puts $summary [list dict set block_chains [$block getName] $entries]
+  close $summary
+}
