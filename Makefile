@@ -146,3 +146,4 @@ include mk/scan.mk
 include mk/layout_late.mk
 include mk/signoff.mk
 include mk/lane.mk
+include mk/figures.mk

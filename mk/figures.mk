@@ -1,0 +1,46 @@
+# Floorplan figures of the routed levels that the sign-off command does not measure
+
+.PHONY: layout-figures-port layout-figures-top test-figures-check
+
+FIGURES_PORT_DEF ?= $(PORT)/layout/6_final.def
+FIGURES_TOP_DEF ?= $(TOP)/layout/6_final.def
+
+figures_lefs = $(cell_lefs) $(platform_dir)/lef/fakeregfile_64x64.lef $(PORT)/views/tcd_port.lef
+
+# $(call layout_figures,LEVEL,DEF,EDIT)
+layout_figures = LEVEL=$(1) DEF=$(2) FIGURES_EDIT=$(3) LEFS="$(figures_lefs)" \
+	$(LAYOUT_BATCH) checks/layout_figures.tcl
+
+# The report is written whatever the verdict, and the target then fails on a FAIL verdict.
+# $(call figures_report,LEVEL,DEF)
+figures_report = mkdir -p build/$(1)/reports; \
+	$(call layout_figures,$(1),$(2)) > build/$(1)/reports/layout_figures.log 2>&1; \
+	sed -n '/^Layout figures/,$$p' build/$(1)/reports/layout_figures.log > build/$(1)/reports/layout_figures.txt; \
+	cat build/$(1)/reports/layout_figures.txt; \
+	grep -qx 'FIGURES PASS' build/$(1)/reports/layout_figures.txt
+
+layout-figures-port: $(FIGURES_PORT_DEF) $(PORT)/views/tcd_port.lef
+	$(call figures_report,tcd_port,$(FIGURES_PORT_DEF))
+
+layout-figures-top: $(FIGURES_TOP_DEF) $(PORT)/views/tcd_port.lef
+	$(call figures_report,rockling_tcd,$(FIGURES_TOP_DEF))
+
+# Bad input: half of the partition's cells moved to SLVT must fail the SLVT line and leave
+# every other line as it is on the partition itself
+figures_verdicts = awk '/^(PASS|FAIL) /{print $$1, $$2}' $(1)
+
+test-figures-check: $(FIGURES_PORT_DEF) $(PORT)/views/tcd_port.lef
+	mkdir -p $(PORT)/checks
+	-$(call layout_figures,tcd_port,$(FIGURES_PORT_DEF)) > $(PORT)/checks/figures_clean.log 2>&1
+	-$(call layout_figures,tcd_port,$(FIGURES_PORT_DEF),tests/cases/figures_slvt.tcl) \
+		> $(PORT)/checks/figures_slvt.log 2>&1
+	grep -E '^(PASS|FAIL|FIGURES) ' $(PORT)/checks/figures_slvt.log
+	@$(call figures_verdicts,$(PORT)/checks/figures_clean.log) | sed 's/^PASS slvt_share$$/FAIL slvt_share/' \
+		> $(PORT)/checks/figures_expected.txt
+	@if grep -q '^PASS slvt_share ' $(PORT)/checks/figures_clean.log && \
+		grep -q '^FIGURES FAIL' $(PORT)/checks/figures_slvt.log && \
+		$(call figures_verdicts,$(PORT)/checks/figures_slvt.log) | diff $(PORT)/checks/figures_expected.txt -; then \
+		echo "test-figures-check: fails on slvt_share alone as expected"; \
+	else \
+		echo "test-figures-check: expected slvt_share to fail and every other line to stay"; exit 1; \
+	fi
