@@ -23,8 +23,8 @@ step() {
 }
 
 # Specification, testbench and mutants on the RTL
-step top_bench signoff run -j 4 signoff/rockling_tcd.toml --only lock,design,bench,mutants --out build/ci/signoff_top
-step port_bench signoff run -j 4 signoff/tcd_port.toml --only lock,design,bench,mutants --out build/ci/signoff_port
+step top_bench signoff run -j 4 signoff/rockling_tcd.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
+step port_bench signoff run -j 4 signoff/tcd_port.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_port
 
 # Partition through placement, with its own checks
 step port_place make place-port

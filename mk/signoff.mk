@@ -1,16 +1,38 @@
-# Whole sign-off of both levels and the project's own checks that the command does not make.
-# Each level is rebuilt as far as its flow goes; the top's flow ends at placement for now, so
-# its run fails at the checks that need a routed layout, and those stand in signoff/pending.
+# Whole sign-off of both levels, then the project's own checks that the command does not make.
+# Every step runs even when an earlier one fails, and the summary names the failures.
 
 .PHONY: signoff signoff-port signoff-top own-checks
 
-signoff: signoff-port own-checks signoff-top
+SIGNOFF_STEPS = signoff-port signoff-top own-checks
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 signoff-port: final-port
 	signoff run -j $(THREADS) signoff/tcd_port.toml
 
-own-checks: check-floorplan-port check-placed-port check-scan-port check-reset-xprop \
-	check-floorplan-top check-placed-top
-
-signoff-top: signoff-port place-top
+# The top's run reads the partition's views and its sign-off verdict, so the partition's
+# run comes first.
+signoff-top: final-top $(PORT)/views/6_final.done
 	signoff run -j $(THREADS) signoff/rockling_tcd.toml
+
+# Own checks on the final layouts
+OWN_CHECKS = check-floorplan-port check-floorplan-top \
+	layout-figures-port layout-figures-top \
+	check-scan-port check-scan-top check-reset-xprop \
+	lane-skew-port lane-skew-top flat-timing clock-tree check-latency
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "=== $$check"; \
+		$(MAKE) --no-print-directory $$check SIM_STAGE=6_final || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: every check passed"
