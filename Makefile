@@ -147,3 +147,4 @@ include mk/layout_late.mk
 include mk/signoff.mk
 include mk/lane.mk
 include mk/figures.mk
+include mk/latency.mk

@@ -309,6 +309,7 @@ module tcd_tb;
     for (int h = 0; h < HYPOTHESES; h++) begin
       models[h].accept_word(core_cycle, words_accepted, $realtime, t, offer_data);
     end
+    partition_word_accepted(t);
     words_accepted++;
     if (last_accept_cycle[t] >= 0 && core_cycle - last_accept_cycle[t] <= 8) begin
       spacing_seen[int'(core_cycle - last_accept_cycle[t])]++;
@@ -689,6 +690,229 @@ module tcd_tb;
       end
     end
   end
+
+  // Ingress to partition latency
+  typedef struct {
+    longint cycle;
+    int trib;
+    bit [2:0] local_trib;
+    bit [512:0] block;
+    bit short_of_credit;
+  } partition_entry_t;
+
+  int partition_limit = 8;
+  partition_entry_t partition_pending [HYPOTHESES][8][$];
+  longint partition_returns [HYPOTHESES][8][$];
+  longint partition_presented [8];
+  longint partition_pulses [8];
+  bit partition_up [8];
+  longint partition_rise_edge [8];
+  longint ready_low_first [$];
+  longint ready_low_last [$];
+
+  // Figures per model variant, since each matches the blocks against its own dispatch decisions
+  int partition_min [HYPOTHESES];
+  int partition_max [HYPOTHESES];
+  longint partition_timed [HYPOTHESES];
+  longint partition_waited [HYPOTHESES];
+  longint partition_late [HYPOTHESES];
+  longint partition_unmatched [HYPOTHESES];
+  string partition_late_first [HYPOTHESES];
+  string partition_unmatched_first [HYPOTHESES];
+  longint partition_from_cycle = 0;
+  longint partition_sent_after [HYPOTHESES];
+  longint partition_timed_after [HYPOTHESES];
+
+  initial begin : partition_limit_option
+    if (!$value$plusargs("latency_limit=%d", partition_limit)) partition_limit = 8;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      partition_min[h] = 1 << 30;
+      partition_max[h] = 0;
+    end
+  end
+
+  function automatic int reference_index();
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (models[h] == reference()) return h;
+    end
+    return 0;
+  endfunction
+
+  function automatic void note_ready_low(longint edge_number);
+    if (ready_low_last.size() != 0 && ready_low_last[ready_low_last.size() - 1] == edge_number - 1) begin
+      ready_low_last[ready_low_last.size() - 1] = edge_number;
+      return;
+    end
+    ready_low_first.push_back(edge_number);
+    ready_low_last.push_back(edge_number);
+    if (ready_low_first.size() > 4096) begin
+      void'(ready_low_first.pop_front());
+      void'(ready_low_last.pop_front());
+    end
+  endfunction
+
+  // A block counts as having waited for a credit when in_ready was low on one of the three edges
+  // after its word was accepted. A word that stops in R0 with another word behind it in the skid
+  // buffer pulls in_ready low by then, and so do the words behind it. A one-cycle fall for a
+  // starved maintenance slot is counted the same way.
+  function automatic bit behind_credit_wait(longint cycle);
+    for (int i = ready_low_last.size() - 1; i >= 0; i--) begin
+      if (ready_low_last[i] <= cycle) return 1'b0;
+      if (ready_low_first[i] <= cycle + 3) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Credits of port p that the top cannot hold: blocks in the partition's FIFO, blocks on their
+  // way to it, and words without a block, which keep their credit until R6
+  function automatic longint credits_held(int h, int p);
+    return partition_presented[p] - partition_pulses[p] + longint'(partition_pending[h][p].size())
+           + longint'(partition_returns[h][p].size());
+  endfunction
+
+  // A word that no other word follows on the next edge can wait in R0 with in_ready high. It counts
+  // as having waited when its port had at most one credit left by the count above, or when port_up
+  // rose within the last two edges and the top may not have loaded the credits yet. The one credit
+  // of margin covers the cycles that a credit pulse may take to reach the top's count.
+  function automatic void partition_word_accepted(int t);
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      tcd_ref_model model;
+      lane_entry sent;
+      int p;
+
+      // Previous word followed on this edge
+      for (int q = 0; q < 8; q++) begin
+        int last;
+        last = partition_pending[h][q].size() - 1;
+        if (last >= 0 && partition_pending[h][q][last].cycle == core_cycle - 1) partition_pending[h][q][last].short_of_credit = 1'b0;
+      end
+
+      model = models[h];
+      if (!model.alive() || !model.bind_enable[t]) continue;
+      p = int'(model.bind_port[t]);
+      while (partition_returns[h][p].size() != 0 && partition_returns[h][p][0] < core_cycle - 7) begin
+        void'(partition_returns[h][p].pop_front());
+      end
+      sent = null;
+      if (model.checkers[p].expected.size() != 0) sent = model.checkers[p].expected[model.checkers[p].expected.size() - 1];
+      if (sent != null && sent.word_index == words_accepted) begin
+        partition_entry_t entry;
+        entry.cycle = core_cycle;
+        entry.trib = t;
+        entry.local_trib = sent.local_trib;
+        entry.block = model.tribs[t].residue[model.tribs[t].fill + 512 -: 513];
+        entry.short_of_credit = partition_up[p]
+                                && (credits_held(h, p) >= longint'(FIFO_DEPTH - 1) || core_cycle <= partition_rise_edge[p] + 2);
+        partition_pending[h][p].push_back(entry);
+        if (core_cycle >= partition_from_cycle) partition_sent_after[h]++;
+      end else begin
+        partition_returns[h][p].push_back(core_cycle);
+      end
+    end
+  endfunction
+
+  // The top loads its credits when it sees port_up rise. Words that left R0 before that were
+  // dropped there, so only words accepted on the rising edge or later, or held in the skid
+  // buffer across it, can still reach the partition.
+  function automatic void partition_port_rise(int n);
+    partition_rise_edge[n] = core_cycle;
+    partition_presented[n] = 0;
+    partition_pulses[n] = 0;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      partition_entry_t kept[$];
+      for (int i = 0; i < partition_pending[h][n].size(); i++) begin
+        if (partition_pending[h][n][i].cycle >= core_cycle || behind_credit_wait(partition_pending[h][n][i].cycle)) begin
+          kept.push_back(partition_pending[h][n][i]);
+        end
+      end
+      partition_pending[h][n] = kept;
+      partition_returns[h][n].delete();
+    end
+  endfunction
+
+  // Blocks reach a partition in acceptance order, so the first pending block with the same content
+  // is the one, and every older one was dropped for a port that was down
+  function automatic void partition_match(int h, int n, logic [512:0] block, logic [2:0] local_trib);
+    partition_entry_t entry;
+    int found;
+    int latency;
+    found = -1;
+    for (int i = 0; i < partition_pending[h][n].size(); i++) begin
+      if (partition_pending[h][n][i].block === block && partition_pending[h][n][i].local_trib === local_trib) begin
+        found = i;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (partition_unmatched[h] == 0) begin
+        partition_unmatched_first[h] = $sformatf("at %0.3f ns partition %0d took a block of local tributary %0d that no accepted word completed",
+                                                 $realtime, n, local_trib);
+      end
+      partition_unmatched[h]++;
+      return;
+    end
+    entry = partition_pending[h][n][found];
+    repeat (found + 1) void'(partition_pending[h][n].pop_front());
+
+    // We count from the edge that accepted the word which completed the block, because the block
+    // cannot exist before that word. The residue taken from older words has waited only for it.
+    latency = int'(core_cycle + 1 - entry.cycle);
+    if (entry.short_of_credit || behind_credit_wait(entry.cycle)) begin
+      partition_waited[h]++;
+      return;
+    end
+    partition_timed[h]++;
+    if (entry.cycle >= partition_from_cycle) partition_timed_after[h]++;
+    if (latency < partition_min[h]) partition_min[h] = latency;
+    if (latency > partition_max[h]) partition_max[h] = latency;
+    if (latency > partition_limit) begin
+      if (partition_late[h] == 0) begin
+        partition_late_first[h] = $sformatf("tributary %0d, accepted on edge %0d, %0d core cycles from ingress to partition %0d at %0.3f ns",
+                                            entry.trib, entry.cycle, latency, n, $realtime);
+      end
+      partition_late[h]++;
+    end
+  endfunction
+
+  function automatic void partition_pins(int n, logic valid, logic [512:0] block, logic [2:0] local_trib, logic up, logic credit);
+    if (up === 1'b1 && !partition_up[n]) partition_port_rise(n);
+    partition_up[n] = (up === 1'b1);
+    if (up === 1'b1 && credit === 1'b1) partition_pulses[n]++;
+    if (valid !== 1'b1) return;
+    if (up === 1'b1) partition_presented[n]++;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      if (models[h] != null && models[h].alive()) partition_match(h, n, block, local_trib);
+    end
+  endfunction
+
+  // Partition pins, sampled mid-cycle for the next rising edge, which is the one that captures them
+  always @(negedge core_clk) begin
+    if (in_ready !== 1'b1) note_ready_low(core_cycle + 1);
+    partition_pins(0, dut.u_port0.bus_valid, dut.u_port0.bus_block, dut.u_port0.bus_trib, dut.u_port0.port_up, dut.u_port0.credit);
+    partition_pins(1, dut.u_port1.bus_valid, dut.u_port1.bus_block, dut.u_port1.bus_trib, dut.u_port1.port_up, dut.u_port1.credit);
+    partition_pins(2, dut.u_port2.bus_valid, dut.u_port2.bus_block, dut.u_port2.bus_trib, dut.u_port2.port_up, dut.u_port2.credit);
+    partition_pins(3, dut.u_port3.bus_valid, dut.u_port3.bus_block, dut.u_port3.bus_trib, dut.u_port3.port_up, dut.u_port3.credit);
+    partition_pins(4, dut.u_port4.bus_valid, dut.u_port4.bus_block, dut.u_port4.bus_trib, dut.u_port4.port_up, dut.u_port4.credit);
+    partition_pins(5, dut.u_port5.bus_valid, dut.u_port5.bus_block, dut.u_port5.bus_trib, dut.u_port5.port_up, dut.u_port5.credit);
+    partition_pins(6, dut.u_port6.bus_valid, dut.u_port6.bus_block, dut.u_port6.bus_trib, dut.u_port6.port_up, dut.u_port6.credit);
+    partition_pins(7, dut.u_port7.bus_valid, dut.u_port7.bus_block, dut.u_port7.bus_trib, dut.u_port7.port_up, dut.u_port7.credit);
+  end
+
+  function automatic void partition_summary();
+    int h;
+    h = reference_index();
+    if (partition_timed[h] + partition_waited[h] == 0) return;
+    $display("ingress to partition: min %0d max %0d cycles over %0d blocks, %0d waited for a credit",
+             (partition_timed[h] == 0) ? 0 : partition_min[h], partition_max[h], partition_timed[h], partition_waited[h]);
+    if (partition_late[h] != 0) begin
+      check_fail($sformatf("%0d blocks took more than %0d core cycles from ingress to partition, the first: %s",
+                           partition_late[h], partition_limit, partition_late_first[h]));
+    end
+    if (partition_unmatched[h] != 0) begin
+      check_fail($sformatf("%0d blocks at the partition pins were not matched, the first %s",
+                           partition_unmatched[h], partition_unmatched_first[h]));
+    end
+  endfunction
 
   // Reset pulses
   task automatic assert_port_reset(input int p);
@@ -1678,6 +1902,7 @@ module tcd_tb;
   // One credit stall, then 200 cycles of sustained input
   task automatic run_credit_stall();
     int tribs[$];
+    int measured;
     longint falls;
     longint first_cycle;
     longint first_words;
@@ -1693,7 +1918,11 @@ module tcd_tb;
     bind_trib(8, 0, 1);
     tribs.push_back(8);
     for (int t = 32; t < 64; t++) start_source(t, TRAFFIC_FRAMES, 0, 0);
+
+    // Lock and baseline with every port's credits kept free, so that the stall below is the only one
     auto_tribs = tribs;
+    pace_credits = 1'b1;
+    watch_credit_waits = 1'b1;
     auto_mode = 1'b1;
     wait_locked(tribs, 2000.0);
     stop_traffic();
@@ -1710,6 +1939,8 @@ module tcd_tb;
     wait_drained(1000.0);
 
     // Stall: one word waits for a port 0 credit while words for other ports fill the skid buffer
+    pace_credits = 1'b0;
+    watch_credit_waits = 1'b0;
     latency_phase = 2;
     falls = ready_falls;
     for (int k = 0; k <= FIFO_DEPTH; k++) offer_queue.push_back(k % 2 == 0 ? 0 : 8);
@@ -1728,12 +1959,28 @@ module tcd_tb;
     start_low = ready_low_cycles;
     first_cycle = core_cycle;
     first_words = words_accepted;
+    partition_from_cycle = core_cycle + 1;
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      partition_sent_after[h] = 0;
+      partition_timed_after[h] = 0;
+    end
     wait_offers_done(2000.0);
     $display("after the stall: %0d words in %0d cycles, in_ready low %0d cycles",
              words_accepted - first_words, core_cycle - first_cycle, ready_low_cycles - start_low);
     if (ready_low_cycles != start_low) check_fail($sformatf("in_ready fell for %0d cycles during sustained input after the stall", ready_low_cycles - start_low));
     if (words_accepted - first_words < 200) check_fail("fewer than 200 words of sustained input followed the stall");
+    if (words_accepted - first_words != core_cycle - first_cycle) check_fail("in_valid was not held high after the stall");
+    if (ready_falls - falls != 1) check_fail($sformatf("the burst gave %0d credit stalls instead of one", ready_falls - falls));
     wait_drained(2000.0);
+
+    // Every block completed after the stall is timed at its partition, and the stall itself is excluded
+    measured = reference_index();
+    $display("after the stall: %0d of %0d blocks timed at the partition pins, %0d blocks of the run waited for a credit",
+             partition_timed_after[measured], partition_sent_after[measured], partition_waited[measured]);
+    if (partition_sent_after[measured] == 0 || partition_timed_after[measured] != partition_sent_after[measured]) begin
+      check_fail("not every block completed after the stall was timed at its partition");
+    end
+    if (partition_waited[measured] == 0) check_fail("no block was counted as waiting for a credit");
     $display("idle-port latency ingress to lane: before the stall %0.3f..%0.3f ns (%0d blocks), after it %0.3f..%0.3f ns (%0d blocks)",
              phase_latency_min[1], phase_latency_max[1], phase_latency_count[1],
              phase_latency_min[3], phase_latency_max[3], phase_latency_count[3]);
@@ -1788,6 +2035,7 @@ module tcd_tb;
                latency_min, latency_max, idle_latency_min, idle_latency_max);
       if (paced_latency_max > 24.0) check_fail($sformatf("a block took %0.3f ns from ingress to an idle port's lanes", paced_latency_max));
     end
+    partition_summary();
     for (int h = 0; h < HYPOTHESES; h++) begin
       if (models[h].alive()) $display("MODEL %s: matches", models[h].name);
       else $display("MODEL %s: %s", models[h].name, models[h].first_failure());
