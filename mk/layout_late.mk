@@ -85,3 +85,41 @@ $(TOP)/reports/%_timing.txt: $(TOP)/layout/%.odb $(SCRIPTS)/report_routed.tcl
 	mkdir -p $(@D)
 	$(call layout_flow,rockling_tcd,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
 		RUN_LOG_NAME_STEM=$*_timing REPORT_STAGE=$*) > $@
+
+# Routing and finishing of the top
+.PHONY: route-top final-top pictures-top-late
+
+route-top: $(TOP)/layout/5_route.odb
+final-top: $(TOP)/layout/final.def $(TOP)/layout/final.gds $(TOP)/reports/6_final_timing.txt
+pictures-top-late: build/pictures/rockling_tcd_grt.png build/pictures/rockling_tcd_final.png
+
+# Detailed routing of the top takes 8 threads. Every stage keeps its own count, because a
+# run repeats exactly only at the same count.
+$(eval $(call stage,rockling_tcd,5_2_route,5_1_grt.odb))
+$(TOP)/layout/5_2_route.odb $(TOP)/layout/5_2_route.def: THREADS = 8
+$(eval $(call stage,rockling_tcd,5_3_fillcell,5_2_route.odb))
+$(eval $(call stage,rockling_tcd,5_route,5_3_fillcell.odb,,do-5_route.sdc))
+$(eval $(call stage,rockling_tcd,6_1_fill,5_route.odb,,do-6_1_fill.sdc))
+
+$(TOP)/layout/6_final.odb $(TOP)/layout/6_final.def &: $(TOP)/layout/6_1_fill.odb
+	$(call layout_flow,rockling_tcd,do-6_final.sdc do-6_report)
+
+# The partitions' layout comes from the routed partition's GDS
+$(TOP)/layout/6_final.gds: $(TOP)/layout/6_final.def $(PORT)/layout/6_final.gds
+	$(call layout_flow,rockling_tcd,do-gds)
+
+$(TOP)/layout/final.def: $(TOP)/layout/6_final.def
+	cp $< $@
+
+$(TOP)/layout/final.gds: $(TOP)/layout/6_final.gds
+	cp $< $@
+
+build/pictures/rockling_tcd_grt.png: $(TOP)/layout/5_1_grt.def $(SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(picture_lefs)" \
+		$(PICTURE_TOOL) $(SCRIPTS)/picture.tcl 2>&1 | tee $(@D)/rockling_tcd_grt.log
+
+build/pictures/rockling_tcd_final.png: $(TOP)/layout/6_final.def $(SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(picture_lefs)" \
+		$(PICTURE_TOOL) $(SCRIPTS)/picture.tcl 2>&1 | tee $(@D)/rockling_tcd_final.log

@@ -41,15 +41,21 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_post_cts.tcl
-# The SRAMs are clocked ahead of their registers, since each input needs 50 ps of hold
-export SRAM_CLOCK_ADVANCE = 40
+# The SRAMs are clocked with their registers. Their read address comes from the credit check
+# at the end of a long path, while their other inputs need 50 ps of hold, which buffers buy.
+export SRAM_CLOCK_ADVANCE = 0
+# A clock gate moves up the tree only while its enable keeps this much setup slack (ps)
+export GATE_ENABLE_MARGIN = 30
 # The top's core segments and its hclk chain are walked leaf by leaf, as in the partition.
 # Each core segment ends at its partition's chain, which keeps its place.
 export SCAN_REORDER = scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
   scan_in[6] scan_in[7] scan_in[16]
 export HOLD_SLACK_MARGIN = 5
+# The lane output buffers are sized against the lane windows with one corner per session
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/lane_center.tcl
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_layer_rc.tcl
 export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS = $(WORK_HOME)/../tcd_port/layout/6_final.gds
 export NUM_CORES = 4

@@ -35,10 +35,15 @@ set partition_width [expr {double([$master getWidth]) / $dbu}]
 set partition_height [expr {double([$master getHeight]) / $dbu}]
 set spine_bottom [expr {$edge + $partition_height}]
 set spine_top [expr {$die_height - $edge - $partition_height}]
+# The partition's pins sit on its own M5 tracks, and the router finds no access to a pin that
+# falls between the top's tracks (DRT-0073). Each copy's origin therefore goes on a multiple
+# of the M5 pitch, since both levels start their M5 tracks at the same offset.
+set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitchX]
 set port 0
 foreach inst $partitions {
   set column [expr {$port % 4}]
   set x [expr {$edge + $column * ($partition_width + $channel)}]
+  set x [expr {round($x * $dbu / $m5_pitch) * $m5_pitch / double($dbu)}]
   if {$port < 4} {
     place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
   } else {

@@ -5,7 +5,13 @@ set ::clock_tree_built 1
 set ::tcd_flow_sdc 1
 read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Clock arrivals are judged on global routes. Placement estimates put the SRAMs' long
+# branches some 100 ps late and the registers' leaves 55 ps early, which left the SRAMs
+# 150 ps ahead of their registers at global routing and cost that much setup at their
+# address pins.
+global_route
+estimate_parasitics -global_routing
 
 # SRAM clock buffers
 # Each SRAM gets a clock buffer of its own beside its clock pins. The buffer is fed from the
@@ -60,6 +66,93 @@ set register_mean [expr {$sum / [llength $arrivals]}]
 puts [format "SRAM clocks: mean register arrival %.1f ps over %d registers" $register_mean \
   [llength $arrivals]]
 
+# Gated branches
+# The tree builder takes a clock gate's clock pin for a sink and balances it against the
+# registers, so everything below a gate arrives one subtree later than the free registers
+# (the ingress R0 register 90 ps at the slow corner, the binding entries 50 to 70 ps). Each
+# gate is hung one tree level higher at a time, while that brings the mean arrival of its
+# registers closer to the free registers' mean and its enable keeps GATE_ENABLE_MARGIN of
+# setup slack. The ingress gates' enables come from in_valid, with little of the cycle left.
+proc gate_registers {gate} {
+  set pins {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [$inst findITerm Y]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+        continue
+      }
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers [gate_registers $gate]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set clock_pin [$gate findITerm CLK]
+  set source [$clock_pin getNet]
+  set start [mean_arrival $registers]
+  set error [expr {abs($start - $register_mean)}]
+  while {1} {
+    set driver [net_driver $source]
+    if {$driver eq ""} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set parent [$input getNet]
+    global_route -start_incremental
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set trial [expr {abs([mean_arrival $registers] - $register_mean)}]
+    set enable_slack [get_property [get_pins [$gate getName]/ENA] slack_max]
+    if {$trial >= $error || $enable_slack < $::env(GATE_ENABLE_MARGIN)} {
+      global_route -start_incremental
+      $clock_pin disconnect
+      $clock_pin connect $source
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      break
+    }
+    set source $parent
+    set error $trial
+  }
+  puts [format "Gated branches: [$gate getName] on %s, %d registers from %.1f to %.1f ps" \
+    [$source getName] [llength $registers] $start [mean_arrival $registers]]
+}
+
 set index 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
@@ -89,6 +182,7 @@ foreach inst [$block getInsts] {
   }
 
   set name clkbuf_sram_$index
+  global_route -start_incremental
   set buffer [odb::dbInst_create $block $buffer_master $name]
   set outline [$inst getBBox]
   set width [$buffer_master getWidth]
@@ -108,20 +202,38 @@ foreach inst [$block getInsts] {
   # Walk up the tree until the SRAM meets its aim
   set aim [expr {$register_mean - $advance}]
   set sram_pin [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]
+  # One level up moves the SRAM by 40 to 80 ps, so the level that lands nearer the aim is kept,
+  # on either side of it.
   set driver $best
+  set previous ""
   while {1} {
     set source [$driver getNet]
     [$buffer findITerm A] connect $source
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
     set arrival [get_property $sram_pin arrival_max_rise]
+    if {$arrival <= $aim} {
+      if {$previous ne "" && [lindex $previous 1] - $aim < $aim - $arrival} {
+        global_route -start_incremental
+        [$buffer findITerm A] disconnect
+        set source [lindex $previous 0]
+        [$buffer findITerm A] connect $source
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set arrival [get_property $sram_pin arrival_max_rise]
+      }
+      break
+    }
     set input [[$driver getInst] findITerm A]
-    if {$arrival <= $aim || $input eq "NULL" || [$input getNet] eq "NULL"} {
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       break
     }
     set parent [net_driver [$input getNet]]
     if {$parent eq ""} {
       break
     }
+    set previous [list $source $arrival]
+    global_route -start_incremental
     [$buffer findITerm A] disconnect
     set driver $parent
   }
