@@ -1,6 +1,8 @@
 # Top level: sign-off configuration
 include = "signoff/rockling_tcd.limits.toml"
 design = "designs/rockling_tcd.json"
+# The top is read flat with eight partitions, so every tool gets three times its time-out
+patience = 3
 
 # The partition's views, written by its own run
 [vars]
@@ -86,6 +88,13 @@ to = ["u_port*.core_rst_n", "u_port*.port_rst_n"]
 reason = "a partition takes its reset pins raw and synchronizes them in each of its domains, which its own crossing check verifies"
 
 [[crossing]]
+scheme = "other"
+from = ["hrst_n"]
+to = ["u_ctrl.u_ahb.*"]
+modes = ["func"]
+reason = "synthesis builds the test bypass of u_hclk_reset_sync as a mux with a consensus term of the pin and the retimed reset, so a structural path from hrst_n to the registers that hclk_reset_n resets stays when test_mode is 0; the function there is the retimed reset alone, as the RTL has it, which the equivalence check of the final netlist proves"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "hrst_n"]
 modes = ["func"]
@@ -100,9 +109,19 @@ reason = "in test mode the reset pins drive the synchronous resets directly, pas
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out low"
+
+# AHB-Lite inputs that the register map does not read
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[7]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]",
+  "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]",
+  "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]",
+  "ahb_hwdata[31]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, which the slave treats alike, and no writable register field holds HWDATA bit 7 or bits 13 to 31"
 
 # Macros
 [[macro]]
