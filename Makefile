@@ -148,3 +148,4 @@ include mk/signoff.mk
 include mk/lane.mk
 include mk/figures.mk
 include mk/latency.mk
+include mk/flat.mk
