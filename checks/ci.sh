@@ -33,6 +33,8 @@ step port_floorplan make check-floorplan-port
 step check_faults make test-checks test-floorplan-check
 step port_equivalence make equiv-placed-port
 step port_scan make check-scan-port test-scan-check
+step figures make test-figures-check FIGURES_PORT_DEF=build/tcd_port/layout/3_place.def
+step latency make check-latency test-latency-check
 
 # Early sign-off of both levels
 step port_early signoff run -j 4 signoff/tcd_port.toml --early build/tcd_port/layout/3_place.def \
