@@ -6,7 +6,7 @@
 latency_limit = 8
 latency_log = $(TOP)/checks/latency.log
 latency_files = models/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.v)) $(TOP_SOURCES) \
-	tb/tcd_stimulus.sv tb/tcd_model.sv tb/tcd_tb.sv
+	tb/tcd_stimulus.sv tb/tcd_model.sv tb/tcd_tb.sv tb/tcd_partition_probe.sv
 latency_run = $(call simulate_gates,tcd_tb,,$(latency_files)) +test=credit_stall
 
 # The run must pass, and its summary line must stay within the limit

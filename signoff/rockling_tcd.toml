@@ -108,8 +108,8 @@ reason = "in test mode the reset pins drive the synchronous resets directly, pas
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_port*/scan_in*"]
+hold = { scan_en = 0, test_mode = 0, "u_port*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow, and the RTL ties scan_out low"
 

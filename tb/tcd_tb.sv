@@ -885,18 +885,10 @@ module tcd_tb;
     end
   endfunction
 
-  // Partition pins, sampled mid-cycle for the next rising edge, which is the one that captures them
-  always @(negedge core_clk) begin
-    if (in_ready !== 1'b1) note_ready_low(core_cycle + 1);
-    partition_pins(0, dut.u_port0.bus_valid, dut.u_port0.bus_block, dut.u_port0.bus_trib, dut.u_port0.port_up, dut.u_port0.credit);
-    partition_pins(1, dut.u_port1.bus_valid, dut.u_port1.bus_block, dut.u_port1.bus_trib, dut.u_port1.port_up, dut.u_port1.credit);
-    partition_pins(2, dut.u_port2.bus_valid, dut.u_port2.bus_block, dut.u_port2.bus_trib, dut.u_port2.port_up, dut.u_port2.credit);
-    partition_pins(3, dut.u_port3.bus_valid, dut.u_port3.bus_block, dut.u_port3.bus_trib, dut.u_port3.port_up, dut.u_port3.credit);
-    partition_pins(4, dut.u_port4.bus_valid, dut.u_port4.bus_block, dut.u_port4.bus_trib, dut.u_port4.port_up, dut.u_port4.credit);
-    partition_pins(5, dut.u_port5.bus_valid, dut.u_port5.bus_block, dut.u_port5.bus_trib, dut.u_port5.port_up, dut.u_port5.credit);
-    partition_pins(6, dut.u_port6.bus_valid, dut.u_port6.bus_block, dut.u_port6.bus_trib, dut.u_port6.port_up, dut.u_port6.credit);
-    partition_pins(7, dut.u_port7.bus_valid, dut.u_port7.bus_block, dut.u_port7.bus_trib, dut.u_port7.port_up, dut.u_port7.credit);
-  end
+  // The partition pins lie inside the design, so only the latency run samples them, from
+  // tb/tcd_partition_probe.sv, which it binds into this bench. Other runs leave the figures
+  // of this section empty.
+  bit partition_probed = 0;
 
   function automatic void partition_summary();
     int h;
@@ -1977,10 +1969,12 @@ module tcd_tb;
     measured = reference_index();
     $display("after the stall: %0d of %0d blocks timed at the partition pins, %0d blocks of the run waited for a credit",
              partition_timed_after[measured], partition_sent_after[measured], partition_waited[measured]);
-    if (partition_sent_after[measured] == 0 || partition_timed_after[measured] != partition_sent_after[measured]) begin
-      check_fail("not every block completed after the stall was timed at its partition");
+    if (partition_probed) begin
+      if (partition_sent_after[measured] == 0 || partition_timed_after[measured] != partition_sent_after[measured]) begin
+        check_fail("not every block completed after the stall was timed at its partition");
+      end
+      if (partition_waited[measured] == 0) check_fail("no block was counted as waiting for a credit");
     end
-    if (partition_waited[measured] == 0) check_fail("no block was counted as waiting for a credit");
     $display("idle-port latency ingress to lane: before the stall %0.3f..%0.3f ns (%0d blocks), after it %0.3f..%0.3f ns (%0d blocks)",
              phase_latency_min[1], phase_latency_max[1], phase_latency_count[1],
              phase_latency_min[3], phase_latency_max[3], phase_latency_count[3]);
