@@ -41,7 +41,8 @@ step port_early signoff run -j 4 signoff/tcd_port.toml --early build/tcd_port/la
   --out build/ci/signoff_port_early
 # The partition is not routed here, so the top is synthesized and checked against the placed
 # partition's views.
-step top_synthesis make synth-top PORT_VIEW_DIR=build/tcd_port/views_placed
+step top_synthesis make synth-top build/tcd_port/views_placed/tcd_port_fast.lib \
+  build/tcd_port/views_placed/tcd_port_typical.lib PORT_VIEW_DIR=build/tcd_port/views_placed
 step top_early signoff run -j 4 signoff/rockling_tcd.toml --early build/rockling_tcd/synth/rockling_tcd.v \
   -D port_views=build/tcd_port/views_placed --out build/ci/signoff_top_early
 
