@@ -33,7 +33,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tcd_port -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# SRAMs: their M4 supply bars join the M5 straps
+# SRAMs
+# Their M4 supply bars take the M5 straps of a grid of their own at a fifth of the core's
+# pitch. On the core's 5.4 um pitch only one or two straps crossed an 8.36 um macro, and
+# the SRAM row dropped 2.9% against the 2% budget of this level.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells fakeregfile_64x64 \
   -halo {2.0 2.0 2.0 2.0}
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
