@@ -106,13 +106,18 @@ set_input_delay {*}$core_side -max 2500 $core_scan_in
 set_input_delay {*}$core_side -min 0 $core_scan_in
 set_output_delay {*}$core_side -max 2500 $core_scan_out
 set_output_delay {*}$core_side -min 0 $core_scan_out
+# A port_clk chain has its flops only inside its partition, so the top has no register to
+# take the mean clock arrival from and its windows count from the clock pin. The flops'
+# clock arrives some 480 ps later at the slow corner (the view's clock tree path), by which
+# the windows are moved to keep the tester's quarter period at the flops.
+set port_flop_arrival 480
 foreach port $ports {
     set chain [expr {8 + $port}]
     set port_side [at_mean_arrival port_clk$port]
-    set_input_delay {*}$port_side -max 2500 [get_ports scan_in[$chain]]
+    set_input_delay {*}$port_side -max [expr {2500 + $port_flop_arrival}] [get_ports scan_in[$chain]]
     set_input_delay {*}$port_side -min 0 [get_ports scan_in[$chain]]
     set_output_delay {*}$port_side -max 2500 [get_ports scan_out[$chain]]
-    set_output_delay {*}$port_side -min 0 [get_ports scan_out[$chain]]
+    set_output_delay {*}$port_side -min [expr {-$port_flop_arrival}] [get_ports scan_out[$chain]]
 }
 set_input_delay {*}$hclk_side -max 2500 [get_ports {scan_in[16]}]
 set_input_delay {*}$hclk_side -min 0 [get_ports {scan_in[16]}]
@@ -120,21 +125,20 @@ set_output_delay {*}$hclk_side -max 2500 [get_ports {scan_out[16]}]
 set_output_delay {*}$hclk_side -min 0 [get_ports {scan_out[16]}]
 
 # Reset pins
-# Test mode takes the resets past the synchronizers, so in shift the reset pins are synchronous
-# inputs of the domains they reset. The tester gives them a quarter of the shift period, as
-# it does the scan inputs.
-set_input_delay {*}$core_side -max 2500 [get_ports core_rst_n]
-set_input_delay {*}$core_side -min 0 [get_ports core_rst_n]
-set_input_delay {*}$hclk_side -max 2500 [get_ports hrst_n]
-set_input_delay {*}$hclk_side -min 0 [get_ports hrst_n]
-foreach port $ports {
-    set port_side [at_mean_arrival port_clk$port]
-    set_input_delay {*}$port_side -max 2500 [get_ports port_rst_n$port]
-    set_input_delay {*}$port_side -min 0 [get_ports port_rst_n$port]
-}
-
-# The tester holds the reset pins through each shift burst, so they have no hold check
-set_false_path -hold -from [get_ports {core_rst_n hrst_n port_rst_n*}]
+# The core and hclk reset pins are asynchronous. They reach the reset synchronizers, and
+# through the test bypass the synchronous resets, so they are bounded and have no hold check.
+# The bound is the tester's quarter period, as for the scan inputs. The 1000 ps of the
+# functional budget left nothing for hrst_n to ahb_hreadyout, whose output delay is 1000 ps.
+set reset_pins [get_ports {core_rst_n hrst_n}]
+set_max_delay 2500 -ignore_clock_latency -from $reset_pins
+# Asynchronous reset pins have no hold check
+set_false_path -hold -from $reset_pins
+# The partitions take core_rst_n and their port_rst_n pins unsynchronized and bound the rest
+# of the way to their own synchronizers.
+set partition_resets [get_pins {u_port*/core_rst_n u_port*/port_rst_n}]
+set_max_delay 2500 -ignore_clock_latency -to $partition_resets
+# Asynchronous reset inputs of the partitions have no hold check
+set_false_path -hold -to $partition_resets
 
 # Request toggle into core_clk
 # A one-bit toggle, bounded below the core period like every synchronizer input. The crossing
