@@ -249,6 +249,21 @@ if {[info exists ::env(SCAN_REORDER)] && $::env(SCAN_REORDER) ne ""} {
   source [file join [file dirname [info script]] scan_reorder.tcl]
 }
 
+# Port buffers
+# Repair once removed the buffer behind in_valid to speed its path to the R0 clock gate, which
+# left the pin driving logic with no buffer between. The buffer behind every input is kept.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # Repair
 estimate_parasitics -placement
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
