@@ -95,7 +95,9 @@ it. Test names are the testbench runs of the specification's verification plan.
      - medium
      - The clock leaves through a flop and an XNOR on the lane's leaf buffer, matched
        to the data, and the budget is split into four parts.
-     - lane skew table at both corners on extracted timing
+     - lane skew table at both corners on extracted timing, at the partition pins
+       (``make lane-skew-port``) and for all 32 lanes at the top's pins (``make
+       lane-skew-top``)
    * - DR-11
      - After a credit wait the skid buffer stayed full under back-to-back input, and
        every later word took one or two cycles more, up to 10 with the planned bus
@@ -103,7 +105,7 @@ it. Test names are the testbench runs of the specification's verification plan.
      - medium
      - After a wait in_ready stays low until the skid buffer is empty, and the bus has
        no repeater stage.
-     - +test=credit_stall, latency script
+     - +test=credit_stall, ``make check-latency`` at the partition pins
    * - DR-12
      - Counted from the clock source, the 470 ps output delay of in_ready would leave
        its register about 340 ps of clock insertion, less than a partition's 500 ps.

@@ -154,3 +154,69 @@ standard-cell area of the level alone.
      - not run
      - 42,736, 6,087.7
      - `top_route <top_route.rst>`_
+   * - top-route-6
+     - 9140277
+     - rockling_tcd
+     - global route
+     - -41.9 (all clocks)
+     - -936.2
+     - +0.8 slow, +5.0 fast
+     - not recorded
+     - not run
+     - 43,701, 6,214.1
+     - `top_route <top_route.rst>`_
+   * - top-route-7
+     - 9140277 with the aims on global routes
+     - rockling_tcd
+     - global route
+     - -59.9 (all clocks)
+     - -769.9
+     - +0.8 slow, +7.1 fast
+     - not recorded
+     - not run
+     - 43,008, 6,135.7
+     - `top_route <top_route.rst>`_
+   * - top-route-8
+     - as top-route-7, SRAM advance 0
+     - rockling_tcd
+     - detailed route, stopped
+     - +2.7 (all clocks)
+     - 0
+     - +0.8 slow, +10.9 fast
+     - 11,470 over the adjusted capacity
+     - DRT-0073
+     - 42,944, 6,105.7
+     - `top_route <top_route.rst>`_
+   * - top-route-9
+     - as top-route-8, partitions on the M5 pitch
+     - rockling_tcd
+     - global route
+     - -40.2 (all clocks)
+     - -162.8
+     - +2.2 slow, +10.4 fast
+     - not recorded
+     - not run
+     - 41,215, 5,976.1
+     - `top_route <top_route.rst>`_
+   * - top-route-10
+     - 78a982b
+     - rockling_tcd
+     - GDS, sign-off stopped
+     - +4.9 (all clocks)
+     - 0
+     - +6.3 slow, +11.2 fast
+     - none left by the router
+     - 0 (router)
+     - 41,740, 5,980.4
+     - `top_signoff <top_signoff.rst>`_
+   * - clean-1
+     - 70759f2
+     - both
+     - GDS and sign-off, from an empty build folder
+     - partition as port-route-3
+     - 0
+     - partition as port-route-3
+     - none left by the router
+     - partition PASS (sign-off), top see record
+     - partition 28,672, 6,294.0
+     - `top_signoff <top_signoff.rst>`_

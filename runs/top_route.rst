@@ -197,19 +197,132 @@ after port_clk3 and passes a 17.5 ps output buffer, and the lane clock arrives 3
 after its edge, so the top's lane data and clock paths differ by half a picosecond more
 than the lane window allows.
 
+Routed views and detailed routing
+---------------------------------
+
+The top was synthesized and placed again against the views of the routed partition (run
+port-route-3), which ``make`` now builds in that order, and taken to GDS with ``make
+final-top``. Five runs led there. Slack is from the flow's reports with both corners
+loaded, at global route and after extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - setup slow / fast (ps)
+     - hold slow / fast (ps)
+     - hold buffers
+     - result
+   * - top-route-6
+     - synthesized on the routed views, SRAM aims on placement estimates
+     - -41.9 / +35.2
+     - +0.8 / +5.0
+     - 7,538
+     - 102 endpoints from ``u_ingress.r0_trib`` to the SRAM read addresses and the skid
+       buffer
+   * - top-route-7
+     - SRAM and gate aims on global routes, SRAM advance 40 ps
+     - -59.9 / +34.9
+     - +0.8 / +7.1
+     - 6,890
+     - SRAMs 45 to 110 ps ahead of their aim
+   * - top-route-8
+     - SRAM advance 0, nearest tree level
+     - +2.7 / +34.9
+     - +0.8 / +10.9
+     - 6,679
+     - detailed routing stopped at once (DRT-0073)
+   * - top-route-9
+     - partitions on the M5 pitch
+     - -40.2 / +27.9
+     - +2.2 / +10.4
+     - 4,367
+     - the R0 gate's enable and one lane bit
+   * - top-route-10
+     - gate enable margin, lane buffers one corner per session
+     - -10.5 / +35.0 at global route, +4.9 / +35.0 routed
+     - +5.6 / +10.3 at global route, +6.3 / +11.2 routed
+     - 5,472
+     - routed with no router violation, GDS written
+   * - top-route-11
+     - M5 straps of their own over the SRAMs (run clean-1, from an empty build folder)
+     - +5.0 / +35.0 routed
+     - +5.8 / +9.5 routed
+     - 6,558
+     - IR drop within 2%, in_valid without a port buffer
+   * - top-route-12
+     - the buffer behind every input kept through repair
+     - +5.0 / +35.0 routed
+     - +5.9 / +8.9 routed
+     - 7,095
+     - the layout of the last whole sign-off run
+
+In top-route-6 the SRAMs had been aimed on placement estimates, which price the long wire
+from a high tree level to an SRAM's own clock buffer some 100 ps too slow and the leaves
+of the register tree 55 ps too fast. At global routing the SRAMs were then clocked about
+150 ps ahead of their registers, and the long path from the ingress R0 register through the
+credit check to the read address lost that much::
+
+    601.7  clock network delay   u_ingress.r0_trib[4]$_DFF_P_/CLK   (behind u_r0_gate)
+    407.8  clock network delay   u_ctx_ram4.u_macro/rclk
+    -41.9  slack (VIOLATED)
+
+``flow/scripts/top_post_cts.tcl`` now routes the tree globally after it is built and aims
+the SRAMs and the clock gates on those routes, moving each connection incrementally. The
+SRAMs are aimed at the mean register arrival (``SRAM_CLOCK_ADVANCE`` = 0), since their read
+address is the later path and hold at their other inputs is cheap to buy with buffers, and
+each SRAM takes the tree level nearest its aim from either side. They then landed within 25
+ps of it, but for u_ctx_ram6 at 47 ps. A clock gate is hung one level higher while that
+brings its registers nearer the free registers' mean; in top-route-9 this moved the R0 gate
+ahead of its enable, whose path from ``in_valid`` had no slack to give, so a gate now moves
+only while its enable keeps ``GATE_ENABLE_MARGIN`` (30 ps).
+
+Detailed routing in top-route-8 stopped in pin access::
+
+    [ERROR DRT-0073] No access point for u_port0/credit (tcd_port). 3654 pins have none
+
+The partition's pins lie on its own M5 tracks, and the copies were placed at x = 10 um,
+which is not a multiple of the 48 nm M5 pitch. ``flow/scripts/top_macros.tcl`` now puts each
+copy's origin on that pitch, which moves the channels by up to 30 nm.
+
+The lane data outputs at the top are sized after global routing by
+``flow/scripts/lane_center.tcl``. With both corners in one session the forwarded lane clocks
+get one corner's latency at both, and repair had left ``p0_lane2_data[13]`` on a BUFx2 at
+-14.6 ps of setup. The hook times each corner in a session of its own
+(``flow/scripts/lane_sizes.tcl``) for every buffer size at every lane output, and keeps the
+size with the largest worst slack over both corners and both checks::
+
+    Lane buffers: 432 of 576 resized, worst lane slack over both corners 5.3 ps
+
+Top-route-10 routed in 36 s on 8 threads with no violation left by the router, and the final
+report, after extraction, reads::
+
+    slow setup: WNS 4.9 ps, TNS 0.0 ps, 0 failing endpoints
+    slow hold: WNS 6.3 ps, TNS 0.0 ps, 0 failing endpoints
+    fast setup: WNS 35.0 ps, TNS 0.0 ps, 0 failing endpoints
+    fast hold: WNS 11.2 ps, TNS 0.0 ps, 0 failing endpoints
+
+It has 41,740 cells of its own (5,980.4 um2), 375 clock tree cells, 5,472 hold buffers and
+10.2% SLVT. The three ingress endpoints that missed by up to 10.5 ps at global routing met
+after extraction.
+
+Top-route-11 and top-route-12 answer the first whole sign-off runs (see
+``top_signoff.rst``). Top-route-12 has 43,173 cells of its own (6,077.6 um2), 363 clock
+tree cells, 7,095 hold buffers and 10.4% SLVT, and in_valid drives its logic through a
+BUFx2. The picture is top-route-12, drawn from its final DEF by
+``flow/scripts/picture.tcl`` (``make pictures-top-late``).
+
+.. image:: ../doc/images/rockling_tcd_routed.png
+   :alt: The routed top, drawn from its final DEF
+
 Not done
 --------
 
-The crosstalk buffering is now turned off by a global-route hook among the tool files, so
-``make grt-top`` runs unattended; that make path itself has not been rerun since. The partitions' lane data and lane clock outputs at the top must be
-balanced by hand, after which the hold repair at global routing should stop near 520
-buffers. The gated branches of the ingress and dispatch registers should come within
-about 10 ps of the free leaves, which would remove most of the remaining hold buffers.
-The new views are newer than the top's synthesized netlist, so make takes the top's
-synthesis and placement for out of date. Top-route-3 was reproduced with ``make grt-top -o
-build/rockling_tcd/layout/3_place.odb`` for that reason, and the top must be synthesized
-and placed again on the routed views before its next routing. Detailed routing,
-extraction, the lane skew table, flat timing across both levels and
-sign-off were not run. Whether 10,642 tracks over the adjusted capacity route clean in
-detailed routing is open. All SRAM figures rest on the macro's typical-only view, so they
-are estimates.
+One ``make final-top`` call restarted the top's placement with 8 threads and was stopped.
+The placement was then run again with 4 threads, as in top-route-10, and the dates of the
+later stages were brought forward by hand. Runs repeat exactly at a fixed thread count, so
+the placement is taken to equal top-route-10's, but the two were not compared. No ECO stage
+was needed. The lane window is met by the timer's
+slacks but not by the per-lane table, which gives no credit for the shared clock tree (see
+``runs/flat_timing.rst``). All SRAM figures rest on the macro's typical-only view.
