@@ -220,3 +220,25 @@ standard-cell area of the level alone.
      - partition PASS (sign-off), top see record
      - partition 28,672, 6,294.0
      - `top_signoff <top_signoff.rst>`_
+   * - top-route-11
+     - 70759f2 (clean-1)
+     - rockling_tcd
+     - GDS and sign-off
+     - +5.0 (all clocks, flow's report)
+     - 0
+     - +5.8 slow, +9.5 fast
+     - none left by the router
+     - PASS (sign-off deck)
+     - 42,955, 6,068.4
+     - `top_signoff <top_signoff.rst>`_
+   * - top-route-12
+     - d0039b7
+     - rockling_tcd
+     - GDS, SIGNOFF PASS
+     - +6.1 (sign-off, lane output)
+     - 0
+     - +7.2 (sign-off, lane output), flat +8.7 fast
+     - none left by the router
+     - PASS (sign-off deck)
+     - 43,173, 6,077.6
+     - `top_signoff <top_signoff.rst>`_
