@@ -62,7 +62,10 @@ The partition was rebuilt to GDS and signed off with the same figures as port-ro
 The top was built to GDS as top-route-11. Its sign-off step was stopped by mistake in its
 first minutes, by a stop meant for another run (power and ir could not build their bench
 then), so the sign-off command was run again by hand in the clone, followed by ``make
-own-checks``::
+own-checks``. That target passed the floorplan, scan shift and reset checks and gave the
+layout figures below, and was stopped during the partition's lane table to free the machine
+for the last run; flat timing, the clock trees, the top's lane table and the latency run
+were made on top-route-12 instead (``flat_timing.rst``)::
 
     FAIL  electrical   12 of 13 items passed, 434 s
             fail port_buffers: 1 ports meet logic with no buffer or pad between: in_valid
