@@ -16,7 +16,18 @@ set ::tcd_views_sdc 1
 read_sdc $::env(FLOW_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-estimate_parasitics -placement
+# A routed source is timed on its extracted parasitics. Placement estimates put the lane
+# clocks' falling-edge arcs some 13 to 15 ps late against their data at the slow corner,
+# which the top's lane centering then carried to the chip's pins.
+if {[string match {6_*} $::env(VIEW_SOURCE)]} {
+  set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+  if {![file exists $spef]} {
+    error "no extracted parasitics for the routed view source: $spef"
+  }
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 # Clocks are ideal until the tree is built
 if {![string match {[123]_*} $::env(VIEW_SOURCE)]} {
   set_propagated_clock [all_clocks]
