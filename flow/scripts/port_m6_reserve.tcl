@@ -1,6 +1,6 @@
 # Free M6 tracks for the chip's line-side buses
 # A third of the M6 tracks over the partition stay empty. Each gap between supply strap
-# pairs gets a routing blockage across the block, centred in the gap.
+# pairs gets a routing blockage across the block, centred in the gap on the track grid.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set layer [$tech findLayer M6]
@@ -39,20 +39,32 @@ foreach {low high} $edges {
 }
 
 # Bands
-# The bands share out a third of all M6 tracks, rounded up, and each keeps a track clear of
-# the straps on either side.
+# The bands share out a third of all M6 tracks, rounded up, plus one track each, and each
+# keeps a track clear of the straps on either side. A band is laid on the track grid: its
+# edges stand half a wire and the spacing to a wide shape away from its outer tracks, so
+# that a wire of the top on each of its tracks keeps the spacing to the obstructions of the
+# abstract around it.
+set half_width [expr {[$layer getWidth] / 2}]
+set edge_spacing [$layer getSpacing [$die dy] 0]
+set track_origin [lindex [$track_grid getGridPatternY 0] 0]
 set total_tracks [expr {[$die dy] / $track_pitch}]
-set band_tracks [expr {int(ceil(ceil($total_tracks / 3.0) / [llength $gaps]))}]
-set band [expr {$band_tracks * $track_pitch}]
+set band_tracks [expr {int(ceil(ceil($total_tracks / 3.0) / [llength $gaps])) + 1}]
 set reserved 0
 foreach gap $gaps {
   lassign $gap low high
-  if {$high - $low < $band + 2 * $track_pitch} {
+  set first_low [expr {$low + 2 * $track_pitch + $half_width + $edge_spacing}]
+  set last_high [expr {$high - 2 * $track_pitch - $half_width - $edge_spacing}]
+  # Tracks in the gap, with a track clear of each strap beyond the band's spacing
+  set first [expr {($first_low - $track_origin + $track_pitch - 1) / $track_pitch}]
+  set last [expr {($last_high - $track_origin) / $track_pitch}]
+  if {$last - $first + 1 < $band_tracks} {
     continue
   }
-  set middle [expr {($low + $high) / 2}]
-  odb::dbObstruction_create $block $layer [$die xMin] [expr {$middle - $band / 2}] \
-    [$die xMax] [expr {$middle + $band / 2}]
+  set start [expr {$first + ($last - $first + 1 - $band_tracks) / 2}]
+  set band_low [expr {$track_origin + $start * $track_pitch - $half_width - $edge_spacing}]
+  set band_high [expr {$track_origin + ($start + $band_tracks - 1) * $track_pitch + $half_width \
+    + $edge_spacing}]
+  odb::dbObstruction_create $block $layer [$die xMin] $band_low [$die xMax] $band_high
   incr reserved $band_tracks
 }
 puts [format "M6 reserve: %d bands of %d tracks, %.1f%% of the %d tracks" \

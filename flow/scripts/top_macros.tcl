@@ -39,15 +39,34 @@ set spine_top [expr {$die_height - $edge - $partition_height}]
 # falls between the top's tracks (DRT-0073). Each copy's origin therefore goes on a multiple
 # of the M5 pitch, since both levels start their M5 tracks at the same offset.
 set m5_pitch [[[ord::get_db_tech] findLayer M5] getPitchX]
+# In the same way each copy's M6 tracks go on the top's, so that the bands that a partition
+# keeps free on its own tracks stay free on the top's. Both levels lay their M6 tracks from
+# the same offset, which the mirrored copies turn about the partition's height.
+set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] m6_origin m6_count m6_pitch
+set height_dbu [$master getHeight]
+proc on_m6_grid {y residue} {
+  upvar 1 dbu dbu m6_pitch pitch
+  set y [expr {round($y * $dbu)}]
+  set step [expr {($residue - $y) % $pitch}]
+  if {$step > $pitch / 2} {
+    incr step -$pitch
+  }
+  return [expr {double($y + $step) / $dbu}]
+}
+set north_y [on_m6_grid $spine_top 0]
+set south_y [on_m6_grid $edge [expr {(2 * $m6_origin - $height_dbu) % $m6_pitch}]]
+set spine_top $north_y
+set spine_bottom [expr {$south_y + $partition_height}]
 set port 0
 foreach inst $partitions {
   set column [expr {$port % 4}]
   set x [expr {$edge + $column * ($partition_width + $channel)}]
   set x [expr {round($x * $dbu / $m5_pitch) * $m5_pitch / double($dbu)}]
   if {$port < 4} {
-    place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
   } else {
-    place_macro -macro_name [$inst getName] -location [list $x $edge] -orientation MX -exact
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX -exact
   }
   $inst setPlacementStatus FIRM
   incr port
