@@ -7,7 +7,10 @@
 set lane_db $::env(RESULTS_DIR)/5_1_lanes.odb
 write_db $lane_db
 set ::env(LANE_DB) $lane_db
-set ::env(LANE_PORTS) {p*_lane*_data[*]}
+# The level names its lane data ports; the top's are the default
+if {![info exists ::env(LANE_PORTS)] || $::env(LANE_PORTS) eq ""} {
+  set ::env(LANE_PORTS) {p*_lane*_data[*]}
+}
 set sizes {}
 foreach strength {2 3 4 4f 5 6f 8 10 12 12f 16f} {
   foreach flavor {R L SL} {

@@ -54,6 +54,11 @@ export HOLD_SLACK_MARGIN = 5
 # outputs 9 ps worse than the global routes did. It is set for this step alone, because
 # the floorplan step repairs setup with the same setting.
 do-5_1_grt: export SETUP_SLACK_MARGIN = 10
+# The lane data buffers are then sized one corner per session, as at the top, since with
+# both corners in the flow's session the lane clocks take one corner's latency at both and
+# hold repair buffered the lane data against the wrong edge.
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/lane_center.tcl
+export LANE_PORTS = lane*_data[*]
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
