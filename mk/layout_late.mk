@@ -14,7 +14,9 @@ $(eval $(call stage,tcd_port,4_1_cts,3_place.odb,\
 $(eval $(call stage,tcd_port,4_cts,4_1_cts.odb))
 
 # Global and detailed routing
-$(eval $(call stage,tcd_port,5_1_grt,4_cts.odb))
+# Global routing ends with the lane buffers sized one corner per session
+LANE_SCRIPTS := $(SCRIPTS)/lane_center.tcl $(SCRIPTS)/lane_sizes.tcl
+$(eval $(call stage,tcd_port,5_1_grt,4_cts.odb,$(LANE_SCRIPTS)))
 $(eval $(call stage,tcd_port,5_2_route,5_1_grt.odb))
 $(eval $(call stage,tcd_port,5_3_fillcell,5_2_route.odb))
 $(eval $(call stage,tcd_port,5_route,5_3_fillcell.odb,,do-5_route.sdc))
@@ -23,7 +25,10 @@ $(eval $(call stage,tcd_port,5_route,5_3_fillcell.odb,,do-5_route.sdc))
 # The final report step writes the database and DEF of 6_final itself.
 $(eval $(call stage,tcd_port,6_1_fill,5_route.odb,,do-6_1_fill.sdc))
 
-$(PORT)/layout/6_final.odb $(PORT)/layout/6_final.def &: $(PORT)/layout/6_1_fill.odb
+# The final report step trims the lane clocks on extracted parasitics first
+LANE_TRIM_SCRIPTS := $(SCRIPTS)/lane_trim.tcl $(SCRIPTS)/lane_trim_corner.tcl
+$(PORT)/layout/6_final.odb $(PORT)/layout/6_final.def &: $(PORT)/layout/6_1_fill.odb $(LANE_TRIM_SCRIPTS) \
+		flow/tcd_port/config.mk
 	$(call layout_flow,tcd_port,do-6_final.sdc do-6_report)
 
 $(PORT)/layout/6_final.gds: $(PORT)/layout/6_final.def
@@ -79,7 +84,7 @@ $(eval $(call stage,rockling_tcd,4_1_cts,3_place.odb,\
 	$(SCRIPTS)/sram_clocks.tcl $(SCRIPTS)/top_post_cts.tcl $(SCRIPTS)/scan_reorder.tcl \
 	$(call func_sdc,rockling_tcd) $(PORT)/views/6_final.done))
 $(eval $(call stage,rockling_tcd,4_cts,4_1_cts.odb))
-$(eval $(call stage,rockling_tcd,5_1_grt,4_cts.odb))
+$(eval $(call stage,rockling_tcd,5_1_grt,4_cts.odb,$(LANE_SCRIPTS)))
 
 $(TOP)/reports/%_timing.txt: $(TOP)/layout/%.odb $(SCRIPTS)/report_routed.tcl
 	mkdir -p $(@D)

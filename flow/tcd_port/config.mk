@@ -59,6 +59,11 @@ do-5_1_grt: export SETUP_SLACK_MARGIN = 10
 # hold repair buffered the lane data against the wrong edge.
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/lane_center.tcl
 export LANE_PORTS = lane*_data[*]
+# On the routed layout each lane clock's last gates then take the threshold voltage that
+# centres its lane on extracted parasitics: the global routes put the lane clocks 13 to
+# 15 ps later on their data at the slow corner than extraction did (run port-route-4).
+export LANE_CLOCK_PORTS = lane*_clk
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/lane_trim.tcl
 
 # Finishing
 export GDS_ALLOW_EMPTY = fake.*
