@@ -80,6 +80,44 @@ foreach inst $partitions {
   odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
+# The chip's line-side buses cross each row of partitions, channels included, on the M6
+# tracks that the partitions keep free. The top keeps the same bands free across the whole
+# row, so that neither its M6 straps nor its wires take those tracks in the channels and at
+# the row's ends.
+set abstract_bands {}
+set obstructed {}
+foreach obstruction [$master getObstructions] {
+  if {[$obstruction getTechLayer] eq $m6} {
+    lappend obstructed [list [$obstruction yMin] [$obstruction yMax]]
+  }
+}
+set reach 0
+foreach range [lsort -integer -index 0 $obstructed] {
+  lassign $range low high
+  if {$low > $reach} {
+    lappend abstract_bands [list $reach $low]
+  }
+  set reach [expr {max($reach, $high)}]
+}
+set row_bands 0
+foreach inst [list [lindex $partitions 0] [lindex $partitions 4]] {
+  set box [$inst getBBox]
+  foreach band $abstract_bands {
+    lassign $band low high
+    if {[$inst getOrient] eq "MX"} {
+      lassign [list [expr {[$box yMax] - $high}] [expr {[$box yMax] - $low}]] y1 y2
+    } else {
+      lassign [list [expr {[$box yMin] + $low}] [expr {[$box yMin] + $high}]] y1 y2
+    }
+    odb::dbObstruction_create $block $m6 [$die xMin] $y1 [$die xMax] $y2
+    incr row_bands
+  }
+}
+puts "M6 kept free across the rows: $row_bands bands"
+if {$row_bands == 0} {
+  utl::error FLW 904 "the partition's abstract shows no free M6 band"
+}
+
 # SRAMs
 # Their pins are all on the left edge. Pairs face each other across a 5 um channel (the
 # first of a pair mirrored), and the ninth faces east towards the aligner.
