@@ -209,6 +209,39 @@ standard-cell area of the level alone.
      - 0 (router)
      - 41,740, 5,980.4
      - `top_signoff <top_signoff.rst>`_
+   * - clean-2
+     - 8247bbd
+     - both
+     - make signoff from an empty build folder, run to its end
+     - partition +11.6, top +3.8 (sign-off)
+     - 0
+     - partition +7.8, top +9.4 (sign-off)
+     - none left by the router
+     - partition PASS, top FAIL (electrical, record)
+     - top 5,815.6 um2
+     - `clean2 <clean2.rst>`_
+   * - port-route-7
+     - 3fa0494
+     - tcd_port
+     - GDS and sign-off, lane clocks trimmed
+     - +24.0 slow (flow's report)
+     - 0
+     - +8.3 fast (flow's report)
+     - none left by the router
+     - PASS (sign-off)
+     - 28,099 cells
+     - `clean2 <clean2.rst>`_
+   * - top-route-16
+     - 99ab46a
+     - rockling_tcd
+     - GDS, no sign-off yet
+     - +0.9 slow (flow's report)
+     - 0
+     - +8.6 fast (flow's report)
+     - none left by the router
+     - not run
+     - 43,399 cells
+     - `clean2 <clean2.rst>`_
    * - clean-1
      - 70759f2
      - both
