@@ -62,3 +62,8 @@ output_ns = [0.0, 1.0]
 [[goal]]
 figure = "bench_client_gbps"
 min = 399.0
+
+# Die fixed at RTL freeze: 603.07 x 251.12 um, two rows of four partitions, 10 um channels
+[[goal]]
+figure = "die_area_um2"
+max = 151500.0

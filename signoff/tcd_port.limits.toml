@@ -35,3 +35,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at RTL freeze: 138.24 x 86.40 um from 52% starting utilization at FIFO_DEPTH 18
+[[goal]]
+figure = "die_area_um2"
+max = 11950.0
