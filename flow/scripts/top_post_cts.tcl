@@ -264,6 +264,52 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Output buffers
+# In run clean-2 repair took out the buffer behind scan_out[16], whose chain ends at the
+# top's last hclk flop, and left the port on that flop's net with logic. Every output keeps
+# the buffer that drives it alone, and one that has none gets one beside its driver.
+set port_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      incr others
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] isBlock]} {
+    continue
+  }
+  # The lane outputs' buffers are sized after global routing, so they stay free
+  if {$others == 0 && [llength [$net getBTerms]] == 1 \
+      && [string match BUF* [[$driver getMaster] getName]]} {
+    if {![string match {p*_lane*_data*} [$bterm getName]]} {
+      $driver setDoNotTouch 1
+    }
+    continue
+  }
+  set name "[$bterm getName]_buffer"
+  regsub -all {[\[\]]} $name _ name
+  set buffer [odb::dbInst_create $block $port_buffer_master $name]
+  lassign [$driver getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set port_net [odb::dbNet_create $block $name]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  [$buffer findITerm A] connect $net
+  $buffer setDoNotTouch 1
+  puts "Output [$bterm getName]: buffer $name behind [$driver getName]"
+}
+global_connect
+
 # Repair
 estimate_parasitics -placement
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
