@@ -54,8 +54,12 @@ export GATE_ENABLE_MARGIN = 30
 export SCAN_REORDER = scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
   scan_in[6] scan_in[7] scan_in[16]
 export HOLD_SLACK_MARGIN = 5
-# The lane output buffers are sized against the lane windows with one corner per session
-export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/lane_center.tcl
+# Repair after global routing runs in the hook, one hold pass at a time, and stops at the
+# first pass that takes less than HOLD_PASS_GAIN (ps) off the summed hold shortfall. The lane
+# output buffers are then sized against the lane windows with one corner per session.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_post_grt.tcl
+export HOLD_PASS_GAIN = 5
 
 # Finishing
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_layer_rc.tcl
