@@ -41,11 +41,13 @@ $(PORT)/layout/final.def: $(PORT)/layout/6_final.def
 $(PORT)/layout/final.gds: $(PORT)/layout/6_final.gds
 	cp $< $@
 
-# Timing, clocks and congestion at a routing stage, both corners
+# Timing, clocks and congestion at a routing stage, one session a corner
 $(PORT)/reports/%_timing.txt: $(PORT)/layout/%.odb $(SCRIPTS)/report_routed.tcl
 	mkdir -p $(@D)
-	$(call layout_flow,tcd_port,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
-		RUN_LOG_NAME_STEM=$*_timing REPORT_STAGE=$*) > $@
+	for corner in slow fast; do \
+		$(call layout_flow,tcd_port,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
+			RUN_LOG_NAME_STEM=$*_timing_$$corner REPORT_STAGE=$* CORNERS=$$corner) || exit 1; \
+	done > $@
 
 # Pictures of the late stages
 build/pictures/tcd_port_grt.png: $(PORT)/layout/5_1_grt.def $(SCRIPTS)/picture.tcl
@@ -88,8 +90,10 @@ $(eval $(call stage,rockling_tcd,5_1_grt,4_cts.odb,$(LANE_SCRIPTS) $(SCRIPTS)/to
 
 $(TOP)/reports/%_timing.txt: $(TOP)/layout/%.odb $(SCRIPTS)/report_routed.tcl
 	mkdir -p $(@D)
-	$(call layout_flow,rockling_tcd,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
-		RUN_LOG_NAME_STEM=$*_timing REPORT_STAGE=$*) > $@
+	for corner in slow fast; do \
+		$(call layout_flow,rockling_tcd,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
+			RUN_LOG_NAME_STEM=$*_timing_$$corner REPORT_STAGE=$* CORNERS=$$corner) || exit 1; \
+	done > $@
 
 # Routing and finishing of the top
 .PHONY: route-top final-top pictures-top-late
