@@ -150,3 +150,4 @@ include mk/figures.mk
 include mk/latency.mk
 include mk/flat.mk
 include mk/size.mk
+include mk/risks.mk
