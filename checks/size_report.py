@@ -470,6 +470,23 @@ def level_tables(level, label, synthesized, rows, macros, placed, routed):
     lines += table(f"{label}: layout cells by kind",
                    ["kind", "placed", "area (um2)", "routed", "area (um2)"], body)
 
+    # Inverters whose only load is a register's data input
+    drivers, loads = connectivity(synthesized, macros)
+    inverters = 0
+    inverter_area = 0.0
+    for name, (master, pins) in synthesized.items():
+        if not master.startswith("INV") or not UNNAMED.match(name):
+            continue
+        net = pins.get("Y")
+        sinks = loads.get(net, [])
+        if len(sinks) == 1 and not UNNAMED.match(sinks[0]) and \
+                synthesized[sinks[0]][0].startswith("DFF") and synthesized[sinks[0]][1].get("D") == net:
+            inverters += 1
+            inverter_area += macros[master]["area"]
+    lines.append(f"Inverters in the synthesized {label.lower()} that only drive a register's D input: "
+                 f"{number(inverters)} ({square_um(inverter_area)} um2).")
+    lines.append("")
+
     scan_cells, scan_area = routed["scan"]
     lines.append(f"Scan flops in the routed {label.lower()}: {number(scan_cells)}, adding "
                  f"{square_um(scan_area)} um2 over the flops they replace.")
@@ -488,17 +505,25 @@ def level_tables(level, label, synthesized, rows, macros, placed, routed):
         lines += table(f"{label}: buffers added by the layout, by the unit they feed (routed)",
                        ["kind", "unit", "cells", "area (um2)"], body)
 
-    # Largest register groups
-    groups = collections.defaultdict(lambda: [0, 0])
-    for name, unit in rows.items():
-        if UNNAMED.match(name):
-            continue
+    # Largest register groups, each with the gates in front of it
+    named_row = {}
+    for name, (master, _) in synthesized.items():
+        if not UNNAMED.match(name) and macros[master]["class"] != "BLOCK":
+            named_row[name] = register_group(name)
+    groups = attribute(synthesized, macros, named_row, named_row)
+    totals = collections.defaultdict(lambda: [0, 0, 0.0, ""])
+    for name, group in groups.items():
         master = synthesized[name][0]
-        if master.startswith(("DFF", "SDF")):
-            groups[register_group(name)][0] += 1
-    body = [[group, number(count)] for group, (count, _) in
-            sorted(groups.items(), key=lambda item: -item[1][0])[:12]]
-    lines += table(f"{label}: largest register groups", ["register", "flops"], body)
+        if macros[master]["class"] == "BLOCK" or group == UNATTRIBUTED:
+            continue
+        totals[group][0 if name in named_row else 1] += 1
+        totals[group][2] += macros[master]["area"]
+        totals[group][3] = rows.get(name, "") if name in named_row else totals[group][3]
+    body = [[group, unit, number(registers), number(gates), square_um(area)]
+            for group, (registers, gates, area, unit) in
+            sorted(totals.items(), key=lambda item: -(item[1][0] + item[1][1]))[:15]]
+    lines += table(f"{label}: largest register groups with the gates in front of them",
+                   ["register", "unit", "registers", "gates", "area (um2)"], body)
     return lines
 
 
