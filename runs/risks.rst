@@ -88,13 +88,37 @@ most 12.8% of M5. The busiest 10 um tiles reach 77% of M6 and 58% of M5, both in
 column, which holds the ingress, the SRAM row and most of the aligner.
 
 The global router saw the same. Its last iteration left 9,468 tracks over capacity at
-the top, 4,472 of them on M6::
+the top, 4,472 of them on M6.
 
-    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-    M4             1398567        381709           27.29%             3 /  0 / 2356
-    M5             1350926        178882           13.24%             0 /  2 / 54
-    M6              817621        261142           31.94%             3 /  0 / 4472
-    M7             2071984         98125            4.74%             0 /  2 / 36
+.. list-table:: Top, global routing of top-route-16
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Layer
+     - Resource
+     - Demand
+     - Usage
+     - Tracks over capacity
+   * - M4
+     - 1,398,567
+     - 381,709
+     - 27.3%
+     - 2,356
+   * - M5
+     - 1,350,926
+     - 178,882
+     - 13.2%
+     - 54
+   * - M6
+     - 817,621
+     - 261,142
+     - 31.9%
+     - 4,472
+   * - M7
+     - 2,071,984
+     - 98,125
+     - 4.7%
+     - 36
 
 Its congestion report gives a direction but no layer for each crowded edge. By position,
 9,127 of the 9,274 horizontal tracks over capacity lie in the west column of the spine,
