@@ -7,7 +7,7 @@ import collections
 import re
 import sys
 
-from size_report import UNNAMED, plain_name, read_lefs, read_netlist, synthesized_rows
+from size_report import plain_name, read_lefs, read_netlist, synthesized_rows
 
 LAYERS = ["M4", "M5", "M6", "M7"]
 TILE_UM = 10.0

@@ -333,7 +333,7 @@ def driver_unit(name, inputs_of, drivers, rows, kinds):
     return "ports and partition pins"
 
 
-def layout_figures(level, path, macros, rows, synthesized):
+def layout_figures(path, macros, rows, synthesized):
     components, nets = read_def(path)
     kinds = {name: layout_kind(name, master, macros, synthesized) for name, master in components.items()}
 
@@ -385,11 +385,8 @@ def layout_figures(level, path, macros, rows, synthesized):
 
 
 # Report
-def table(title, header, rows, widths=None):
-    lines = [f".. list-table:: {title}", "   :header-rows: 1"]
-    if widths:
-        lines.append("   :widths: " + " ".join(str(width) for width in widths))
-    lines.append("")
+def table(title, header, rows):
+    lines = [f".. list-table:: {title}", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
         for cell in row[1:]:
@@ -471,7 +468,7 @@ def level_tables(level, label, synthesized, rows, macros, placed, routed):
                    ["kind", "placed", "area (um2)", "routed", "area (um2)"], body)
 
     # Inverters whose only load is a register's data input
-    drivers, loads = connectivity(synthesized, macros)
+    _, loads = connectivity(synthesized, macros)
     inverters = 0
     inverter_area = 0.0
     for name, (master, pins) in synthesized.items():
@@ -551,8 +548,8 @@ def main():
         missing += [f"{level}: no LEF for {master}" for master in unknown]
         rows = synthesized_rows(level, instances, macros)
         masters = {name: master for name, (master, _) in instances.items()}
-        placed_figures = layout_figures(level, placed, macros, rows, masters)
-        routed_figures = layout_figures(level, routed, macros, rows, masters)
+        placed_figures = layout_figures(placed, macros, rows, masters)
+        routed_figures = layout_figures(routed, macros, rows, masters)
         # Every register of the netlist keeps its name through the layout
         registers = [name for name, (master, _) in instances.items()
                      if not UNNAMED.match(name) and master.startswith(("DFF", "SDF"))]
