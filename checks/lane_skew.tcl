@@ -31,6 +31,15 @@ set ::clock_tree_built 1
 source $::env(LANE_SDC)
 set_propagated_clock [all_clocks]
 
+# Derates off
+# LANE_DERATES=off times the lanes without the 5% derates, so that the table can show how much
+# of the window OCV takes. Such a table is a measurement only, never the verdict.
+set derated 1
+if {[given LANE_DERATES] && $::env(LANE_DERATES) eq "off"} {
+  unset_timing_derate
+  set derated 0
+}
+
 # Arrivals per lane
 # The setup check of a lane bit pairs its latest data with the earliest lane clock edge, and
 # the hold check its earliest data with the latest edge. Both clock delays count from the
@@ -113,6 +122,9 @@ puts "The eight port instances are copies of this partition, so each row holds f
 puts "every port (32 lanes) at the partition pins. The top's pins are not covered."
 if {$offset != 0} {
   puts "Data shifted by $offset ps"
+}
+if {!$derated} {
+  puts "Derates removed"
 }
 puts [format "%-7s %-5s %12s %12s %9s %9s %7s %12s %11s" corner lane "clock early" \
   "clock late" "skew min" "skew max" margin "setup slack" "hold slack"]

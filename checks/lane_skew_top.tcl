@@ -6,6 +6,15 @@ if {[info exists ::env(LANE_OFFSET_PS)] && $::env(LANE_OFFSET_PS) ne ""} {
   set offset $::env(LANE_OFFSET_PS)
 }
 
+# Derates off
+# As in the partition's table, LANE_DERATES=off measures the lanes without the 5% derates. The
+# flat timing above has already been reported with them.
+set derated 1
+if {[info exists ::env(LANE_DERATES)] && $::env(LANE_DERATES) eq "off"} {
+  unset_timing_derate
+  set derated 0
+}
+
 # Arrivals per lane
 # The definitions are those of the partition's table. The setup check of a lane bit pairs its
 # latest data with the earliest lane clock edge, and the hold check its earliest data with the
@@ -97,6 +106,9 @@ puts ""
 puts "Lane skew at the top's pins, corner $corner, window +/-[format %.0f $window] ps"
 if {$offset != 0} {
   puts "Data shifted by $offset ps"
+}
+if {!$derated} {
+  puts "Derates removed"
 }
 puts [format "%-7s %-4s %-4s %12s %12s %9s %9s %7s %12s %11s" corner port lane "clock early" \
   "clock late" "skew min" "skew max" margin "setup slack" "hold slack"]

@@ -2,7 +2,9 @@
 
 .PHONY: lane-skew-port test-lane-check
 
-signoff_port = build/signoff/tcd_port
+# Inputs, by default the layout and extracted parasitics that the partition's sign-off run writes
+LANE_PORT_OUT ?= build/signoff/tcd_port
+signoff_port = $(LANE_PORT_OUT)
 # The kit holds a second, later SIMPLE_RVT fast library, which is left out so that the fast
 # corner uses the same library set as the sign-off run.
 fast_libs = $(filter-out %_250407.lib.gz,$(sort $(wildcard \
@@ -12,8 +14,8 @@ lane_inputs = checks/lane_skew.tcl $(call func_sdc,tcd_port) $(signoff_port)/lay
 # The layout tool cannot read the database that the sign-off command writes, so the table
 # is timed in OpenROAD. Each corner has a session of its own, because a session with both
 # corners loaded gives the lane clocks the latency of one corner at both.
-# $(call lane_skew,CORNER,LIBS,SPEF)
-lane_skew = LANE_CORNER=$(1) LANE_LIBS="$(2)" LANE_SPEF=$(signoff_port)/parasitics/$(3).spef \
+# $(call lane_skew,CORNER,LIBS,SPEF,MORE ENVIRONMENT)
+lane_skew = $(4) LANE_CORNER=$(1) LANE_LIBS="$(2)" LANE_SPEF=$(signoff_port)/parasitics/$(3).spef \
 	LANE_DB=$(signoff_port)/layout/final.odb LANE_SDC=$(call func_sdc,tcd_port) \
 	openroad -no_init -threads $(THREADS) -exit checks/lane_skew.tcl
 
