@@ -26,7 +26,7 @@ signoff-top: final-top $(PORT)/views/6_final.done
 OWN_CHECKS = check-floorplan-port check-floorplan-top \
 	layout-figures-port layout-figures-top \
 	check-scan-port check-scan-top check-reset-xprop \
-	lane-skew-port lane-skew-top flat-timing clock-tree check-latency
+	lane-skew-port lane-skew-top lane-table flat-timing clock-tree check-latency
 
 own-checks:
 	@failed=""; \

@@ -1,0 +1,59 @@
+# Lane table for the hand-off, from both levels' lane reports with and without the derates
+
+.PHONY: lane-table test-lane-table
+
+LANE_TABLE ?= doc/lane_table.rst
+# The runs that the table names. A release run keeps the defaults.
+LANE_PORT_RUN ?= make signoff at commit $(shell git rev-parse --short HEAD)
+LANE_TOP_RUN ?= $(LANE_PORT_RUN)
+
+# Lanes without derates
+# These sessions only measure how much of the window OCV takes. Their verdicts are ignored.
+$(PORT)/reports/lane_skew_nominal.txt: $(lane_inputs) $(signoff_port)/parasitics/SS.spef \
+		$(signoff_port)/parasitics/FF.spef
+	mkdir -p $(@D)
+	-$(call lane_skew,slow,$(slow_libs),SS,LANE_DERATES=off) > $(@D)/lane_skew_nominal_slow.log 2>&1
+	-$(call lane_skew,fast,$(fast_libs),FF,LANE_DERATES=off) > $(@D)/lane_skew_nominal_fast.log 2>&1
+	sed -s -n '/^Lane skew/,$$p' $(@D)/lane_skew_nominal_slow.log $(@D)/lane_skew_nominal_fast.log > $@
+
+$(FLAT)/lane_nominal_%.log: $(flat_inputs)
+	mkdir -p $(@D)
+	-$(call flat_session,func,$*,$(flat_copies),checks/lane_skew_top.tcl,LANE_DERATES=off) \
+		> $@.part 2>&1
+	grep -q '^Session ' $@.part
+	mv $@.part $@
+
+$(FLAT)/lane_skew_top_nominal.txt: $(FLAT)/lane_nominal_slow.log $(FLAT)/lane_nominal_fast.log
+	sed -s -n '/^Lane skew at the top/,/^LANE \(PASS\|FAIL\)$$/p' $^ > $@
+
+# Table
+# The document is written again on every call, from whatever reports the inputs give. The
+# writer refuses reports that lack a lane, a corner or a verdict.
+lane_reports = $(PORT)/reports/lane_skew.txt $(PORT)/reports/lane_skew_nominal.txt \
+	$(FLAT)/lane_skew_top.txt $(FLAT)/lane_skew_top_nominal.txt
+
+# $(call lane_table,PORT REPORT,PORT REPORT WITHOUT DERATES,TOP REPORT,TOP REPORT WITHOUT DERATES)
+lane_table = tclsh checks/lane_table.tcl port $(1) port_nominal $(2) top $(3) top_nominal $(4) \
+	port_run "$(LANE_PORT_RUN)" top_run "$(LANE_TOP_RUN)"
+
+lane-table: $(lane_reports) checks/lane_table.tcl
+	$(call lane_table,$(word 1,$(lane_reports)),$(word 2,$(lane_reports)),\
+		$(word 3,$(lane_reports)),$(word 4,$(lane_reports))) > $(LANE_TABLE).part
+	mv $(LANE_TABLE).part $(LANE_TABLE)
+	sed -n '/^Result/,/^Partition pins/{/^Partition pins/d;p}' $(LANE_TABLE)
+
+# Bad input: a top report with lane 2 of port 3 missing at the slow corner must be refused
+test-lane-table: $(lane_reports) checks/lane_table.tcl
+	mkdir -p $(FLAT)/checks
+	awk '!($$1 == "slow" && $$2 == 3 && $$3 == 2)' $(FLAT)/lane_skew_top.txt \
+		> $(FLAT)/checks/lane_skew_top_short.txt
+	$(call lane_table,$(word 1,$(lane_reports)),$(word 2,$(lane_reports)),\
+		$(FLAT)/checks/lane_skew_top_short.txt,$(word 4,$(lane_reports))) \
+		> $(FLAT)/checks/lane_table.rst 2> $(FLAT)/checks/lane_table.log; \
+	status=$$?; \
+	cat $(FLAT)/checks/lane_table.log; \
+	if [ $$status -eq 1 ] && grep -q '^LANE TABLE FAIL .*slow.* 31 lanes' $(FLAT)/checks/lane_table.log; then \
+		echo "test-lane-table: a missing lane is refused as expected"; \
+	else \
+		echo "test-lane-table: expected LANE TABLE FAIL on 31 lanes, exit status $$status"; exit 1; \
+	fi
