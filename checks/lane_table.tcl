@@ -316,7 +316,9 @@ lappend text [wrap "Each partition sends its 66-bit block on four lanes of 18 da
   (SS, 0.63 V, 100 C) and the fast corner (FF), with extracted parasitics and the 5% OCV derates of\
   the functional constraints."]
 lappend text ""
-lappend text "The partition's pins were measured on $port_run, and the top's pins on $top_run."
+lappend text [wrap "The partition's pins were measured on $port_run, and the top's pins on $top_run.\
+  The partition's table is timed in OpenROAD on the partition alone, and the top's in the\
+  layout tool on the flat chip, both levels' netlists with their extracted parasitics."]
 lappend text ""
 lappend text [wrap "Every figure is in ps. The clock columns give the lane clock's arrival at its pin, counted\
   from the falling port_clk edge at the port_clk pin of the same level: early is the arrival\

@@ -4,7 +4,7 @@
 
 LANE_TABLE ?= doc/lane_table.rst
 # The runs that the table names. A release run keeps the defaults.
-LANE_PORT_RUN ?= make signoff at commit $(shell git rev-parse --short HEAD)
+LANE_PORT_RUN ?= the make signoff run of commit $(shell git rev-parse --short HEAD)
 LANE_TOP_RUN ?= $(LANE_PORT_RUN)
 
 # Lanes without derates
