@@ -275,3 +275,25 @@ standard-cell area of the level alone.
      - PASS (sign-off deck)
      - 43,173, 6,077.6
      - `top_signoff <top_signoff.rst>`_
+   * - lanes-1
+     - a1eff4d on port-route-7 and clean-2
+     - both
+     - lane tables with and without derates, flat timing
+     - top's pins: lane margin -2.1 slow, +29.2 fast
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - `lane_table <lane_table.rst>`_
+   * - lanes-2
+     - a1eff4d on port-route-7 and top-route-16
+     - both
+     - sign-off slack checks of the top, lane tables, flat timing and clock trees
+     - +2.6 (sign-off, lane output); top's pins: lane margin -4.9 slow, +27.8 fast
+     - 0
+     - +8.2 (sign-off), flat +7.8 fast
+     - not run
+     - not run
+     - not run
+     - `lane_table <lane_table.rst>`_
