@@ -9,6 +9,120 @@ edge (ports 0 to 3) and the south edge (ports 4 to 7). Pins, timing at the pins 
 register map are given in the Interface document. These notes cover what the chip
 team must provide and what software must do.
 
+Every figure below names the run that measured it. The runs are recorded in runs/.
+Run lanes-2 is the top of run top-route-16 with the partition of run port-route-7,
+extracted and timed by the sign-off command's timing checks alone (runs/lane_table.rst).
+Run clean-2 is the last run of every sign-off check on both levels, on an older top
+layout (runs/clean2.rst).
+
+Placing the block
+-----------------
+
+The block is a rectangle of 603.072 x 251.12 um (run top-route-16). Inside it, the
+partitions stand in two rows of four with 10 um between each partition and the block's
+edge, and the spine between the rows holds the shared logic and the SRAMs. The cells and
+the power straps of the block stay about 1.07 um inside its edge, and only the pins reach
+the edge itself, so the block needs no halo of its own.
+
+The block was built and signed off in its own orientation (R0). Mirrored placements (MX,
+MY, R180) change no timing, but the pin and band coordinates below then mirror with it.
+The block must never be rotated by 90 degrees, because its M6 bands and its M9 supply
+straps would then run against the chip's preferred directions.
+
+Four copies placed in one row, in the same orientation and at the same y, have their free
+M6 bands at the same heights, so the chip's line-side buses can cross all four on
+straight tracks. The block's M6 tracks lie at y = 0.016 + 0.064k um in its own
+coordinates, and each copy's origin must keep them on the chip's M6 tracks. The space
+between copies is set by the chip's routing to the pins: 646 pins on the west edge
+within 54.2 um, and 78 pins a port on the north and south edges.
+
+Over the block the chip may route only on M6, and there only in the free bands given
+below. M1 to M5 and M7 carry the block's own wires, M6 outside the bands carries the
+partitions' wires and the broadcast bus, and M8 and M9 carry its power grid.
+
+Pins
+----
+
+The pin positions come from the top's pin script (``flow/scripts/top_pins.tcl``), which
+places each north and south pin on the M5 track of the partition pin that it feeds, and
+were read from the final layout of run top-route-16. Coordinates are in um from the
+block's lower left corner.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 10 8 16 22 44
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+     - Content, in order
+   * - west
+     - 646
+     - M4 and M6, alternating
+     - y = 98.46 to 152.66
+     - from south to north: scan_in and scan_out, scan_en, test_mode, hclk, hrst_n, the
+       AHB pins, in_data[255:0], core_clk and core_rst_n (y = 130.4), in_data[511:256],
+       in_trib, in_valid, in_ready
+   * - north
+     - 312
+     - M5
+     - x = 18.64 to 584.32
+     - ports 0 to 3, 78 pins each, from west to east
+   * - south
+     - 312
+     - M5
+     - x = 18.64 to 584.32
+     - ports 4 to 7, at the same x as ports 0 to 3
+   * - east
+     - 0
+     -
+     -
+     -
+
+Each lane occupies 19 M5 tracks at a 0.96 um step: data bits 0 to 8, the lane clock,
+then data bits 9 to 17, from west to east. Port N and port N + 4 use the same x
+positions, because the south row of partitions is mirrored about the x axis.
+
+.. list-table:: Port pin groups (x in um)
+   :header-rows: 1
+
+   * - Ports
+     - lane 0
+     - lane 1
+     - lane 2
+     - lane 3
+     - port_clkN
+     - port_rst_nN
+   * - 0 and 4
+     - 18.64 to 35.92
+     - 53.20 to 70.48
+     - 87.76 to 105.04
+     - 122.32 to 139.60
+     - 79.12
+     - 82.96
+   * - 1 and 5
+     - 166.91 to 184.19
+     - 201.47 to 218.75
+     - 236.03 to 253.31
+     - 270.59 to 287.87
+     - 227.39
+     - 231.23
+   * - 2 and 6
+     - 315.13 to 332.41
+     - 349.69 to 366.97
+     - 384.25 to 401.53
+     - 418.81 to 436.09
+     - 375.61
+     - 379.45
+   * - 3 and 7
+     - 463.36 to 480.64
+     - 497.92 to 515.20
+     - 532.48 to 549.76
+     - 567.04 to 584.32
+     - 523.84
+     - 527.68
+
 Clocks
 ------
 
@@ -41,11 +155,120 @@ The four clock inputs are asynchronous to each other, and the block makes no
 assumption about their phase or their start order. In shift mode every root is driven
 at 100 MHz by the tester.
 
-The lane skew budget of ±60 ps ends at the partition pins. The wires from there to the
-die pins belong to the block and are short, because the partitions' outer edges face
-the die edge. The chip's route from the die pins to the PHY must keep each lane's 18
-data wires and its clock matched, and the PHY deskews up to 300 ps between the lanes of
-a port.
+The block's clock trees start at its clock pins. Insertion is the latest arrival at a
+register from the pin, and skew the spread over all registers of that clock, both levels
+included. The figures are nominal, and the derated ones add the 5% OCV on each side.
+They come from the flat timing of run lanes-2 (``make clock-tree``). That check does not
+cover hclk, whose rows give the range of arrival at its 77 registers as the same run's
+sign-off timing reports it.
+
+.. list-table:: Clock insertion and skew (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, derated
+     - Skew, derated
+     - Limits (insertion, skew)
+   * - core_clk
+     - slow
+     - 524.4, 558.0
+     - 82.4, 145.6
+     - 600, 100
+   * - core_clk
+     - fast
+     - 311.4, 330.8
+     - 36.2, 73.2
+     - 600, 100
+   * - port_clkN
+     - slow
+     - 124.7 to 124.8, 133.5
+     - 18.6, 34.3
+     - 600, 80
+   * - port_clkN
+     - fast
+     - 73.1 to 73.2, 78.3
+     - 8.8, 18.1
+     - 600, 80
+   * - hclk
+     - slow
+     - 140.4 to 144.6
+     - 4.2
+     - none
+   * - hclk
+     - fast
+     - 81.0 to 87.6
+     - 6.6
+     - none
+
+The ingress and AHB budgets of the Interface document count from the mean clock arrival
+at the block's port registers, which was 460.4 ps for core_clk and 151.2 ps for hclk at
+the slow corner, and 283.4 ps and 88.9 ps at the fast corner (run clean-2, sign-off clock
+check). The chip balances its own tree to these arrivals. Any skew that it leaves between
+its flops and the block's registers comes out of the slack that the block keeps at its
+pins. A block clock that arrives late costs hold slack at the inputs and setup slack at
+the outputs, and an early one costs the reverse.
+
+.. list-table:: Slack at the pins and the skew that the chip may add (ps, run lanes-2)
+   :header-rows: 1
+
+   * - Clock
+     - Pins
+     - Setup slack, slow
+     - Hold slack, fast
+     - Block clock late by at most
+     - Block clock early by at most
+   * - core_clk
+     - in_data, in_trib, in_valid
+     - +49.5
+     - +16.0
+     - 16.0
+     - 49.5
+   * - core_clk
+     - in_ready
+     - +182.9
+     - +105.9
+     -
+     -
+   * - hclk
+     - AHB inputs
+     - +596.5
+     - +29.7
+     - 29.7
+     - 57.4
+   * - hclk
+     - AHB outputs
+     - +485.6
+     - +57.4
+     -
+     -
+
+The lanes are source-synchronous, so neither the insertion of port_clkN nor its skew
+against other clocks matters to them, and the chip may add any. What does matter is the
+duty cycle of port_clkN at its pin. Each lane clock rises on the falling edge of
+port_clkN and its data leaves on the rising edge, so a duty cycle away from 50% moves
+every lane clock against its data by the same amount. The lane table of run lanes-2
+leaves no margin for it at the slow corner, where lane 1 of every port is already up to
+4.9 ps outside the window at the top's pins (see Lane skew below). The timing assumes a
+50% duty cycle at the pin.
+
+Lane skew
+---------
+
+The specification holds every lane's data within ±60 ps of its lane clock less half a
+period at the partition pins, for all 32 lanes at both corners. The Lane skew table
+document gives each lane at the partition's pins and at the top's pins, at both corners,
+and is made again by ``make lane-table`` from the lane reports of a run. In run lanes-2
+every lane meets the window at the partition's pins (at least 10.9 ps of margin at the
+slow corner and 32.0 ps at the fast one). At the top's pins the fast corner meets it by at
+least 27.8 ps, and at the slow corner lane 1 of every port misses by 4.3 to 4.9 ps. That
+table gives no credit for the clock path shared by the launch edge and the lane clock
+edge. The timer, which gives that credit, meets every lane with at least 6.3 ps.
+
+The wires from the partition pins to the die pins belong to the block and are short,
+because the partitions' outer edges face the die edge. The chip's route from the die
+pins to the PHY must keep each lane's 18 data wires and its clock matched, and the PHY
+deskews up to 300 ps between the lanes of a port.
 
 Reset sequencing
 ----------------
@@ -53,7 +276,25 @@ Reset sequencing
 Every reset pin asserts asynchronously and is released inside the block through a
 synchronizer in each domain, so the chip can drive them straight from its reset
 controller. Each pin must be low for at least 32 ns while the clocks of the domains it
-reaches are running. The pins can be released in any order.
+reaches are running, as the specification derives in Resets. The pins can be
+released in any order.
+
+.. list-table:: Clocks that must run during each reset
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Pin
+     - Clocks
+     - Minimum low time
+   * - core_rst_n
+     - core_clk, hclk and every port_clkN
+     - 32 ns
+   * - port_rst_nN
+     - port_clkN and core_clk
+     - 32 ns
+   * - hrst_n
+     - hclk and core_clk
+     - 32 ns
 
 * At power-up, hold port_rst_nN low until port_clkN is stable. The partition does not
   raise port_up until its port side has left reset, so a port whose synthesizer is
@@ -69,6 +310,190 @@ reaches are running. The pins can be released in any order.
 
 In test_mode the reset pins drive the block's resets directly, and the synchronizers
 are bypassed.
+
+Power hook-up
+-------------
+
+The block has one supply, VDD, and ground, VSS, with no power switches or level
+shifters. Its supply pins are the 28 VDD and 28 VSS straps of its M9 mesh, 1.6 um wide,
+which run north to south over the whole height (y = 1.07 to 250.03 um) at a 21.6 um
+pitch. VSS straps are centred at x = 3.08 + 21.6k um and VDD straps at x = 6.28 + 21.6k
+um, for k = 0 to 27 (run top-route-16). The M8 straps below them run east to west at the
+same pitch and are not pins. Inside, the M8 and M9 mesh feeds M7 straps at a 5.4 um pitch,
+which drop to the partitions' M6 straps, and each level has M5 and M6 straps and M1 and
+M2 followpins (``flow/scripts/top_pdn.tcl``). The chip's grid must connect to every M9
+strap.
+
+The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) covers the block from its
+M9 pins to the cells, split 1% to the partitions and 2% to the top. Sign-off computes
+each level's drop with every one of its supply pins held at the ideal voltage over its
+whole length, so any drop along the M9 straps themselves is the chip's. The drops of the
+two levels add, and their sum is the block's drop from its M9 pins.
+
+.. list-table:: Static IR drop, worst rail
+   :header-rows: 1
+
+   * - Level
+     - Drop
+     - Share of 0.63 V
+     - Limit
+     - Run
+   * - partition, from its M6 pins
+     - 1.30 mV (VSS)
+     - 0.19%
+     - 1%
+     - port-route-7
+   * - top, from its M9 pins
+     - 11.0 mV (VSS, at u_ctx_ram6)
+     - 1.58%
+     - 2%
+     - clean-2, and the same in top-route-12
+   * - block, sum of both
+     - 12.3 mV
+     - 1.76%
+     - 3%
+     -
+
+The sum is an upper bound, because the worst points of the two levels are not at the same
+place. If the chip holds the drop at every cell to 3% per rail from its own supply, its
+grid up to the block's M9 pins may take 1.24% (7.8 mV) on top of what the block measured,
+and none of the block's own budget, which is held to 3% by its limits. The top's drop of
+run top-route-16 has not been measured.
+
+Power
+-----
+
+The block's power at the workload is 121.1 mW at the typical corner (run clean-2,
+sign-off power check), and 122.0 mW in run top-route-12.
+
+.. list-table:: Power of run clean-2 (mW, typical corner)
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Source
+   * - top's own cells
+     - 31.60
+     - activity of the workload run
+   * - nine SRAMs, from their Liberty view
+     - 53.16
+     - the view's internal power and leakage at that activity
+   * - nine SRAMs, stated
+     - 13.50
+     - 1.5 mW a macro, the specification's figure, added to the above
+   * - eight partitions
+     - 22.85
+     - 2.856 mW each, from the partition's own sign-off run on the same workload
+   * - total
+     - 121.10
+     -
+
+The activity comes from the testbench's sustained workload run (``+test=workload``,
+seed 1), which carries 400 Gb/s of client traffic through all eight ports. The sign-off
+command runs it on the routed netlist without cell delays, counts the toggles of every
+net over the run (4,688 ns, 4,981 core cycles, 3,344 ingress words), and reads them into
+the power analysis at the typical corner, so glitch power is left out. The partitions are
+macros at the top, so each counts with the power of its own sign-off run. The 1.5 mW for
+each SRAM stands under ``[power]`` in the top's limits file
+(``signoff/rockling_tcd.limits.toml``), and the command adds it to what the macro's
+Liberty view gives. Each SRAM therefore counts with about 7.4 mW, against the 1.5 mW that
+the specification gives it, and the nine together with 66.7 mW.
+
+Free M6 tracks
+--------------
+
+A third of the M6 tracks over each partition is left free of any wire or strap of the
+block, for the chip's line-side buses. M6 runs east to west at a 64 nm pitch. Each
+partition keeps 16 bands free between its own M6 strap pairs
+(``flow/scripts/port_m6_reserve.tcl``), and they show in its LEF as gaps in the M6
+obstruction. Each band holds 30 tracks for a minimum-width wire with the layer's spacing
+kept, which makes 480 of the 1,350 tracks over a partition (35.6%, run top-route-16,
+``make layout-figures-top``).
+
+The top keeps the same bands free across the whole width of the block, channels and row
+ends included (``flow/scripts/top_macros.tcl``), so a bus can cross the block from west to
+east in any band. The north row is placed at y = 154.752 um in R0 and the south row at
+y = 10.016 um mirrored about the x axis, which gives these ranges in the block's
+coordinates (um). Band 0 lies nearest the spine in both rows.
+
+.. list-table:: Free M6 bands
+   :header-rows: 1
+
+   * - Band
+     - in the partition
+     - north row (ports 0 to 3)
+     - south row (ports 4 to 7)
+   * - 0
+     - 3.448 to 5.480
+     - 158.200 to 160.232
+     - 90.936 to 92.968
+   * - 1
+     - 8.824 to 10.856
+     - 163.576 to 165.608
+     - 85.560 to 87.592
+   * - 2
+     - 14.264 to 16.296
+     - 169.016 to 171.048
+     - 80.120 to 82.152
+   * - 3
+     - 19.640 to 21.672
+     - 174.392 to 176.424
+     - 74.744 to 76.776
+   * - 4
+     - 25.016 to 27.048
+     - 179.768 to 181.800
+     - 69.368 to 71.400
+   * - 5
+     - 30.456 to 32.488
+     - 185.208 to 187.240
+     - 63.928 to 65.960
+   * - 6
+     - 35.832 to 37.864
+     - 190.584 to 192.616
+     - 58.552 to 60.584
+   * - 7
+     - 41.272 to 43.304
+     - 196.024 to 198.056
+     - 53.112 to 55.144
+   * - 8
+     - 46.648 to 48.680
+     - 201.400 to 203.432
+     - 47.736 to 49.768
+   * - 9
+     - 52.024 to 54.056
+     - 206.776 to 208.808
+     - 42.360 to 44.392
+   * - 10
+     - 57.464 to 59.496
+     - 212.216 to 214.248
+     - 36.920 to 38.952
+   * - 11
+     - 62.840 to 64.872
+     - 217.592 to 219.624
+     - 31.544 to 33.576
+   * - 12
+     - 68.216 to 70.248
+     - 222.968 to 225.000
+     - 26.168 to 28.200
+   * - 13
+     - 73.656 to 75.688
+     - 228.408 to 230.440
+     - 20.728 to 22.760
+   * - 14
+     - 79.032 to 81.064
+     - 233.784 to 235.816
+     - 15.352 to 17.384
+   * - 15
+     - 83.704 to 85.736
+     - 238.456 to 240.488
+     - 10.680 to 12.712
+
+Over the spine M6 carries the broadcast bus and has no free tracks, and M7 to M9 are used
+by the block over its whole area.
+
+The block is signed off with the free tracks empty. Coupling from the chip's buses onto
+the partitions' M5 and M6 wires is not in the block's timing and must be checked by the
+chip.
 
 Scan chains
 -----------
@@ -111,68 +536,61 @@ Hand-off views
 
 The Makefile builds every view from a clean checkout. The top-level views are for the
 chip, and the partition views are used inside the top and for flat timing across both
-levels.
+levels. The Hand-off document lists each file, the target that builds it and the run that
+it came from.
 
 .. list-table:: Views
    :header-rows: 1
-   :widths: 22 18 60
+   :widths: 16 14 70
 
    * - View
      - Level
-     - Content
+     - How it is made
    * - GDS
      - top
-     - full layout with the partitions and macros merged
+     - the flow's merge of the top's layout with the partition's GDS and the kit's cells;
+       each SRAM is an empty cell
    * - LEF
      - top, partition
-     - abstract with pins, obstructions and the free M6 tracks
+     - abstract written by the router from the final layout, with pins and
+       obstructions; the partition's shows its free M6 bands as gaps in its M6
+       obstruction
    * - Liberty
      - top, partition
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+     - timing model written by the router from the final layout and its extracted
+       parasitics, one session for each corner (slow, typical, fast), from the functional
+       constraints without driving cells
    * - Netlist
      - top, partition
-     - gate-level Verilog with the scan chains stitched
+     - the sign-off run's gate-level Verilog of the final layout, scan chains stitched
    * - SPEF
      - top, partition
-     - extracted parasitics of the routed layout
+     - the sign-off run's extraction of the final layout, one file a corner from one set
+       of RC rules
    * - SDC
      - top, partition
-     - constraints for the functional and the shift mode
+     - the committed constraints of the functional and the shift mode
    * - Lane skew table
-     - top
-     - data against forwarded clock for all 32 lanes at both corners
+     - top, partition
+     - ``make lane-table``, from the lane scripts over a run's extracted timing, with and
+       without the derates
 
-Timing that rests on the SRAM macros comes from a typical-only view and is an estimate.
-The sign-off state of each level is recorded in runs/.
+Figures that are estimates
+--------------------------
 
-Free M6 tracks
---------------
+The SRAM macro (fakeregfile_64x64) has a timing view for the typical corner only, and an
+abstract without layout. These figures rest on it and are estimates:
 
-A third of the M6 tracks over each partition is left free of any wire or strap of the
-block, for the chip's line-side buses. M6 runs east to west at a 64 nm pitch, so the
-free tracks cross the partition rows along the whole die. The free tracks lie in bands
-whose positions show in the LEF as gaps in the M6 obstruction, and their number
-follows from the partition height, set at the first synthesis, see runs/. Over the
-spine M6 carries the broadcast bus and has no free tracks, and M7 to M9 are used by the
-block over its whole area.
+* the timing of every path into or out of an SRAM, which the constraints give twice the
+  normal derate (10% in place of 5%), and the SRAM clock arrivals within the core_clk
+  insertion and skew figures,
+* the SRAMs' 66.7 mW of the power figure, and so the block's power,
+* the top's IR drop, whose worst points lie at the SRAM row (u_ctx_ram1 and u_ctx_ram6)
+  and which rests on the same SRAM power,
+* the GDS, in which each SRAM is an empty cell.
 
-The block is signed off with the free tracks empty. Coupling from the chip's buses onto
-the partitions' M5 and M6 wires is not in the block's timing and must be checked by the
-chip.
-
-Power hook-up
--------------
-
-The block has one supply, VDD, and ground, VSS, with no power switches or level
-shifters. Its supply pins are the straps of its M9 mesh over the whole area, and the
-chip's grid must connect to them. Inside, the M8 and M9 mesh feeds M7 straps, which
-drop to the partitions' M6 straps, and each level has M5 and M6 straps and M1 and M2
-followpins.
-
-The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) covers the block from its
-M9 pins to the cells, split 1% to the partitions and 2% to the top. The chip's own drop
-up to the M9 pins is not part of it. Each SRAM macro is counted at 1.5 mW. The block's
-power at the workload's activity is set at sign-off, see runs/.
+The lane figures, the partition's timing and power, and the partition's IR drop do not
+rest on the SRAM view.
 
 Software
 --------
