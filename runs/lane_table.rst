@@ -98,11 +98,28 @@ before::
 Without derates the latest data of lane 1 sits 34.2 ps after its clock at the top's pins
 against 21.3 ps at the partition's pins, while its earliest data moves by 1.4 ps. So the
 top adds 13 ps to the slowest bits of lane 1 that it does not add to the lane clock. The
-top's lane buffers are sized for the timer's worst slack over both corners and both
-checks, and the timer still meets lane 1 (+6.3 ps setup, +24.8 ps hold), which is why the
-flow saw no fault. Moving lane 1's clock some 9 ps later at the top would centre it with
-about 4 ps of margin on each side at the slow corner. Neither that nor a sizing that
-judges the lanes without the credit has been tried, so the lane target stays open.
+latest bit passes a hold buffer that the top's repair put between the partition pin and
+the top's output buffer (slow corner, with derates)::
+
+    284.56 v u_port7/hold3659/Y (BUFx2_ASAP7_75t_L)
+    316.13 v hold22311/Y (BUFx2_ASAP7_75t_R)
+    338.91 v output1796/Y (BUFx6f_ASAP7_75t_SL)
+    340.03 v p7_lane1_data[2] (out)
+    ...
+    275.16   clock network delay (propagated)
+     11.14   clock reconvergence pessimism
+      6.26   slack (MET)
+
+The top has such a BUFx2 on 52 of its 576 lane data outputs (20 on lane 1, 21 on lane 2,
+8 on lane 3 and 3 on lane 0) and on none of its lane clocks, read from the netlist of
+lanes-2. Timed one corner at a time, lane 1 keeps at least 24.8 ps of hold slack at the
+slow corner and 45.6 ps at the fast one over all its bits, so these buffers do not look
+needed for hold. They fit the trap of hold repair with both corners in one session, which
+gives the lane clocks one corner's latency at both. The top's lane buffers are then sized
+for the timer's worst slack, which still meets lane 1 (+6.3 ps setup), so the flow saw no
+fault. Taking the hold buffers off the lanes, or moving lane 1's clock some 9 ps later at
+the top, which would centre it with about 4 ps of margin on each side at the slow corner,
+has not been tried, so the lane target stays open.
 
 Flat timing and clock trees of lanes-2
 --------------------------------------
