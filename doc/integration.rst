@@ -264,8 +264,7 @@ slow corner and 32.0 ps at the fast one). At the top's pins the fast corner meet
 least 27.8 ps, and at the slow corner lane 1 of every port misses by 4.3 to 4.9 ps. That
 table gives no credit for the clock path shared by the launch edge and the lane clock
 edge. The timer, which gives that credit, meets every lane with at least 6.3 ps. The miss
-is the block's to mend, and runs/lane_table.rst traces it to hold buffers that the top's
-repair put on lane data.
+is the block's to mend, and runs/lane_table.rst gives its cause.
 
 The wires from the partition pins to the die pins belong to the block and are short,
 because the partitions' outer edges face the die edge. The chip's route from the die

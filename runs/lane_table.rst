@@ -112,14 +112,19 @@ the top's output buffer (slow corner, with derates)::
 
 The top has such a BUFx2 on 52 of its 576 lane data outputs (20 on lane 1, 21 on lane 2,
 8 on lane 3 and 3 on lane 0) and on none of its lane clocks, read from the netlist of
-lanes-2. Timed one corner at a time, lane 1 keeps at least 24.8 ps of hold slack at the
-slow corner and 45.6 ps at the fast one over all its bits, so these buffers do not look
-needed for hold. They fit the trap of hold repair with both corners in one session, which
-gives the lane clocks one corner's latency at both. The top's lane buffers are then sized
-for the timer's worst slack, which still meets lane 1 (+6.3 ps setup), so the flow saw no
-fault. Taking the hold buffers off the lanes, or moving lane 1's clock some 9 ps later at
-the top, which would centre it with about 4 ps of margin on each side at the slow corner,
-has not been tried, so the lane target stays open.
+lanes-2. The buffers are needed for hold where they are. Timed one corner at a time, the
+buffered bits keep at least 26.8 ps of hold slack at the slow corner and 40.5 ps at the
+fast one (lane 1: 34.5 and 50.2 ps), with the timer's credit of about 11 ps, and a BUFx2
+takes about 30 ps at the slow corner. Without them those bits would leave the window on
+the early side instead. What they do is spread the bits of a lane: lane 1 spans 111.3 ps
+of the 120 ps window at the slow corner, from -46.4 to +64.9 ps.
+
+The top's lane buffers are sized for the timer's worst slack over both corners and both
+checks, which still meets lane 1 (+6.3 ps setup), so the flow saw no fault. Moving lane
+1's lane clock some 9 ps later at the top would centre the lane, with about 4 ps of
+margin on each side at the slow corner and the fast corner still inside. That, or a lane
+sizing that judges the lanes without the credit, has not been tried, so the lane target
+stays open.
 
 Flat timing and clock trees of lanes-2
 --------------------------------------
