@@ -133,9 +133,12 @@ proc figures {level corner key} {
   set ocv_late [expr {$skew_max - [dict get $nominal skew_max]}]
   set ocv_early [expr {[dict get $nominal skew_min] - $skew_min}]
   set credited [expr {min($setup_slack, $hold_slack)}]
+  set nominal_credit [expr {min([dict get $nominal setup_slack], [dict get $nominal hold_slack]) \
+    - [dict get $nominal margin]}]
   return [dict create clock_early $clock_early clock_late $clock_late skew_min $skew_min \
     skew_max $skew_max margin $margin nominal_margin [dict get $nominal margin] \
-    ocv_late $ocv_late ocv_early $ocv_early credited $credited credit [expr {$credited - $margin}]]
+    ocv_late $ocv_late ocv_early $ocv_early credited $credited credit [expr {$credited - $margin}] \
+    nominal_credit $nominal_credit]
 }
 
 proc ps {value} {
@@ -208,7 +211,7 @@ proc worst {level corner} {
   foreach key [keys $level] {
     set figures [figures $level $corner $key]
     foreach {name pick} {margin min ocv_late max ocv_early max credit_low min credit_high max \
-        credited min nominal_margin min} {
+        credited min nominal_margin min nominal_credit_low min nominal_credit_high max} {
       set value [dict get $figures [string map {_low "" _high ""} $name]]
       if {![dict exists $result $name] || ($pick eq "min" && $value < [dict get $result $name]) \
           || ($pick eq "max" && $value > [dict get $result $name])} {
@@ -357,14 +360,20 @@ set fast_top [worst top fast]
 proc one {value} {
   return [format %.1f $value]
 }
-lappend text "OCV on the port-clock tree"
-lappend text "--------------------------"
+proc span {worst name} {
+  set low [one [dict get $worst ${name}_low]]
+  set high [one [dict get $worst ${name}_high]]
+  return [expr {$low eq $high ? $low : "$low to $high"}]
+}
+lappend text "OCV on the lane paths"
+lappend text "---------------------"
 lappend text ""
 lappend text [wrap "We measured the share of OCV by timing the same runs again with the derates removed\
   (LANE_DERATES=off in the lane scripts). OCV on the early side is how far the derates move\
-  skew min out, and on the late side how far they move skew max out. Both include the data path\
-  after its flop, but most of the derated delay lies on the port_clk tree and the lane clock\
-  flops. The specification's lane budget sets aside 30 ps for OCV on each side."]
+  skew min out, and on the late side how far they move skew max out. The derates act on\
+  every cell and net, so these figures hold the OCV of the port_clk tree together with that\
+  of the data path after its flop and of the lane clock's flops and gates. The specification's\
+  lane budget sets aside 30 ps for OCV on each side."]
 lappend text ""
 lappend text [wrap "At the slow corner the derates take up to [one [dict get $slow_port ocv_early]] ps\
   on the early side and [one [dict get $slow_port ocv_late]] ps on the late side at the partition's pins, and\
@@ -376,13 +385,14 @@ lappend text [wrap "At the slow corner the derates take up to [one [dict get $sl
   at the top's pins."]
 lappend text ""
 lappend text [wrap "The timer's own slack against the same window credits the shared clock path (clock\
-  reconvergence pessimism removal). That credit would return\
-  [one [dict get $slow_port credit_low]] to [one [dict get $slow_port credit_high]] ps a lane at the partition's pins\
-  and [one [dict get $slow_top credit_low]] to [one [dict get $slow_top credit_high]] ps at the top's pins, at the\
-  slow corner, and [one [dict get $fast_port credit_low]] to [one [dict get $fast_port credit_high]] ps and\
-  [one [dict get $fast_top credit_low]] to [one [dict get $fast_top credit_high]] ps at the fast corner. With it the\
+  reconvergence pessimism removal). That credit would return [span $slow_port credit] ps a lane\
+  at the partition's pins and [span $slow_top credit] ps at the top's pins, at the slow corner,\
+  and [span $fast_port credit] ps and [span $fast_top credit] ps at the fast corner. With it the\
   smallest slow-corner margin would be [one [dict get $slow_port credited]] ps at the partition's pins\
-  and [one [dict get $slow_top credited]] ps at the top's pins. The table above does not take this credit."]
+  and [one [dict get $slow_top credited]] ps at the top's pins. The table above does not take this credit.\
+  Most of it is the OCV of the port_clk tree that data and lane clock share. The rest stays\
+  when the derates are removed, [span $slow_port nominal_credit] ps at the partition's pins and\
+  [span $slow_top nominal_credit] ps at the top's pins at the slow corner, because the two timers do not credit the shared path alike."]
 lappend text ""
 lappend text [simple_table {corner lane "OCV early" "OCV late" margin "no derates" "with credit"} [ocv_rows port]]
 lappend text ""
