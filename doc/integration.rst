@@ -549,13 +549,13 @@ it came from.
      - How it is made
    * - GDS
      - top
-     - the flow's merge of the top's layout with the partition's GDS and the kit's cells;
-       each SRAM is an empty cell
+     - the flow's merge of the top's layout with the partition's GDS and the kit's cells,
+       in which each SRAM is an empty cell
    * - LEF
      - top, partition
      - abstract written by the router from the final layout, with pins and
-       obstructions; the partition's shows its free M6 bands as gaps in its M6
-       obstruction
+       obstructions (the partition's shows its free M6 bands as gaps in its M6
+       obstruction)
    * - Liberty
      - top, partition
      - timing model written by the router from the final layout and its extracted
