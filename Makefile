@@ -151,3 +151,4 @@ include mk/latency.mk
 include mk/flat.mk
 include mk/size.mk
 include mk/risks.mk
+include mk/lane_table.mk
