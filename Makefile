@@ -149,3 +149,4 @@ include mk/lane.mk
 include mk/figures.mk
 include mk/latency.mk
 include mk/flat.mk
+include mk/handoff.mk

@@ -1,9 +1,10 @@
-# Whole sign-off of both levels, then the project's own checks that the command does not make.
-# Every step runs even when an earlier one fails, and the summary names the failures.
+# Whole sign-off of both levels, the project's own checks that the command does not make, and
+# the hand-off views. Every step runs even when an earlier one fails, and the summary names the
+# failures.
 
 .PHONY: signoff signoff-port signoff-top own-checks
 
-SIGNOFF_STEPS = signoff-port signoff-top own-checks
+SIGNOFF_STEPS = signoff-port signoff-top own-checks handoff
 
 signoff:
 	@failed=""; \
