@@ -26,6 +26,8 @@ placed eight times holds the crossbar, the checks and the elastic FIFO of each p
        hook-up and what software must do
    * - `Design review <design_review.rst>`_
      - the faults found in the plan, their fixes and the tests that cover them
+   * - `Hand-off views <handoff.rst>`_
+     - each view for chip integration, how it is made and its known limits
    * - `Constraints <constraints.rst>`_
      - the derivation of every port budget, crossing bound and exception
    * - `Protocol models <models.rst>`_

@@ -109,9 +109,11 @@ chains 0 to 7 are far longer than chains 8 to 16.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The top-level views are for the
+``make handoff`` builds every view from the final databases of both levels into
+``build/handoff/``, and ``make signoff`` runs it last. The top-level views are for the
 chip, and the partition views are used inside the top and for flat timing across both
-levels.
+levels. The files, the step and corner that made each of them and their known limits
+are listed in the Hand-off views document.
 
 .. list-table:: Views
    :header-rows: 1
@@ -122,25 +124,25 @@ levels.
      - Content
    * - GDS
      - top
-     - full layout with the partitions and macros merged
+     - full layout with the partitions merged, and empty cells at the SRAM places
    * - LEF
      - top, partition
      - abstract with pins, obstructions and the free M6 tracks
    * - Liberty
      - top, partition
-     - timing model at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+     - timing model at the slow (SS, 0.63 V, 100 C), typical and fast (FF) corners
    * - Netlist
      - top, partition
-     - gate-level Verilog with the scan chains stitched
+     - gate-level Verilog with the scan chains stitched, as timed at sign-off
    * - SPEF
      - top, partition
-     - extracted parasitics of the routed layout
+     - extracted parasitics of the routed layout, one file per corner
    * - SDC
      - top, partition
      - constraints for the functional and the shift mode
    * - Lane skew table
      - top
-     - data against forwarded clock for all 32 lanes at both corners
+     - data against forwarded clock for all 32 lanes at both corners (``make lane-skew-top``)
 
 Timing that rests on the SRAM macros comes from a typical-only view and is an estimate.
 The sign-off state of each level is recorded in runs/.

@@ -234,14 +234,14 @@ standard-cell area of the level alone.
    * - top-route-16
      - 99ab46a
      - rockling_tcd
-     - GDS, no sign-off yet
-     - +0.9 slow (flow's report)
+     - GDS, sign-off of parasitics and slack alone, hand-off views
+     - +0.9 slow (flow's report), +2.6 (sign-off)
      - 0
-     - +8.6 fast (flow's report)
+     - +8.6 fast (flow's report), +8.2 (sign-off)
      - none left by the router
      - not run
      - 43,399 cells
-     - `clean2 <clean2.rst>`_
+     - `clean2 <clean2.rst>`_, `handoff <handoff.rst>`_
    * - clean-1
      - 70759f2
      - both

@@ -1,0 +1,277 @@
+Hand-off views and the partition's view against flat timing
+===========================================================
+
+handoff-16: make handoff on port-route-7 and top-route-16
+---------------------------------------------------------
+
+``make handoff`` ran on the current databases of the main build folder, read in place:
+the partition of port-route-7 with the views that views-port-final wrote from it, and the
+top of top-route-16. The partition's netlist and SPEF came from its sign-off run of
+port-route-7 (SIGNOFF PASS). The top of top-route-16 had no sign-off run yet, so we ran
+only the two checks that write the top's netlist and parasitics, from a working copy
+whose ``build/rockling_tcd/layout/final.def`` links to that layout::
+
+    signoff run signoff/rockling_tcd.toml --only parasitics,slack --out build/so_top16 -j 2
+
+    PASS  parasitics   3 of 3 items passed, 682 s
+    PASS  slack        42 of 42 items passed, 683 s
+            note: paths that touch fakeregfile_64x64 are estimates: the timing views are typical only
+    figures: period_ns=0.941 setup_slack_ns=0.002625 hold_slack_ns=0.008193
+    SIGNOFF PARTIAL rockling_tcd (not signed off): 2 passed; not run: ...
+
+So top-route-16 meets setup by 2.6 ps and hold by 8.2 ps at sign-off, which the flow's
+own report put at +0.9 and +8.6 ps. The other checks of the top were not run on it.
+
+``make handoff`` then wrote all 22 files and the manifest. The three timing views of the
+top took about 20 seconds each. The GDS check passed with eight drawn tcd_port cells of
+138.24 by 86.4 um and nine empty fakeregfile_64x64 cells, out of 269 cells. The top's
+abstract has M6 open in 32 bands across the die, 16 for each row of partitions, each
+2.03 um high, and closed over the spine. The SS, TT and FF SPEF files of each level
+have the same SHA-256, since ASAP7 has one set of extraction rules.
+
+The first attempt ran on the inputs of clean-2 (commit 8247bbd), since those have a full
+sign-off run at both levels. It stopped at the top's abstract::
+
+    Error: write_top_views.tcl, 53 the top has no M6 band across the die, so its abstract would close M6 everywhere
+
+That top predates the M6 bands kept free across each row (top-route-16), so its own M6
+straps and wires cross the partitions' free bands in the channels, and there is no track
+that the chip could use across the block. The view script stops there on purpose.
+
+.. list-table:: Free M6 in the top's abstract
+   :header-rows: 1
+
+   * - run
+     - M6 obstructions across the whole die
+     - abstract
+   * - clean-2 top (8247bbd)
+     - none
+     - refused
+   * - top-route-16 (99ab46a)
+     - 32 bands, 2.03 um each
+     - written, M6 open in the 32 bands
+
+The hand-off refuses a sign-off netlist of another layout. With the top of top-route-16
+and the main build's older sign-off output of the top (written at 05:56 from
+top-route-12's layout), make stopped with::
+
+    handoff: the sign-off netlist in /work/main/build/signoff/rockling_tcd is older than /work/main/build/rockling_tcd/layout/final.def; run that level's sign-off first
+
+``make test-handoff-checks`` passed: the GDS check failed on a copy of the top's GDS with
+the partition cell emptied (``FAIL tcd_port holds no layout``), and the netlist was
+refused both for a run that read another DEF and for one older than the DEF.
+
+boundary-c2: the partition's view against flat timing
+-----------------------------------------------------
+
+``make boundary-timing`` times the top of clean-2 twice in each mode and corner: once over
+the partition's timing view (clean-2's views of tcd_port) and once flat, with both
+levels' netlists and the sign-off runs' SPEF, in the flat timing session of mk/flat.mk.
+The top's netlist, SPEF and constraints are the same in both sessions. For each group of
+partition pins, over all eight copies, the table gives the worst slack in ps.
+
+.. list-table:: Worst slack at the partition pins, functional mode, clean-2 (ps)
+   :header-rows: 1
+
+   * - group
+     - check
+     - slow, view
+     - slow, flat
+     - slow, difference
+     - fast, view
+     - fast, flat
+     - fast, difference
+   * - bus_block, bus_trib, bus_valid
+     - setup
+     - 143.3
+     - 140.1
+     - +3.2
+     - 513.0
+     - 510.7
+     - +2.3
+   * -
+     - hold
+     - 125.9
+     - 129.3
+     - -3.4
+     - 39.7
+     - 42.0
+     - -2.3
+   * - credit, port_up, type_errors
+     - setup
+     - 338.3
+     - 341.2
+     - -2.9
+     - 593.7
+     - 593.2
+     - +0.5
+   * -
+     - hold
+     - 73.6
+     - 70.9
+     - +2.7
+     - 37.2
+     - 35.6
+     - +1.6
+   * - lane data against lane clocks
+     - setup
+     - 2.2
+     - 9.0
+     - -6.8
+     - 32.2
+     - 35.8
+     - -3.6
+   * -
+     - hold
+     - 14.1
+     - 23.7
+     - -9.6
+     - 34.3
+     - 40.4
+     - -6.1
+   * - scan_in
+     - setup
+     - 237.2
+     - 114.9
+     - +122.3
+     - 578.6
+     - 558.7
+     - +19.9
+   * -
+     - hold
+     - 115.5
+     - 222.9
+     - -107.4
+     - 53.1
+     - 120.3
+     - -67.2
+   * - core_rst_n, port_rst_n
+     - setup
+     - 736.4
+     - 1190.0
+     - -453.6
+     - 1355.2
+     - 1555.8
+     - -200.6
+
+A positive difference means the view is optimistic. The partitions' scan outputs run
+straight to the top's scan outputs, which are false paths in the functional mode, so
+they have no timed path there, and the reset pins have no hold check. In shift the bus
+and lane rows differ by the same amounts, and the other rows are:
+
+.. list-table:: Worst slack at the partition pins, shift mode, clean-2 (ps)
+   :header-rows: 1
+
+   * - group
+     - check
+     - slow, view
+     - slow, flat
+     - slow, difference
+     - fast, view
+     - fast, flat
+     - fast, difference
+   * - scan_in
+     - setup
+     - 5950.2
+     - 5827.9
+     - +122.3
+     - 6348.1
+     - 6271.7
+     - +76.4
+   * -
+     - hold
+     - 115.5
+     - 222.9
+     - -107.4
+     - 53.1
+     - 120.3
+     - -67.2
+   * - scan_out
+     - setup
+     - 527.0
+     - 637.3
+     - -110.3
+     - 1349.3
+     - 1419.5
+     - -70.2
+   * -
+     - hold
+     - 347.8
+     - 336.4
+     - +11.4
+     - 189.4
+     - 179.0
+     - +10.4
+   * - core_rst_n, port_rst_n
+     - setup
+     - 1236.4
+     - 1171.5
+     - +64.9
+     - 1855.2
+     - 1813.8
+     - +41.4
+
+On the bus pins the view follows flat timing within 3.4 ps at both corners. It is
+slightly optimistic in two places, by 3.2 ps for bus input setup and 2.7 ps for the
+hold of credit, port_up and type_errors, both at the slow corner. The worst paths start
+and end at the same registers on both sides. The views are timed on the flow's
+extraction of the partition, and flat timing on the sign-off run's, a separate
+extraction with the via resistances that sign-off sets, so we take these few
+picoseconds for the difference between the two. We did not trace them further.
+
+On the lanes the view is 4 to 10 ps pessimistic. For lane 2 of port 0, bit 12, the two
+sessions give::
+
+                                   view     flat
+    data at p0_lane2_data[12]     333.0    330.9
+    lane clock latency            272.2    269.4
+    clock reconvergence credit      3.1     10.9
+    slack                           2.2      9.5
+
+The data and the lane clock both start from port_clk0 inside the partition. Flat timing
+credits their common clock path inside the partition, and the view cannot see it, so
+7.8 ps of that credit is lost.
+
+The scan inputs differ because the constraints resolve ``at_mean_arrival port_clkN``
+differently. Over the view the top has no register on a port clock, so the scan input
+windows count from the clock pin. In flat timing the partition's flops are in the
+design, and the window counts from one of them. For scan_in[11] at the slow corner the
+flat session takes u_port3/u_output.block[50]/CLK as the reference, 121.8 ps after the
+clock edge, which accounts for 121.8 of the 122.3 ps. With the same reference, the view
+is 0.5 ps optimistic. The shift constraints of the top already move the port-clock scan
+windows by 480 ps to allow for this (see its comment at the scan chains), and they are
+written for timing over the view, as sign-off does it.
+
+The scan output hold in shift (11.4 ps optimistic at the slow corner) is partly the same
+effect. For scan_out[4], the reference register of ``at_mean_arrival core_clk`` is
+u_ingress.skid_data[644] over the view and u_port0/u_fifo.g_entry[6].data[421] in flat
+timing, so the required time moves from 470.5 to 477.2 ps. The other 4.7 ps are the
+view's own: the data reaches scan_out[4] at 818.3 ps over the view and at 813.6 ps
+flat, from u_port4/u_fifo.g_entry[13].data[360], the last flop of chain 4 in that copy.
+
+The reset rows compare different things. Over the view, a path ends at the view's
+check on core_rst_n, which counts 553.3 ps at the slow corner. That is about what the
+test-mode bypass to the synchronous resets takes inside the partition, less its clock
+latency, since the view is written with test_mode free. In the
+functional mode flat timing holds test_mode at 0, and the worst path ends at the
+synchronizer's reset pin 71 ps inside the partition (recovery, slack 1241.0 ps) or at
+the first gate where the top's bound to the partition pin ends (slack 1190.0 ps). In
+shift the bypass is active, and the view is 64.9 ps optimistic at the slow corner
+against a path to u_port3/u_output.read_slot[2]/D. The view gives that bound as a
+clocked setup time, while the bound is a maximum delay that ignores clock latency. Every
+reset path has at least 736 ps of slack, so neither difference matters here, but a
+reset bound checked through the view must keep some 65 ps of margin.
+
+``make test-boundary-check`` passed: a session of the top without the partition's view
+failed (``FAIL partition copies without a timing view: 8 of 8``), and the table failed
+on the groups that no session timed.
+
+Not run or not checked
+----------------------
+
+* The full sign-off of top-route-16, and so the flat timing, clock trees and lane table
+  on it. The comparison above rests on clean-2, the last run with sign-off outputs at
+  both levels.
+* The top's views against flat timing of the top, and any reading of the views in a
+  chip-level tool.
+* ``make signoff`` with the hand-off step, from a clean checkout.
