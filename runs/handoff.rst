@@ -30,9 +30,9 @@ abstract has M6 open in 32 bands across the die, 16 for each row of partitions, 
 have the same SHA-256, since ASAP7 has one set of extraction rules.
 
 The first attempt ran on the inputs of clean-2 (commit 8247bbd), since those have a full
-sign-off run at both levels. It stopped at the top's abstract::
+sign-off run at both levels. It stopped at the top's abstract, where the view script ended the slow session with::
 
-    Error: write_top_views.tcl, 53 the top has no M6 band across the die, so its abstract would close M6 everywhere
+    the top has no M6 band across the die, so its abstract would close M6 everywhere
 
 That top predates the M6 bands kept free across each row (top-route-16), so its own M6
 straps and wires cross the partitions' free bands in the channels, and there is no track
