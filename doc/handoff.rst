@@ -6,7 +6,8 @@ Chip integration takes Rockling-TCD as the hardened top rockling_tcd, which the 
 places four times, together with the views of its port partition tcd_port, which the
 top places eight times. ``make handoff`` builds every view from the final databases of
 both levels into ``build/handoff/``, with one folder per level and a ``manifest.txt``
-that gives the SHA-256 of each file and the layouts and sign-off runs it came from.
+that gives the SHA-256 of each file, the layouts and sign-off runs it came from and
+the verdict of each sign-off run. The views are built whatever that verdict is.
 ``make signoff`` runs it as its last step, after the sign-off runs and the project's own
 checks.
 

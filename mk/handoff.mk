@@ -111,7 +111,9 @@ handoff_variable_slow = SLOW_LIB_FILES
 handoff_variable_typical = TYPICAL_LIB_FILES
 handoff_variable_fast = FAST_LIB_FILES
 
-$(handoff_top)/rockling_tcd_%.lib: $(HANDOFF_TOP_LAYOUT)/6_final.odb $(HANDOFF_TOP_LAYOUT)/6_final.spef \
+# The final report step writes the extracted parasitics beside the database, and the script
+# stops where they are missing.
+$(handoff_top)/rockling_tcd_%.lib: $(HANDOFF_TOP_LAYOUT)/6_final.odb \
 		$(HANDOFF_PORT_VIEWS)/tcd_port_%.lib $(SCRIPTS)/write_top_views.tcl $(call func_sdc,rockling_tcd)
 	mkdir -p $(@D) $(HANDOFF)/logs
 	$(call layout_flow,rockling_tcd,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/write_top_views.tcl \
@@ -126,12 +128,17 @@ $(handoff_top)/rockling_tcd.lef: $(handoff_top)/rockling_tcd_slow.lib
 	test -s $@
 
 # Manifest
+# The views are handed off whatever the sign-off verdict, so the manifest states it.
+signoff_verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1)/report.json \
+	2>/dev/null || echo "none (no report)"
+
 $(HANDOFF)/manifest.txt: $(HANDOFF_PORT_FILES) $(HANDOFF_TOP_FILES)
 	{ echo "Hand-off views, sha256"; \
 	  echo "Partition layout: $(realpath $(HANDOFF_PORT_LAYOUT))"; \
 	  echo "Top layout: $(realpath $(HANDOFF_TOP_LAYOUT))"; \
 	  echo "Partition views: $(realpath $(HANDOFF_PORT_VIEWS))"; \
-	  echo "Sign-off runs: $(realpath $(HANDOFF_PORT_SIGNOFF)) $(realpath $(HANDOFF_TOP_SIGNOFF))"; \
+	  echo "Sign-off run of tcd_port: $(realpath $(HANDOFF_PORT_SIGNOFF)), verdict $$($(call signoff_verdict,$(HANDOFF_PORT_SIGNOFF)))"; \
+	  echo "Sign-off run of rockling_tcd: $(realpath $(HANDOFF_TOP_SIGNOFF)), verdict $$($(call signoff_verdict,$(HANDOFF_TOP_SIGNOFF)))"; \
 	  echo; \
 	  cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^); } > $@.part
 	mv $@.part $@
