@@ -135,6 +135,11 @@ they fall back to the plain clock, as before the clock tree, which makes the por
 budgets count from the clock pin rather than from the mean arrival at the port
 registers.
 
+Both levels' abstract and timing views are read back in OpenROAD by
+``checks/view_pins.tcl``, which fails unless the LEF and each Liberty file list the
+same signal pins (``view_pins.txt`` in each folder). On top-route-16 they hold 1270 at
+the top and 609 at the partition.
+
 The merged GDS
 ==============
 

@@ -21,13 +21,15 @@ HANDOFF_PORT_FILES = $(handoff_port)/tcd_port.lef \
 	$(foreach corner,$(handoff_corners),$(handoff_port)/tcd_port_$(corner).lib) \
 	$(handoff_port)/tcd_port.v \
 	$(foreach corner,$(handoff_extractions),$(handoff_port)/tcd_port_$(corner).spef) \
-	$(foreach mode,$(handoff_modes),$(handoff_port)/tcd_port.$(mode).sdc)
+	$(foreach mode,$(handoff_modes),$(handoff_port)/tcd_port.$(mode).sdc) \
+	$(handoff_port)/view_pins.txt
 HANDOFF_TOP_FILES = $(handoff_top)/rockling_tcd.gds $(handoff_top)/gds_cells.txt \
 	$(handoff_top)/rockling_tcd.lef \
 	$(foreach corner,$(handoff_corners),$(handoff_top)/rockling_tcd_$(corner).lib) \
 	$(handoff_top)/rockling_tcd.v \
 	$(foreach corner,$(handoff_extractions),$(handoff_top)/rockling_tcd_$(corner).spef) \
-	$(foreach mode,$(handoff_modes),$(handoff_top)/rockling_tcd.$(mode).sdc)
+	$(foreach mode,$(handoff_modes),$(handoff_top)/rockling_tcd.$(mode).sdc) \
+	$(handoff_top)/view_pins.txt
 
 handoff: $(HANDOFF)/manifest.txt
 	cat $<
@@ -127,6 +129,23 @@ $(handoff_top)/rockling_tcd_%.lib: $(HANDOFF_TOP_LAYOUT)/6_final.odb \
 $(handoff_top)/rockling_tcd.lef: $(handoff_top)/rockling_tcd_slow.lib
 	test -s $@
 
+# Abstract against timing views
+# Each level's LEF and its three Liberty views must list the same signal pins. The check
+# runs in OpenROAD, which reads both formats without the layout tool's own conventions.
+# $(call view_pins,CELL,LEF,LIBS)
+view_pins = VIEW_CELL=$(1) VIEW_LEF=$(2) VIEW_LIBS="$(3)" \
+	VIEW_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	openroad -no_init -no_splash -exit checks/view_pins.tcl
+
+define view_pins_rule
+$(HANDOFF)/$(1)/view_pins.txt: $(HANDOFF)/$(1)/$(1).lef \
+		$(foreach corner,$(handoff_corners),$(HANDOFF)/$(1)/$(1)_$(corner).lib) checks/view_pins.tcl
+	$$(call view_pins,$(1),$$<,$$(filter %.lib,$$^)) > $$@.part 2>&1; status=$$$$?; \
+	grep '^Abstract\|^Timing view\|^FAIL\|^PINS' $$@.part; \
+	if [ $$$$status -ne 0 ]; then exit 1; fi; mv $$@.part $$@
+endef
+$(foreach level,tcd_port rockling_tcd,$(eval $(call view_pins_rule,$(level))))
+
 # Manifest
 # The views are handed off whatever the sign-off verdict, so the manifest states it.
 signoff_verdict = python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1)/report.json \
@@ -148,7 +167,8 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_PORT_FILES) $(HANDOFF_TOP_FILES)
 # must each stop the hand-off.
 handoff_cases = $(HANDOFF)/checks
 
-test-handoff-checks: $(HANDOFF_TOP_LAYOUT)/6_final.gds checks/gds_cells.py
+test-handoff-checks: $(HANDOFF_TOP_LAYOUT)/6_final.gds checks/gds_cells.py checks/view_pins.tcl \
+		$(handoff_port)/tcd_port.lef $(handoff_port)/tcd_port_slow.lib
 	rm -f $(handoff_cases)/other.v $(handoff_cases)/older.v
 	mkdir -p $(handoff_cases)
 	$(PYTHON_EXE) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -163,6 +183,17 @@ test-handoff-checks: $(HANDOFF_TOP_LAYOUT)/6_final.gds checks/gds_cells.py
 		echo "test-handoff-checks: expected GDS FAIL on tcd_port, exit status $$status"; exit 1; \
 	fi
 	rm -f $(handoff_cases)/unmerged.gds
+	sed 's/pin("credit")/pin("credit_renamed")/' $(handoff_port)/tcd_port_slow.lib > $(handoff_cases)/renamed.lib
+	$(call view_pins,tcd_port,$(handoff_port)/tcd_port.lef,$(handoff_cases)/renamed.lib) \
+		> $(handoff_cases)/renamed.log 2>&1; \
+	status=$$?; \
+	grep '^FAIL \|^PINS ' $(handoff_cases)/renamed.log; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL .*lacks 1 pins of the abstract, first credit$$' $(handoff_cases)/renamed.log \
+		&& grep -q '^FAIL .*has 1 pins that the abstract lacks, first credit_renamed$$' $(handoff_cases)/renamed.log; then \
+		echo "test-handoff-checks: a timing view with a renamed pin fails as expected"; \
+	else \
+		echo "test-handoff-checks: expected PINS FAIL on credit, exit status $$status"; exit 1; \
+	fi
 	rm -rf $(handoff_cases)/signoff && mkdir -p $(handoff_cases)/signoff/layout
 	touch $(handoff_cases)/final.def $(handoff_cases)/signoff/layout/final.v
 	echo 'set ::so::def "$(abspath $(handoff_cases))/other.def"' > $(handoff_cases)/signoff/layout/export.tcl

@@ -22,7 +22,7 @@ whose ``build/rockling_tcd/layout/final.def`` links to that layout::
 So top-route-16 meets setup by 2.6 ps and hold by 8.2 ps at sign-off, which the flow's
 own report put at +0.9 and +8.6 ps. The other checks of the top were not run on it.
 
-``make handoff`` then wrote all 22 files and the manifest. The three timing views of the
+``make handoff`` then wrote all 22 views, the two check reports and the manifest. The three timing views of the
 top took about 20 seconds each. The GDS check passed with eight drawn tcd_port cells of
 138.24 by 86.4 um and nine empty fakeregfile_64x64 cells, out of 269 cells. The top's
 abstract has M6 open in 32 bands across the die, 16 for each row of partitions, each
@@ -57,9 +57,13 @@ top-route-12's layout), make stopped with::
 
     handoff: the sign-off netlist in /work/main/build/signoff/rockling_tcd is older than /work/main/build/rockling_tcd/layout/final.def; run that level's sign-off first
 
+OpenROAD read both levels' LEF and Liberty files back, and each level's views list the
+same signal pins, 1270 at the top and 609 at the partition.
+
 ``make test-handoff-checks`` passed: the GDS check failed on a copy of the top's GDS with
-the partition cell emptied (``FAIL tcd_port holds no layout``), and the netlist was
-refused both for a run that read another DEF and for one older than the DEF.
+the partition cell emptied (``FAIL tcd_port holds no layout``), the pin check failed on a
+copy of the partition's slow view with credit renamed, and the netlist was refused both
+for a run that read another DEF and for one older than the DEF.
 
 boundary-c2: the partition's view against flat timing
 -----------------------------------------------------
