@@ -183,8 +183,8 @@ Known limits
   u_port7). Nor can a constant pass through a view, so with scan_en and test_mode held
   at 0 the partitions' views still time their scan and bypass arcs, which can only add
   pessimism.
-* The partition's view was compared with flat timing at its pins on clean-2 (see
-  runs/handoff.rst). On the bus pins it is within 3.4 ps of flat timing, but up to
+* The partition's view was compared with flat timing at its pins on clean-2
+  (``make boundary-timing``, see runs/handoff.rst). On the bus pins it is within 3.4 ps of flat timing, but up to
   3.2 ps optimistic for bus input setup and 2.7 ps for the hold of credit, port_up and
   type_errors. On the lanes it is 4 to 10 ps pessimistic, since it cannot credit the
   clock path that data and lane clock share inside the partition. It is 4.7 ps

@@ -163,8 +163,9 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_PORT_FILES) $(HANDOFF_TOP_FILES)
 	mv $@.part $@
 
 # Bad inputs
-# A top whose partitions were left out of the merge, and a sign-off run of an older layout,
-# must each stop the hand-off.
+# A top whose partitions were left out of the merge, a timing view with a pin that the
+# abstract lacks, and a sign-off run of another or an older layout must each stop the
+# hand-off.
 handoff_cases = $(HANDOFF)/checks
 
 test-handoff-checks: $(HANDOFF_TOP_LAYOUT)/6_final.gds checks/gds_cells.py checks/view_pins.tcl \
