@@ -98,8 +98,9 @@ one at a time. The parasitics are copied after the netlist of the same run.
 
 The timing views, on the other hand, are written on the flow's own extraction of the
 final layout (``6_final.spef``), as the partition's views always were. Both extractions
-use the kit's one set of rules, and the sign-off run sets its own via resistances first,
-so the two can differ by a few picoseconds on a path (see runs/handoff.rst).
+use the kit's one set of rules, but they are separate runs, and the sign-off run sets
+the via resistances that it uses first, so the two may differ by a few picoseconds on a
+path (see runs/handoff.rst).
 
 ASAP7 has a single set of extraction rules, so the SS, TT and FF files of one level are
 the same file under three names. They are kept apart so that a flow that reads one SPEF
@@ -184,12 +185,12 @@ Known limits
   at 0 the partitions' views still time their scan and bypass arcs, which can only add
   pessimism.
 * The partition's view was compared with flat timing at its pins on clean-2
-  (``make boundary-timing``, see runs/handoff.rst). On the bus pins it is within 3.4 ps of flat timing, but up to
-  3.2 ps optimistic for bus input setup and 2.7 ps for the hold of credit, port_up and
-  type_errors. On the lanes it is 4 to 10 ps pessimistic, since it cannot credit the
+  (``make boundary-timing``, see runs/handoff.rst). On the bus pins it is within 3.4 ps
+  of flat timing, but up to 3.2 ps optimistic for bus input setup and 2.7 ps for the
+  hold of credit, port_up and type_errors. On the lanes it is 4 to 10 ps pessimistic, since it cannot credit the
   clock path that data and lane clock share inside the partition. It is 4.7 ps
   optimistic for the hold of a scan output in shift, and about 65 ps optimistic for the
   reset pins' maximum delay in shift, which it gives as a clocked setup time. Timing at
   the chip through the views should keep these margins.
-* The top's views were not compared with flat timing of the top, and no chip-level tool
-  has read the views yet.
+* The top's views were not compared with flat timing of the top, and apart from the
+  pin check no other tool has read them yet.

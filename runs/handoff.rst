@@ -22,15 +22,16 @@ whose ``build/rockling_tcd/layout/final.def`` links to that layout::
 So top-route-16 meets setup by 2.6 ps and hold by 8.2 ps at sign-off, which the flow's
 own report put at +0.9 and +8.6 ps. The other checks of the top were not run on it.
 
-``make handoff`` then wrote all 22 views, the two check reports and the manifest. The three timing views of the
-top took about 20 seconds each. The GDS check passed with eight drawn tcd_port cells of
+``make handoff`` then wrote all 22 views, the two check reports and the manifest. The
+three timing views of the top took about 20 seconds each. The GDS check passed with eight drawn tcd_port cells of
 138.24 by 86.4 um and nine empty fakeregfile_64x64 cells, out of 269 cells. The top's
 abstract has M6 open in 32 bands across the die, 16 for each row of partitions, each
 2.03 um high, and closed over the spine. The SS, TT and FF SPEF files of each level
 have the same SHA-256, since ASAP7 has one set of extraction rules.
 
 The first attempt ran on the inputs of clean-2 (commit 8247bbd), since those have a full
-sign-off run at both levels. It stopped at the top's abstract, where the view script ended the slow session with::
+sign-off run at both levels. It stopped at the top's abstract, where the view script
+ended the slow session with::
 
     the top has no M6 band across the die, so its abstract would close M6 everywhere
 
@@ -52,8 +53,8 @@ that the chip could use across the block. The view script stops there on purpose
      - written, M6 open in the 32 bands
 
 The hand-off refuses a sign-off netlist of another layout. With the top of top-route-16
-and the main build's older sign-off output of the top (written at 05:56 from
-top-route-12's layout), make stopped with::
+and the main build folder's older sign-off output of the top (exported at 05:56, hours
+before top-route-16 was routed), make stopped with::
 
     handoff: the sign-off netlist in /work/main/build/signoff/rockling_tcd is older than /work/main/build/rockling_tcd/layout/final.def; run that level's sign-off first
 
@@ -251,13 +252,14 @@ effect. For scan_out[4], the reference register of ``at_mean_arrival core_clk`` 
 u_ingress.skid_data[644] over the view and u_port0/u_fifo.g_entry[6].data[421] in flat
 timing, so the required time moves from 470.5 to 477.2 ps. The other 4.7 ps are the
 view's own: the data reaches scan_out[4] at 818.3 ps over the view and at 813.6 ps
-flat, from u_port4/u_fifo.g_entry[13].data[360], the last flop of chain 4 in that copy.
+flat, from u_port4/u_fifo.g_entry[13].data[360], the last flop of that partition's
+chain 0, which ends the top's chain 4.
 
 The reset rows compare different things. Over the view, a path ends at the view's
 check on core_rst_n, which counts 553.3 ps at the slow corner. That is about what the
 test-mode bypass to the synchronous resets takes inside the partition, less its clock
-latency, since the view is written with test_mode free. In the
-functional mode flat timing holds test_mode at 0, and the worst path ends at the
+latency, since the view is written with test_mode free. In the functional mode flat
+timing holds test_mode at 0, and the worst path ends at the
 synchronizer's reset pin 71 ps inside the partition (recovery, slack 1241.0 ps) or at
 the first gate where the top's bound to the partition pin ends (slack 1190.0 ps). In
 shift the bypass is active, and the view is 64.9 ps optimistic at the slow corner
@@ -274,8 +276,9 @@ Not run or not checked
 ----------------------
 
 * The full sign-off of top-route-16, and so the flat timing, clock trees and lane table
-  on it. The comparison above rests on clean-2, the last run with sign-off outputs at
-  both levels.
+  on it. The comparison above rests on clean-2 (the partition's views and both levels'
+  sign-off outputs of commit 8247bbd), the last run with sign-off outputs at both
+  levels. The views of port-route-7 were not compared.
 * The top's views against flat timing of the top, and any reading of the views in a
-  chip-level tool.
+  chip-level tool beyond the pin check.
 * ``make signoff`` with the hand-off step, from a clean checkout.
