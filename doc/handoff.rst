@@ -184,13 +184,15 @@ Known limits
   u_port7). Nor can a constant pass through a view, so with scan_en and test_mode held
   at 0 the partitions' views still time their scan and bypass arcs, which can only add
   pessimism.
-* The partition's view was compared with flat timing at its pins on clean-2
-  (``make boundary-timing``, see runs/handoff.rst). On the bus pins it is within 3.4 ps
-  of flat timing, but up to 3.2 ps optimistic for bus input setup and 2.7 ps for the
-  hold of credit, port_up and type_errors. On the lanes it is 4 to 10 ps pessimistic, since it cannot credit the
-  clock path that data and lane clock share inside the partition. It is 4.7 ps
-  optimistic for the hold of a scan output in shift, and about 65 ps optimistic for the
-  reset pins' maximum delay in shift, which it gives as a clocked setup time. Timing at
-  the chip through the views should keep these margins.
+* The partition's view was compared with flat timing at its pins on clean-2 and on
+  top-route-16 (``make boundary-timing``, see runs/handoff.rst). On the bus pins it is
+  within 4.0 ps of flat timing, but up to 3.2 ps optimistic for bus input setup and
+  2.7 ps for the hold of credit, port_up and type_errors. On the lanes it is 3 to 11 ps
+  pessimistic, since it cannot credit the clock path that data and lane clock share
+  inside the partition. On the one scan output hold path that we traced in shift it was
+  4.7 ps optimistic, once the constraints' different reference register is set aside.
+  It is about 65 ps optimistic for the reset pins' maximum delay in shift, which it
+  gives as a clocked setup time. Timing at the chip through the views should
+  keep these margins.
 * The top's views were not compared with flat timing of the top, and apart from the
   pin check no other tool has read them yet.

@@ -272,13 +272,110 @@ reset bound checked through the view must keep some 65 ps of margin.
 failed (``FAIL partition copies without a timing view: 8 of 8``), and the table failed
 on the groups that no session timed.
 
+boundary-16 and the flat checks on top-route-16
+-----------------------------------------------
+
+With the top's netlist and SPEF of top-route-16 from the run above and the partition's
+of port-route-7, we repeated the comparison on the views that are now handed off, and
+ran the flat checks of ``make signoff`` that read the same files (``make flat-timing
+clock-tree lane-skew-top``), none of which had run on top-route-16.
+
+.. list-table:: View minus flat timing at the partition pins, functional mode (ps)
+   :header-rows: 1
+
+   * - group
+     - check
+     - clean-2, slow
+     - clean-2, fast
+     - top-route-16, slow
+     - top-route-16, fast
+   * - bus_block, bus_trib, bus_valid
+     - setup
+     - +3.2
+     - +2.3
+     - +2.9
+     - +1.9
+   * -
+     - hold
+     - -3.4
+     - -2.3
+     - -4.0
+     - -2.2
+   * - credit, port_up, type_errors
+     - setup
+     - -2.9
+     - +0.5
+     - -2.8
+     - -1.5
+   * -
+     - hold
+     - +2.7
+     - +1.6
+     - +2.2
+     - +1.0
+   * - lane data against lane clocks
+     - setup
+     - -6.8
+     - -3.6
+     - -5.3
+     - -3.5
+   * -
+     - hold
+     - -9.6
+     - -6.1
+     - -10.5
+     - -6.0
+
+The scan and reset rows repeat clean-2's differences within 2 ps, with two exceptions
+that we did not trace: scan input setup at the fast corner in the functional mode
+(-0.7 ps against +19.9 ps in clean-2), and scan output hold in shift, now 11.3 ps
+pessimistic at the slow corner and 6.4 ps optimistic at the fast one. The view therefore keeps its few picoseconds of optimism on the bus pins.
+
+Flat timing passed in all four sessions, and so did the clock trees:
+
+.. list-table:: Flat checks on top-route-16 with port-route-7
+   :header-rows: 1
+
+   * - session
+     - worst setup (ps)
+     - worst hold (ps)
+     - clock trees
+   * - func, slow
+     - +6.3
+     - +22.6
+     - core_clk skew 82.4 ps (145.6 derated), insertion 524.4 ps; port_clk 18.6 ps, 124.7 ps
+   * - func, fast
+     - +34.4
+     - +7.8
+     - core_clk skew 36.2 ps, insertion 311.4 ps; port_clk 8.8 ps, 73.1 ps
+   * - shift, slow
+     - +522.7
+     - +28.3
+     - pass
+   * - shift, fast
+     - +665.1
+     - +7.8
+     - pass
+
+The core_clk tree is wider than in clean-2 (50.8 ps skew and 484.1 ps insertion at the
+slow corner then) but within its limits. The lane table at the top's pins fails at the
+slow corner::
+
+    corner  port lane  clock early   clock late  skew min  skew max  margin  setup slack  hold slack
+    slow    0    1           274.9        319.5     -46.1      64.6    -4.6          6.5        25.0
+    slow    7    1           275.2        319.8     -46.4      64.9    -4.9          6.3        24.8
+    LANE FAIL
+
+Lane 1 of every port misses by 4.3 to 4.9 ps (skew max +64.3 to +64.9 ps), and every
+other lane passes at the slow corner by at least 2.6 ps. The fast corner passes by at
+least 27.8 ps. In clean-2 only lanes 1 and 2 of port 0 missed, by 2.1 and 1.4 ps. We
+did not look for the cause, which lies outside the hand-off.
+
 Not run or not checked
 ----------------------
 
-* The full sign-off of top-route-16, and so the flat timing, clock trees and lane table
-  on it. The comparison above rests on clean-2 (the partition's views and both levels'
-  sign-off outputs of commit 8247bbd), the last run with sign-off outputs at both
-  levels. The views of port-route-7 were not compared.
+* The full sign-off of top-route-16. Only its parasitics and slack checks ran, and the
+  flat checks above rest on their outputs.
 * The top's views against flat timing of the top, and any reading of the views in a
   chip-level tool beyond the pin check.
 * ``make signoff`` with the hand-off step, from a clean checkout.
