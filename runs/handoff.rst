@@ -39,18 +39,14 @@ That top predates the M6 bands kept free across each row (top-route-16), so its 
 straps and wires cross the partitions' free bands in the channels, and there is no track
 that the chip could use across the block. The view script stops there on purpose.
 
-.. list-table:: Free M6 in the top's abstract
-   :header-rows: 1
+.. table:: Free M6 in the top's abstract
 
-   * - run
-     - M6 obstructions across the whole die
-     - abstract
-   * - clean-2 top (8247bbd)
-     - none
-     - refused
-   * - top-route-16 (99ab46a)
-     - 32 bands, 2.03 um each
-     - written, M6 open in the 32 bands
+   ======================  ====================================  ================================
+   run                     M6 obstructions across the whole die  abstract
+   ======================  ====================================  ================================
+   clean-2 top (8247bbd)   none                                  refused
+   top-route-16 (99ab46a)  32 bands, 2.03 um each                written, M6 open in the 32 bands
+   ======================  ====================================  ================================
 
 The hand-off refuses a sign-off netlist of another layout. With the top of top-route-16
 and the main build folder's older sign-off output of the top (exported at 05:56, hours
@@ -75,146 +71,38 @@ levels' netlists and the sign-off runs' SPEF, in the flat timing session of mk/f
 The top's netlist, SPEF and constraints are the same in both sessions. For each group of
 partition pins, over all eight copies, the table gives the worst slack in ps.
 
-.. list-table:: Worst slack at the partition pins, functional mode, clean-2 (ps)
-   :header-rows: 1
+.. table:: Worst slack at the partition pins, functional mode, clean-2 (ps)
 
-   * - group
-     - check
-     - slow, view
-     - slow, flat
-     - slow, difference
-     - fast, view
-     - fast, flat
-     - fast, difference
-   * - bus_block, bus_trib, bus_valid
-     - setup
-     - 143.3
-     - 140.1
-     - +3.2
-     - 513.0
-     - 510.7
-     - +2.3
-   * -
-     - hold
-     - 125.9
-     - 129.3
-     - -3.4
-     - 39.7
-     - 42.0
-     - -2.3
-   * - credit, port_up, type_errors
-     - setup
-     - 338.3
-     - 341.2
-     - -2.9
-     - 593.7
-     - 593.2
-     - +0.5
-   * -
-     - hold
-     - 73.6
-     - 70.9
-     - +2.7
-     - 37.2
-     - 35.6
-     - +1.6
-   * - lane data against lane clocks
-     - setup
-     - 2.2
-     - 9.0
-     - -6.8
-     - 32.2
-     - 35.8
-     - -3.6
-   * -
-     - hold
-     - 14.1
-     - 23.7
-     - -9.6
-     - 34.3
-     - 40.4
-     - -6.1
-   * - scan_in
-     - setup
-     - 237.2
-     - 114.9
-     - +122.3
-     - 578.6
-     - 558.7
-     - +19.9
-   * -
-     - hold
-     - 115.5
-     - 222.9
-     - -107.4
-     - 53.1
-     - 120.3
-     - -67.2
-   * - core_rst_n, port_rst_n
-     - setup
-     - 736.4
-     - 1190.0
-     - -453.6
-     - 1355.2
-     - 1555.8
-     - -200.6
+   ==============================  =====  ==========  ==========  ================  ==========  ==========  ================
+   group                           check  slow, view  slow, flat  slow, difference  fast, view  fast, flat  fast, difference
+   ==============================  =====  ==========  ==========  ================  ==========  ==========  ================
+   bus_block, bus_trib, bus_valid  setup  143.3       140.1       +3.2              513.0       510.7       +2.3
+   \                               hold   125.9       129.3       -3.4              39.7        42.0        -2.3
+   credit, port_up, type_errors    setup  338.3       341.2       -2.9              593.7       593.2       +0.5
+   \                               hold   73.6        70.9        +2.7              37.2        35.6        +1.6
+   lane data against lane clocks   setup  2.2         9.0         -6.8              32.2        35.8        -3.6
+   \                               hold   14.1        23.7        -9.6              34.3        40.4        -6.1
+   scan_in                         setup  237.2       114.9       +122.3            578.6       558.7       +19.9
+   \                               hold   115.5       222.9       -107.4            53.1        120.3       -67.2
+   core_rst_n, port_rst_n          setup  736.4       1190.0      -453.6            1355.2      1555.8      -200.6
+   ==============================  =====  ==========  ==========  ================  ==========  ==========  ================
 
 A positive difference means the view is optimistic. The partitions' scan outputs run
 straight to the top's scan outputs, which are false paths in the functional mode, so
 they have no timed path there, and the reset pins have no hold check. In shift the bus
 and lane rows differ by the same amounts, and the other rows are:
 
-.. list-table:: Worst slack at the partition pins, shift mode, clean-2 (ps)
-   :header-rows: 1
+.. table:: Worst slack at the partition pins, shift mode, clean-2 (ps)
 
-   * - group
-     - check
-     - slow, view
-     - slow, flat
-     - slow, difference
-     - fast, view
-     - fast, flat
-     - fast, difference
-   * - scan_in
-     - setup
-     - 5950.2
-     - 5827.9
-     - +122.3
-     - 6348.1
-     - 6271.7
-     - +76.4
-   * -
-     - hold
-     - 115.5
-     - 222.9
-     - -107.4
-     - 53.1
-     - 120.3
-     - -67.2
-   * - scan_out
-     - setup
-     - 527.0
-     - 637.3
-     - -110.3
-     - 1349.3
-     - 1419.5
-     - -70.2
-   * -
-     - hold
-     - 347.8
-     - 336.4
-     - +11.4
-     - 189.4
-     - 179.0
-     - +10.4
-   * - core_rst_n, port_rst_n
-     - setup
-     - 1236.4
-     - 1171.5
-     - +64.9
-     - 1855.2
-     - 1813.8
-     - +41.4
+   ======================  =====  ==========  ==========  ================  ==========  ==========  ================
+   group                   check  slow, view  slow, flat  slow, difference  fast, view  fast, flat  fast, difference
+   ======================  =====  ==========  ==========  ================  ==========  ==========  ================
+   scan_in                 setup  5950.2      5827.9      +122.3            6348.1      6271.7      +76.4
+   \                       hold   115.5       222.9       -107.4            53.1        120.3       -67.2
+   scan_out                setup  527.0       637.3       -110.3            1349.3      1419.5      -70.2
+   \                       hold   347.8       336.4       +11.4             189.4       179.0       +10.4
+   core_rst_n, port_rst_n  setup  1236.4      1171.5      +64.9             1855.2      1813.8      +41.4
+   ======================  =====  ==========  ==========  ================  ==========  ==========  ================
 
 On the bus pins the view follows flat timing within 3.4 ps at both corners. It is
 slightly optimistic in two places, by 3.2 ps for bus input setup and 2.7 ps for the
@@ -280,51 +168,18 @@ of port-route-7, we repeated the comparison on the views that are now handed off
 ran the flat checks of ``make signoff`` that read the same files (``make flat-timing
 clock-tree lane-skew-top``), none of which had run on top-route-16.
 
-.. list-table:: View minus flat timing at the partition pins, functional mode (ps)
-   :header-rows: 1
+.. table:: View minus flat timing at the partition pins, functional mode (ps)
 
-   * - group
-     - check
-     - clean-2, slow
-     - clean-2, fast
-     - top-route-16, slow
-     - top-route-16, fast
-   * - bus_block, bus_trib, bus_valid
-     - setup
-     - +3.2
-     - +2.3
-     - +2.9
-     - +1.9
-   * -
-     - hold
-     - -3.4
-     - -2.3
-     - -4.0
-     - -2.2
-   * - credit, port_up, type_errors
-     - setup
-     - -2.9
-     - +0.5
-     - -2.8
-     - -1.5
-   * -
-     - hold
-     - +2.7
-     - +1.6
-     - +2.2
-     - +1.0
-   * - lane data against lane clocks
-     - setup
-     - -6.8
-     - -3.6
-     - -5.3
-     - -3.5
-   * -
-     - hold
-     - -9.6
-     - -6.1
-     - -10.5
-     - -6.0
+   ==============================  =====  =============  =============  ==================  ==================
+   group                           check  clean-2, slow  clean-2, fast  top-route-16, slow  top-route-16, fast
+   ==============================  =====  =============  =============  ==================  ==================
+   bus_block, bus_trib, bus_valid  setup  +3.2           +2.3           +2.9                +1.9
+   \                               hold   -3.4           -2.3           -4.0                -2.2
+   credit, port_up, type_errors    setup  -2.9           +0.5           -2.8                -1.5
+   \                               hold   +2.7           +1.6           +2.2                +1.0
+   lane data against lane clocks   setup  -6.8           -3.6           -5.3                -3.5
+   \                               hold   -9.6           -6.1           -10.5               -6.0
+   ==============================  =====  =============  =============  ==================  ==================
 
 The scan and reset rows repeat clean-2's differences within 2 ps, with two exceptions
 that we did not trace: scan input setup at the fast corner in the functional mode
