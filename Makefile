@@ -152,3 +152,4 @@ include mk/flat.mk
 include mk/size.mk
 include mk/risks.mk
 include mk/lane_table.mk
+include mk/handoff.mk

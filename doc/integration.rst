@@ -535,9 +535,10 @@ chains 0 to 7 are far longer than chains 8 to 16.
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. The top-level views are for the
+``make handoff`` builds every view from the final databases of both levels into
+``build/handoff/``, and ``make signoff`` runs it last. The top-level views are for the
 chip, and the partition views are used inside the top and for flat timing across both
-levels. The Hand-off document lists each file, the target that builds it and the run that
+levels. The Hand-off views document lists each file, the target that builds it and the run that
 it came from.
 
 .. list-table:: Views
