@@ -101,8 +101,9 @@ test-flat-check: $(flat_inputs)
 		echo "test-flat-check: expected FLAT FAIL on unresolved cells, exit status $$status"; exit 1; \
 	fi
 
-# A port skew limit of 5 ps and a clock-path slew limit of 20 ps must both fail the tree check
-test-clock-check: $(flat_inputs) tests/cases/flat_clock_slew.sdc
+# A port skew limit of 5 ps and a clock-path slew limit of 20 ps must both fail the tree check.
+# Derates of 30% must fail core_clk on its OCV skew alone, since the nominal skew stays put.
+test-clock-check: $(flat_inputs) tests/cases/flat_clock_slew.sdc tests/cases/flat_clock_derate.sdc
 	mkdir -p $(flat_cases)
 	$(call flat_session,func,slow,$(flat_copies),checks/clock_tree.tcl,CLOCK_PORT_SKEW_PS=5 \
 		FLAT_EXTRA_SDC=tests/cases/flat_clock_slew.sdc) > $(flat_cases)/clock.log 2>&1; \
@@ -114,6 +115,17 @@ test-clock-check: $(flat_inputs) tests/cases/flat_clock_slew.sdc
 		echo "test-clock-check: fails on skew and slew as expected"; \
 	else \
 		echo "test-clock-check: expected CLOCK FAIL on skew and slew, exit status $$status"; exit 1; \
+	fi
+	$(call flat_session,func,slow,$(flat_copies),checks/clock_tree.tcl,\
+		FLAT_EXTRA_SDC=tests/cases/flat_clock_derate.sdc) > $(flat_cases)/clock_derate.log 2>&1; \
+	status=$$?; \
+	grep '^FAIL \|^CLOCK ' $(flat_cases)/clock_derate.log; \
+	if [ $$status -eq 1 ] && grep -qx 'CLOCK FAIL' $(flat_cases)/clock_derate.log \
+		&& grep -q '^FAIL core_clk OCV skew ' $(flat_cases)/clock_derate.log \
+		&& ! grep -q '^FAIL core_clk skew ' $(flat_cases)/clock_derate.log; then \
+		echo "test-clock-check: fails on the OCV skew with 30% derates as expected"; \
+	else \
+		echo "test-clock-check: expected CLOCK FAIL on core_clk's OCV skew alone, exit status $$status"; exit 1; \
 	fi
 
 # Data moved 100 ps late must take every lane out of the window. The fast corner is used,
