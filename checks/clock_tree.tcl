@@ -167,22 +167,33 @@ proc clock_tree {clock} {
 }
 
 # Credit at a shared pin
-# The credit is the spread of the pin's own arrival, late less early. Where two sinks take
-# different source edges the pin carries two transitions, and the timer takes the smaller.
+# For two sinks on one source edge the credit is the spread of the pin's own arrival, late
+# less early. Where the sinks take different edges, the pin carries a rise for one and a fall
+# for the other. The timer then credits the late less the early derate factor on the
+# undrated early arrival of the earlier transition, which is less (6.56 against 8.95 ps at a
+# port_clk leaf buffer, fast corner), and we follow it.
 proc shared_credit {pin clock edges} {
   set times [arrivals $pin $clock]
-  set credit ""
+  set origin [arrivals [lindex [get_property [get_clocks $clock] sources] 0] $clock]
+  set spreads {}
+  set earliest ""
   foreach edge $edges {
-    if {![dict exists $times $edge]} {
+    if {![dict exists $times $edge] || ![dict exists $origin $edge]} {
       return ""
     }
     lassign [dict get $times $edge] early late
-    set spread [expr {$late - $early}]
-    if {$credit eq "" || $spread < $credit} {
-      set credit $spread
+    lappend spreads [expr {$late - $early}]
+    set early [expr {$early - [lindex [dict get $origin $edge] 0]}]
+    if {$earliest eq "" || $early < $earliest} {
+      set earliest $early
     }
   }
-  return $credit
+  if {[llength $edges] == 1} {
+    return [lindex $spreads 0]
+  }
+  set early_derate [dict get $::clock_derates early]
+  set late_derate [dict get $::clock_derates late]
+  return [expr {$earliest / $early_derate * ($late_derate - $early_derate)}]
 }
 
 # Skew with common-path credit
@@ -338,7 +349,7 @@ proc timer_credits {clock tree edges} {
   foreach side {max min} {
     set found 0
     foreach path_end [find_timing_paths -path_delay $side -from [get_clocks $clock] \
-        -to [get_clocks $clock] -group_path_count 20 -endpoint_path_count 1] {
+        -to [get_clocks $clock] -group_path_count 50 -endpoint_path_count 1] {
       set start [get_property $path_end startpoint]
       if {[catch {get_cells -of_objects $start} cell] || ![llength $cell]} {
         continue
@@ -359,8 +370,9 @@ proc timer_credits {clock tree edges} {
       # The timer gives the credit with the sign that it takes in the check, negative for hold
       set timer [expr {abs([$path_end crpr]) * 1e12}]
       set check [expr {$side eq "max" ? "setup" : "hold"}]
-      lappend rows [format "%-10s %-5s %7.1f %7.1f  %s" $clock $check $credit $timer $shared]
-      lappend rows [format "%-10s %-5s %7s %7s  from %s to %s" "" "" "" "" $launch $capture]
+      set pair "[dict get $edges $launch] [dict get $edges $capture]"
+      lappend rows [format "%-10s %-5s %-5s %7.2f %7.2f  %s" $clock $check $pair $credit $timer $shared]
+      lappend rows [format "%-10s %-5s %-5s %7s %7s  from %s to %s" "" "" "" "" "" $launch $capture]
       if {abs($credit - $timer) > 0.5} {
         lappend failures [format "%s common-path credit %.1f ps at %s, the timer gives %.1f ps from %s to %s" \
           $clock $credit $shared $timer $launch $capture]
@@ -511,7 +523,7 @@ foreach {clock worst late_stages early_stages} $pairs {
 }
 puts ""
 puts "Common-path credit against the timer's, at the pin where launch and capture clock paths part (ps)"
-puts [format "%-10s %-5s %7s %7s  %s" clock check tree timer "shared pin"]
+puts [format "%-10s %-5s %-5s %7s %7s  %s" clock check edges tree timer "shared pin"]
 foreach row $credit_rows {
   puts $row
 }

@@ -78,8 +78,22 @@ foreach copy [dict keys $port_spefs] {
 }
 
 # Constraints
-# The clock-path slew limits that the SDC sets are noted on the way, for the clock tree check.
+# The clock-path slew limits and the global cell derates that the SDC sets are noted on the
+# way, for the clock tree check.
 set clock_slew_limits {}
+set clock_derates {early 1.0 late 1.0}
+rename set_timing_derate sdc_set_timing_derate
+proc set_timing_derate {args} {
+  set positional [lsearch -all -inline -not -glob $args -*]
+  if {[llength $positional] == 1 && "-cell_delay" in $args && "-data" ni $args} {
+    foreach side {early late} {
+      if {"-$side" in $args} {
+        dict set ::clock_derates $side [lindex $positional 0]
+      }
+    }
+  }
+  sdc_set_timing_derate {*}$args
+}
 rename set_max_transition sdc_set_max_transition
 proc set_max_transition {args} {
   set positional {}
@@ -109,6 +123,8 @@ if {[given FLAT_EXTRA_SDC]} {
 }
 rename set_max_transition {}
 rename sdc_set_max_transition set_max_transition
+rename set_timing_derate {}
+rename sdc_set_timing_derate set_timing_derate
 set_propagated_clock [all_clocks]
 
 # Partition pins
