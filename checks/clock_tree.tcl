@@ -1,4 +1,5 @@
-# Clock skew and insertion delay across both levels, and clock-path slew where the SDC limits it
+# Clock skew, nominal and with OCV less common-path credit, insertion delay across both levels,
+# and clock-path slew where the SDC limits it
 
 set clock_failures {}
 set core_skew_limit 100.0
