@@ -345,6 +345,8 @@ sign-off. Clock-path slew is unchecked because no SDC limits it.
 The OCV skew was measured on clean-2 only. Top-route-16 has no sign-off run, so it has no
 extracted parasitics for the flat sessions. The credit for pairs on different edges
 follows the timer's figures, read with the SDC's global cell derate. A design whose net
-and cell derates differ has not been tried. The clock-path slew walk now shares the tree
-walk and stops at registers, where the earlier walk went on through any cell. Its bad-input
-case failed as before, but its pin counts were not compared with the earlier walk.
+and cell derates differ has not been tried. The clock-path slew check now uses the tree
+walk, which stops at registers where the earlier walk went on through any cell. In a func
+session at the slow corner on clean-2 both walks found the same pins for core_clk (112,679),
+port_clk0 and port_clk5 (217 each), hclk (126) and two lane clocks (2 each). Shift mode and
+the fast corner were not compared.
