@@ -15,13 +15,16 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
+# SIGNOFF_ARGS = --release applies the release bars, under which no item may be open
+SIGNOFF_ARGS ?=
+
 signoff-port: final-port
-	signoff run -j $(THREADS) signoff/tcd_port.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/tcd_port.toml
 
 # The top's run reads the partition's views and its sign-off verdict, so the partition's
 # run comes first.
 signoff-top: final-top $(PORT)/views/6_final.done
-	signoff run -j $(THREADS) signoff/rockling_tcd.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/rockling_tcd.toml
 
 # Own checks on the final layouts
 OWN_CHECKS = check-floorplan-port check-floorplan-top \
