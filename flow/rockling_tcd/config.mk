@@ -17,12 +17,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) \
   $(WORK_HOME)/../tcd_port/views/tcd_port_fast.lib
 
 # Flops stay LVT, like the clock buffers below. DFFHQx4 and DFFLQx4 have no scan twin. The
-# platform sets this list after us, hence the override. Its fractional-drive cells stay barred
-# but for the delay cells HB1xp67 to HB4xp67, each of which does the work of a chain of two to
-# four buffers in hold repair.
-override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* \
-  M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
+# platform sets this list after us, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
+# Hold repair alone may use the delay cells, each of which does the work of a chain of two to
+# four buffers. Freed for the whole flow, they were also taken to drive the lane clock outputs.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* \
+  HB4xp67_ASAP7_75t_*
 
 # Floorplan
 -include $(RESULTS_DIR)/outline.mk

@@ -28,6 +28,7 @@ proc hold_shortfall {margin} {
   return [list $count $total]
 }
 
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 set margin $::env(HOLD_SLACK_MARGIN)
 lassign [hold_shortfall $margin] count shortfall
 puts [format "Hold on global routes: %d ends under %.1f ps, %.1f ps short in all" $count $margin \
@@ -45,6 +46,7 @@ while {$count > 0 && $pass < 30} {
   }
   set shortfall $after
 }
+set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 global_route -start_incremental
 detailed_placement
