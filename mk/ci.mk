@@ -1,6 +1,6 @@
 # Continuous integration and the project's own floorplan check
 
-.PHONY: ci check-floorplan-port check-floorplan-top test-floorplan-check
+.PHONY: ci check-floorplan-port check-floorplan-top test-floorplan-check test-ci-steps
 
 ci:
 	checks/ci.sh
@@ -23,3 +23,13 @@ check-floorplan-top: $(TOP)/layout/3_place.def
 test-floorplan-check: $(PORT)/layout/3_place.def
 	! $(call floorplan_check,tcd_port,$<,tests/cases/floorplan_wrong_layer.mk) > build/floorplan_bad.log 2>&1
 	grep -q "FAIL  routing_layer" build/floorplan_bad.log
+
+# The step runner must count a failing step, in the background or not, and one that was never
+# waited for
+test-ci-steps:
+	rm -rf build/ci_test
+	! CI_LOG_DIR=build/ci_test bash tests/cases/ci_steps_failing.sh > build/ci_test.log 2>&1
+	cat build/ci_test.log
+	tail -n 1 build/ci_test.log | grep -qx 'ci: 2 passed, 3 failed'
+	grep -qx 'failed steps: background_fail foreground_fail unfinished' build/ci_test.log
+	grep -qx broken build/ci_test/background_fail.log
