@@ -23,13 +23,14 @@ step port_floorplan make check-floorplan-port THREADS=$threads
 step check_faults make test-checks test-floorplan-check test-ci-steps THREADS=$threads
 step port_equivalence make equiv-placed-port THREADS=$threads
 step port_scan make check-scan-port test-scan-check THREADS=$threads
-step figures make test-figures-check FIGURES_PORT_DEF=build/tcd_port/layout/3_place.def THREADS=$threads
 step latency make check-latency test-latency-check THREADS=$threads
 
-# The partition is not routed here, so the top is synthesized and checked against the placed
-# partition's views.
+# The partition is not routed here, so the top is synthesized and checked, and the layout
+# figures taken, against the placed partition's views.
 step top_synthesis make synth-top build/tcd_port/views_placed/tcd_port_fast.lib \
   build/tcd_port/views_placed/tcd_port_typical.lib PORT_VIEW_DIR=build/tcd_port/views_placed THREADS=$threads
+step figures make test-figures-check FIGURES_PORT_DEF=build/tcd_port/layout/3_place.def \
+  FIGURES_PORT_LEF=build/tcd_port/views_placed/tcd_port.lef THREADS=$threads
 
 # Early sign-off of both levels, in the partition bench's threads once it has ended
 finish port_bench

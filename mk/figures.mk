@@ -4,8 +4,11 @@
 
 FIGURES_PORT_DEF ?= $(PORT)/layout/6_final.def
 FIGURES_TOP_DEF ?= $(TOP)/layout/6_final.def
+# The partition abstract that both levels are measured with. CI has no routed partition and
+# gives the placed one's (views_placed).
+FIGURES_PORT_LEF ?= $(PORT)/views/tcd_port.lef
 
-figures_lefs = $(cell_lefs) $(platform_dir)/lef/fakeregfile_64x64.lef $(PORT)/views/tcd_port.lef
+figures_lefs = $(cell_lefs) $(platform_dir)/lef/fakeregfile_64x64.lef $(FIGURES_PORT_LEF)
 
 # $(call layout_figures,LEVEL,DEF,EDIT)
 layout_figures = LEVEL=$(1) DEF=$(2) FIGURES_EDIT=$(3) LEFS="$(figures_lefs)" \
@@ -19,17 +22,17 @@ figures_report = mkdir -p build/$(1)/reports; \
 	cat build/$(1)/reports/layout_figures.txt; \
 	grep -qx 'FIGURES PASS' build/$(1)/reports/layout_figures.txt
 
-layout-figures-port: $(FIGURES_PORT_DEF) $(PORT)/views/tcd_port.lef
+layout-figures-port: $(FIGURES_PORT_DEF) $(FIGURES_PORT_LEF)
 	$(call figures_report,tcd_port,$(FIGURES_PORT_DEF))
 
-layout-figures-top: $(FIGURES_TOP_DEF) $(PORT)/views/tcd_port.lef
+layout-figures-top: $(FIGURES_TOP_DEF) $(FIGURES_PORT_LEF)
 	$(call figures_report,rockling_tcd,$(FIGURES_TOP_DEF))
 
 # Bad input: half of the partition's cells moved to SLVT must fail the SLVT line and leave
 # every other line as it is on the partition itself
 figures_verdicts = awk '/^(PASS|FAIL) /{print $$1, $$2}' $(1)
 
-test-figures-check: $(FIGURES_PORT_DEF) $(PORT)/views/tcd_port.lef
+test-figures-check: $(FIGURES_PORT_DEF) $(FIGURES_PORT_LEF)
 	mkdir -p $(PORT)/checks
 	-$(call layout_figures,tcd_port,$(FIGURES_PORT_DEF)) > $(PORT)/checks/figures_clean.log 2>&1
 	-$(call layout_figures,tcd_port,$(FIGURES_PORT_DEF),tests/cases/figures_slvt.tcl) \
