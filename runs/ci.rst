@@ -1,0 +1,121 @@
+CI time
+=======
+
+``make ci`` had grown to 25 minutes, against an aim of 20, while it ran its thirteen steps
+one after another. We timed every step once in a fresh clone (run ci-0, commit 77ebf02),
+ran the steps side by side, and timed the new CI the same way (run ci-1, commit 0b22f04).
+Both runs were started as CI starts them, with ``time`` around ``env -i PATH=...
+FLOW_HOME=... PYTHON_EXE=... PDK_ROOT=... bash .ci/run`` in a new clone with the lock
+beside it. A step's time is taken from the moments at which its ``===`` and ``---`` lines
+were printed.
+
+Cause
+-----
+
+About two thirds of the serial time went to the sign-off command's RTL runs (lock, design,
+bench, coverage and mutants), which read nothing that CI builds. The top's run alone took
+690 s, 688 s of it in the mutant check. The placement and the make steps behind it took
+about three minutes, and the early checks of both levels about six.
+
+The figures step also routed the partition. Its target asked for the routed partition's
+abstract, so make ran the clock tree, routing and the final views before the figures
+(nearly all of the step's 94 s), although CI stops at placement. The placed partition's
+abstract (``views_placed``, which the top's synthesis reads in CI anyway) is the same
+file, and the step now reads that one.
+
+Fix
+---
+
+``checks/ci.sh`` now runs three steps at a time, in three lanes of four threads each (12
+of the machine's 15 cores):
+
+* the top's RTL sign-off run, from the start to the end;
+* the partition's RTL sign-off run, then the early checks of the partition and the top;
+* the partition's placement, and every make step one after another behind it, ending
+  with the top's synthesis against the placed views and the figures.
+
+The make steps stay in one lane because they share the build folder's stages and the
+content dates. The early checks read the placed partition and the top's netlist, so they
+start only once that lane has ended. They wait for the partition's RTL run as well, to
+keep to three steps at a time. Each step keeps its log in ``build/ci/NAME.log``, prints
+its block of lines under a lock when it ends, and is counted as before: a step that was
+started and never waited for counts as failed. ``make test-ci-steps`` runs the step runner
+on stand-in commands that fail in the background, in the foreground and unwaited, and
+checks the last line (``ci: 2 passed, 3 failed``). It failed as it should on two broken
+copies of the runner (unwaited steps counted as passed, background failures counted as
+passed), and it now runs inside the ``check_faults`` step.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - ci-0, serial (s)
+     - ci-1, side by side (s)
+     - lane in ci-1
+   * - top_bench
+     - 690
+     - 755
+     - 1
+   * - port_bench
+     - 271
+     - 268
+     - 2
+   * - port_early
+     - 140
+     - 179
+     - 2
+   * - top_early
+     - 206
+     - 220
+     - 2
+   * - port_place
+     - 42
+     - 57
+     - 3
+   * - port_placed_checks, port_floorplan, check_faults
+     - 12
+     - 16
+     - 3
+   * - port_equivalence, port_scan, latency
+     - 22
+     - 23
+     - 3
+   * - top_synthesis
+     - 22
+     - 21
+     - 3
+   * - figures
+     - 94
+     - 1
+     - 3
+   * - whole CI (real time)
+     - 1499 (24 min 59 s)
+     - 755 (12 min 35 s)
+     -
+   * - CPU time (user)
+     - 70 min 9 s
+     - 66 min 1 s
+     -
+
+The three lanes of ci-1 ended after 755 s, 667 s and 118 s. The top's mutant check is
+now the whole critical path, so CI can end no sooner than that run, which keeps ``-j 4``.
+ci-1 ended::
+
+    --- top_early passed
+    --- top_bench passed
+    ci: 13 passed, 0 failed
+
+    real	12m34.610s
+
+ci-0 ran at a commit whose limits were older than the lock, so its lock item failed in the
+four sign-off steps (0 s each) and it ended with ``ci: 9 passed, 4 failed``. Every other
+item passed in both runs, with the same counts.
+
+Both runs shared the machine with other layout and sign-off work (flat timing, a clock
+tree on eight threads, sign-off timing and routing sessions). The one-minute load average
+was 11.9 on average (at most 29.5) in ci-0 and 18.1 (at most 26.4) in ci-1, so each
+figure may be some 10% off an idle machine's. CI has not been run on an idle machine, and
+no run has yet failed a real step in the background.
