@@ -3,11 +3,14 @@ CI time
 
 ``make ci`` had grown to 25 minutes, against an aim of 20, while it ran its thirteen steps
 one after another. We timed every step once in a fresh clone (run ci-0, commit 77ebf02),
-ran the steps side by side, and timed the new CI the same way (run ci-1, commit 0b22f04).
-Both runs were started as CI starts them, with ``time`` around ``env -i PATH=...
-FLOW_HOME=... PYTHON_EXE=... PDK_ROOT=... bash .ci/run`` in a new clone with the lock
-beside it. A step's time is taken from the moments at which its ``===`` and ``---`` lines
-were printed.
+ran the steps side by side, and timed the new CI the same way (runs ci-1 and ci-2, commits
+0b22f04 and 804e503). Every run was started as CI starts it, in a new clone with the lock
+beside it::
+
+    time env -i PATH=$PATH FLOW_HOME=$FLOW_HOME PYTHON_EXE=$PYTHON_EXE PDK_ROOT=$PDK_ROOT bash .ci/run
+
+A step's time is taken from the moments at which its ``===`` and ``---`` lines were
+printed.
 
 Cause
 -----
@@ -54,68 +57,85 @@ Results
    * - step
      - ci-0, serial (s)
      - ci-1, side by side (s)
-     - lane in ci-1
+     - ci-2, side by side (s)
+     - lane
    * - top_bench
      - 690
      - 755
+     - 689
      - 1
    * - port_bench
      - 271
      - 268
+     - 280
      - 2
    * - port_early
      - 140
      - 179
+     - 129
      - 2
    * - top_early
      - 206
      - 220
+     - 166
      - 2
    * - port_place
      - 42
      - 57
+     - 52
      - 3
    * - port_placed_checks, port_floorplan, check_faults
      - 12
      - 16
+     - 14
      - 3
    * - port_equivalence, port_scan, latency
      - 22
      - 23
+     - 20
      - 3
    * - top_synthesis
      - 22
+     - 21
      - 21
      - 3
    * - figures
      - 94
      - 1
+     - 1
      - 3
    * - whole CI (real time)
      - 1499 (24 min 59 s)
      - 755 (12 min 35 s)
+     - 689 (11 min 29 s)
      -
    * - CPU time (user)
      - 70 min 9 s
      - 66 min 1 s
+     - 66 min 38 s
      -
 
-The three lanes of ci-1 ended after 755 s, 667 s and 118 s. The top's mutant check is
-now the whole critical path, so CI can end no sooner than that run, which keeps ``-j 4``.
-ci-1 ended::
+The three lanes of ci-1 ended after 755 s, 667 s and 118 s, and those of ci-2 after
+689 s, 575 s and 108 s. The top's mutant check is now the whole critical path, so CI can
+end no sooner than that run, which keeps ``-j 4``. ci-2 repeated ci-1 at commit 804e503,
+which only adds ``flock`` to the tools that ``.ci/run`` installs where missing. It ended::
 
     --- top_early passed
     --- top_bench passed
     ci: 13 passed, 0 failed
 
-    real	12m34.610s
+    real	11m29.438s
+
+The placed partition's DEF and the top's netlist were the same, byte for byte, in all
+three runs.
 
 ci-0 ran at a commit whose limits were older than the lock, so its lock item failed in the
 four sign-off steps (0 s each) and it ended with ``ci: 9 passed, 4 failed``. Every other
-item passed in both runs, with the same counts.
+item passed in every run, with the same counts.
 
-Both runs shared the machine with other layout and sign-off work (flat timing, a clock
+Every run shared the machine with other layout and sign-off work (flat timing, a clock
 tree on eight threads, sign-off timing and routing sessions). The one-minute load average
-was 11.9 on average (at most 29.5) in ci-0 and 18.1 (at most 26.4) in ci-1, so each
-figure may be some 10% off an idle machine's. CI has not been run on an idle machine, and
-no run has yet failed a real step in the background.
+was 11.9 on average (at most 29.5) in ci-0, 18.1 (at most 26.4) in ci-1 and 11.1 (at most
+13.7) in ci-2. The busier machine is the likely cause of the longer steps in ci-1, and any
+figure here may be some 10% off an idle machine's. CI has not been run on an idle machine,
+and no run has yet failed a real step in the background.
