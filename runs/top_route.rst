@@ -326,3 +326,128 @@ the placement is taken to equal top-route-10's, but the two were not compared. N
 was needed. The lane window is met by the timer's
 slacks but not by the per-lane table, which gives no credit for the shared clock tree (see
 ``runs/flat_timing.rst``). All SRAM figures rest on the macro's typical-only view.
+
+Hold repair at its cause
+------------------------
+
+Top-route-16 carried 6,967 hold buffers among 43,399 cells. We counted them by the
+register group that each one feeds (a buffer that feeds two groups is counted once,
+under the first), and three quarters sit in front of the ingress registers::
+
+    3238  u_ingress.skid_data/D
+    1535  u_ingress.r0_data/D and the skid buffer behind the same input
+     691  u_aligner.r1_data/D
+     602  u_ingress.r0_data/D
+
+The ingress inputs have a minimum input delay of 0 at the mean register arrival. That is
+the specification's port budget, and the locked limit holds the minimum at 0 or below, so
+the demapper's own clock-to-output can't be counted. The timer also gives such an input
+no common-path credit. On in_data[188] to ``u_ingress.skid_data[700]`` at the fast corner
+the reference register and the capture register share the tree down to
+``clkbuf_3_0_0_core_clk`` (105 ps, 12.8 ps of derate), and the report reads::
+
+    259.66 ^ u_aligner.r4_block[202]$_DFF_P_/CLK   reference, early
+    307.21 ^ u_ingress.skid_data[700]$_DFF_P_/CLK  capture, late, behind u_skid1_gate
+      8.00   clock uncertainty
+      0.00   clock reconvergence pessimism
+      6.14   library hold time
+
+Every ingress endpoint therefore needs 45 to 50 ps of delay at the fast corner, and repair
+built it from three to five BUFx2, the only buffers it was allowed. The gated branches are
+no longer the cause. The R0 and skid gates are hung within 10 ps of the free registers'
+mean at the slow corner (572.8 to 574.3 ps against 564.5 ps in top-route-16), and the
+r0_data to r1_data moves take a delay cell each because R0's branch arrives some 15 ps
+ahead of the aligner's leaves at the fast corner, even with 20.6 ps of common-path credit.
+
+The repair after global routing was the second cause. In top-route-16 it found 126 ends
+and ran some forty passes at an unchanged worst slack of -2.7 ps on a lane output, whose
+forwarded clock gets one corner's latency at both when both are loaded. It added about
+1,800 buffers there without clearing an end. The lane outputs are sized afterwards, one
+corner per session, which cures them.
+
+We made three changes:
+
+- Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which do the work of two
+  to four buffers each. They are freed only around the hold repairs
+  (``HOLD_DELAY_CELLS``). Freed for the whole flow in a first try, placement repair took
+  HB1xp67 to drive the lane clock outputs, every lane clock got a second buffer, and 576
+  hold buffers went onto the lane data. That try was stopped at its final report.
+- After global routing the top runs its own repair (``flow/scripts/top_post_grt.tcl``,
+  with ``SKIP_INCREMENTAL_REPAIR = 1``): the stock design repair and setup repair, then
+  hold one pass at a time, stopping at the first pass that takes less than
+  ``HOLD_PASS_GAIN`` (5 ps) off the summed shortfall under the hold margin::
+
+      Hold on global routes: 52 ends under 5.0 ps, 151.9 ps short in all
+      Hold pass 1: 52 ends under 5.0 ps, 151.9 ps short in all
+      Hold repair stops: the pass gained 0.0 ps
+
+- The timing report after the tree (``flow/scripts/report_routed.tcl``) times each corner
+  in a session of its own, as sign-off does.
+
+Top-route-17 and top-route-18 started from top-route-16's placement with the delay cells
+freed, top-route-18 with the new repair after global routing too. Top-route-19 is the
+committed flow from synthesis (commit 3da1e2f). Slack is from the report above, after
+extraction, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold buffers (after the tree, at global route)
+     - cells, area (um2)
+     - setup slow / fast (ps)
+     - hold slow / fast (ps)
+   * - top-route-16
+     - 6,967 (4,524, about 2,400)
+     - 43,399, 6,088.9
+     - +0.9 / +30.8
+     - +12.1 / +8.6
+   * - top-route-17
+     - 5,211 (2,412, 2,799)
+     - 41,852, 5,855.2
+     - +0.9 / +30.8
+     - +11.7 / +9.6
+   * - top-route-18
+     - 2,434 (2,412, 22)
+     - 39,075, 5,691.2
+     - +1.5 / +31.7
+     - +11.7 / +5.6
+   * - top-route-19
+     - 2,538 (2,406, 132)
+     - 39,008, 5,747.9
+     - +1.5 / +31.7
+     - +11.7 / +5.9
+
+By endpoint group, top-route-16 against top-route-19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - top-route-16
+     - top-route-19
+   * - ``u_ingress.skid_data`` (D)
+     - 3,238
+     - 1,112
+   * - ``u_ingress.r0_data`` (D, with the skid buffer behind the same input)
+     - 2,137
+     - 622
+   * - ``u_aligner.r1_data`` (D)
+     - 691
+     - 453
+   * - ``u_aligner.r2_residue`` (D)
+     - 104
+     - 9
+   * - scan inputs, all groups
+     - 251
+     - 121
+   * - lane data outputs
+     - 52
+     - 40
+   * - every other group
+     - 494
+     - 181
+
+Top-route-19 uses 578 HB1xp67, 367 HB2xp67, 1,054 HB3xp67 and 306 HB4xp67, and 233
+buffers. Its SLVT share is 13.2%. The remaining delay cells at the ingress are the
+budget's own cost, one cell an input.
