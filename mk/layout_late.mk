@@ -110,7 +110,8 @@ $(eval $(call stage,rockling_tcd,5_3_fillcell,5_2_route.odb))
 $(eval $(call stage,rockling_tcd,5_route,5_3_fillcell.odb,,do-5_route.sdc))
 $(eval $(call stage,rockling_tcd,6_1_fill,5_route.odb,,do-6_1_fill.sdc))
 
-$(TOP)/layout/6_final.odb $(TOP)/layout/6_final.def &: $(TOP)/layout/6_1_fill.odb
+$(TOP)/layout/6_final.odb $(TOP)/layout/6_final.def &: $(TOP)/layout/6_1_fill.odb $(LANE_TRIM_SCRIPTS) \
+		$(SCRIPTS)/top_pre_final.tcl $(SCRIPTS)/top_layer_rc.tcl flow/rockling_tcd/config.mk
 	$(call layout_flow,rockling_tcd,do-6_final.sdc do-6_report)
 
 # The partitions' layout comes from the routed partition's GDS

@@ -63,7 +63,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../scripts/top_post_grt.tcl
 export HOLD_PASS_GAIN = 5
 
 # Finishing
-export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_layer_rc.tcl
+# Each lane clock's output buffer is trimmed by threshold voltage on the routed layout, one
+# extracted corner per session, as in the partition
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_pre_final.tcl
+export LANE_CLOCK_PORTS = p*_lane*_clk
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(WORK_HOME)/../tcd_port/layout/6_final.gds
 export NUM_CORES = 4
