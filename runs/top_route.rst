@@ -451,3 +451,65 @@ By endpoint group, top-route-16 against top-route-19:
 Top-route-19 uses 578 HB1xp67, 367 HB2xp67, 1,054 HB3xp67 and 306 HB4xp67, and 233
 buffers. Its SLVT share is 13.2%. The remaining delay cells at the ingress are the
 budget's own cost, one cell an input.
+
+Lane clocks at the top's pins
+-----------------------------
+
+On top-route-19 the lane table at the top's pins (``make lane-skew-top``, on the sign-off
+command's extraction of the record run) passed lane 1, which had missed on top-route-16,
+and missed lane 3 of every port by 2.3 to 2.8 ps at the slow corner, on the late side::
+
+    corner  port lane  clock early   clock late  skew min  skew max  margin  setup slack  hold slack
+    slow    0    3           275.5        320.1     -47.5      62.5    -2.5          8.3        23.3
+
+The timer's own slacks show the lane off centre (8.3 ps setup against 23.3 ps hold), and
+no hold buffer sits on lane 3's data. The lane data buffers are sized after global routing,
+where the estimates differ from extraction by a few ps. The top now trims each lane
+clock's output buffer by threshold voltage on the routed layout, as the partition does
+(``flow/scripts/top_pre_final.tcl`` with ``flow/scripts/lane_trim.tcl``, one extracted
+corner per session). The buffers are kept from repair, so the hook frees them for the trim
+alone. Top-route-20 is top-route-19 with the trim::
+
+    Lane clock trim: 21 gates changed on 32 lane clocks, worst lane slack over both corners 6.8 ps
+
+Its final report reads +6.8 / +32.9 ps of setup and +7.0 / +5.9 ps of hold at the slow and
+fast corners, with the same 39,008 cells. The sign-off command's parasitics and slack checks
+on it give +8.4 ps of setup and +6.0 ps of hold, and on their extraction the lane table at
+the top's pins passes every lane, by at least 2.4 ps at the slow corner and 30.4 ps at the
+fast one. Flat timing passes in both modes at both corners.
+
+core_clk skew with OCV
+----------------------
+
+The clock-tree check now gives the skew with the 5% derates less the common-path credit
+(``runs/flat_timing.rst``). On top-route-19 core_clk has 82.5 ps of nominal skew and
+129.0 ps with OCV and credit at the slow corner, over the limit of 100 ps (clean-2 had 50.8
+and 95.2 ps). The worst pair is ``u_aligner.r2_data[311]`` (523.0 ps nominal) against
+``u_port2/u_input.p0_block[352]`` (440.4 ps). By leaf, 13 leaves of 37 to 43 registers
+each (about 510 registers of the aligner) arrive at 518 to 523 ps, some 30 ps after every
+other leaf (487 ps and below). All 13 hang below ``clkbuf_9_1__f_core_clk``, whose chain
+runs through three BUFx4 (``clkbuf_8_1_0``, ``clkbuf_7_0_0``, ``clkbuf_6_2_0``). The SRAM
+clock step had hung five of the nine SRAM clock buffers on the nets of these BUFx4::
+
+    SRAM clocks: u_ctx_ram2.u_macro from clknet_8_1_0_core_clk through clkbuf_sram_2 at 554.8 ps, aim 564.5 ps
+    SRAM clocks: u_ctx_ram6.u_macro from clknet_6_2_0_core_clk through clkbuf_sram_6 at 552.5 ps, aim 564.5 ps
+
+The long wire from a tree net to an SRAM's own clock buffer beside the macro loads the
+net, and every register below it comes later. The tree builder itself is not the cause.
+Its report is the same with a skew limit as without (``clock_tree_synthesis -max_skew 40``:
+latency 300.7 to 511.4 ps, CTS-0911), since the spread comes after it.
+
+Two fixes were tried from top-route-19's placement, and neither is in the flow:
+
+- Each driver of such a net resized to the size that brings its registers back to their
+  arrival before the SRAMs. Even at BUFx12 the 511 registers below ``clkbuf_6_2_0`` came
+  at 622.0 ps against 575.9 ps before, because the wire's own delay stays.
+- A small tap buffer beside the tree buffer takes the SRAM's branch off the net, with the
+  resizing after it. The registers then came back to 574.7 ps against 575.9 ps, and the
+  SRAMs within 16 ps of their aim (but for u_ctx_ram4 and u_ctx_ram5, 112 ps early, as
+  before). Setup repair after the tree then took back the buffer removal step that in
+  top-route-19 removes 2,310 placement buffers, and global routing ended with 3,636 edges
+  short of tracks after 30 iterations (GRT-0116), so the run stopped there.
+
+The tap is the cause-level fix, and it needs the placement buffers removed before setup
+repair, or global routing with room for them. This stays open (``signoff/pending``).
