@@ -297,3 +297,58 @@ standard-cell area of the level alone.
      - not run
      - not run
      - `lane_table <lane_table.rst>`_
+   * - top-route-17
+     - 99ab46a with the delay cells freed, from top-route-16's placement
+     - rockling_tcd
+     - GDS
+     - +0.9 slow (flow's report, one corner a session)
+     - 0
+     - +9.6 fast (flow's report)
+     - none left by the router
+     - not run
+     - 41,852, 5,855.2 (5,211 hold buffers)
+     - `top_route <top_route.rst>`_
+   * - top-route-18
+     - as top-route-17, with hold repair after global routing in passes
+     - rockling_tcd
+     - GDS, sign-off checks but bench, DRC, LVS, IR, power and clocks
+     - +1.5 slow (flow's report)
+     - 0
+     - +5.6 fast (flow's report)
+     - none left by the router
+     - not run
+     - 39,075, 5,691.2 (2,434 hold buffers)
+     - `top_route <top_route.rst>`_
+   * - top-route-19
+     - 3da1e2f, from synthesis
+     - rockling_tcd
+     - GDS, sign-off record run, flat timing, clock trees, lane table
+     - +1.5 slow (flow's report), +3.2 (sign-off)
+     - 0
+     - +5.9 fast (flow's report), +6.0 (sign-off)
+     - none left by the router
+     - not run
+     - 39,008, 5,747.9 (2,538 hold buffers)
+     - `top_route <top_route.rst>`_
+   * - top-route-20
+     - 0d6cdc2 (lane clock trim)
+     - rockling_tcd
+     - GDS, sign-off parasitics and slack, flat timing, clock trees, lane table
+     - +6.8 slow (flow's report), +8.4 (sign-off)
+     - 0
+     - +5.9 fast (flow's report), +6.0 (sign-off)
+     - none left by the router
+     - not run
+     - 39,008, 5,747.9
+     - `top_route <top_route.rst>`_
+   * - port-release
+     - 0d6cdc2 on port-route-7's layout
+     - tcd_port
+     - signoff run --release
+     - +26.1 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - none left by the router
+     - PASS (sign-off deck)
+     - 6,255.7
+     - `release <release.rst>`_
