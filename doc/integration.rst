@@ -345,21 +345,23 @@ two levels add, and their sum is the block's drop from its M9 pins.
      - 1%
      - port-route-7
    * - top, from its M9 pins
-     - 11.0 mV (VSS, at u_ctx_ram6)
-     - 1.58%
+     - 32.9 mV (VDD, in the north channel between u_port0 and u_port1)
+     - 4.70%
      - 2%
-     - clean-2, and the same in top-route-12
+     - clean-3 (top-route-20), failing
    * - block, sum of both
-     - 12.3 mV
-     - 1.76%
+     - 34.2 mV
+     - 4.89%
      - 3%
      -
 
 The sum is an upper bound, because the worst points of the two levels are not at the same
-place. If the chip holds the drop at every cell to 3% per rail from its own supply, its
-grid up to the block's M9 pins may take 1.24% (7.8 mV) on top of what the block measured,
-and none of the block's own budget, which is held to 3% by its limits. The top's drop of
-run top-route-16 has not been measured.
+place. The released top misses its own 2% (open item ir_drop in ``signoff/pending``). Its
+drop is confined to the north channel between u_port0 and u_port1, where the top places
+cells but has no M6 strap, since its M6 straps are cut out of the free bands across the
+rows. Run clean-2, before that change, had 11.0 mV (1.58%) at u_ctx_ram6. Until the top
+meets its limit, the chip has no share of the 3% left at that channel. Elsewhere the
+top's drop stayed within 2% in clean-3.
 
 Power
 -----

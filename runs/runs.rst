@@ -351,4 +351,15 @@ standard-cell area of the level alone.
      - none left by the router
      - PASS (sign-off deck)
      - 6,255.7
-     - `release <release.rst>`_
+     - `clean3 <clean3.rst>`_
+   * - clean-3
+     - a120e9d, make signoff from an empty build folder (the release run)
+     - both
+     - GDS, sign-off of both levels, own checks, hand-off views
+     - partition +26.1, top +8.4 (sign-off)
+     - 0
+     - partition +7.8, top +6.0 (sign-off)
+     - none left by the router
+     - PASS (sign-off deck, both levels)
+     - partition 28,099, 6,255.7; top 39,008, 5,747.9
+     - `clean3 <clean3.rst>`_
