@@ -12,8 +12,11 @@ team must provide and what software must do.
 Every figure below names the run that measured it. The runs are recorded in runs/.
 Run lanes-2 is the top of run top-route-16 with the partition of run port-route-7,
 extracted and timed by the sign-off command's timing checks alone (runs/lane_table.rst).
-Run clean-2 is the last run of every sign-off check on both levels, on an older top
-layout (runs/clean2.rst).
+Run clean-3 is the release run, every sign-off check on both levels from an empty build
+folder (runs/clean3.rst). Its layouts are those of port-route-7 and top-route-20, the
+top's at the same outline, pins and bands as top-route-16, so the pin and band figures of
+top-route-16 below hold for the release. Run clean-2 is an earlier whole run on an older
+top layout (runs/clean2.rst).
 
 Placing the block
 -----------------
@@ -366,8 +369,9 @@ top's drop stayed within 2% in clean-3.
 Power
 -----
 
-The block's power at the workload is 121.1 mW at the typical corner (run clean-2,
-sign-off power check), and 122.0 mW in run top-route-12.
+The block's power at the workload is 120.6 mW at the typical corner (run clean-3,
+sign-off power check), 121.1 mW in run clean-2 and 122.0 mW in run top-route-12. The
+split below is that of clean-2.
 
 .. list-table:: Power of run clean-2 (mW, typical corner)
    :header-rows: 1
