@@ -118,6 +118,23 @@ if {$row_bands == 0} {
   utl::error FLW 904 "the partition's abstract shows no free M6 band"
 }
 
+# The lane wires leave each partition's outer edge on M5 towards the die's edge. The top's M6
+# straps lie 0.2 um outside that edge, and the M5 landings of their vias left 27 spacing
+# faults against the lane wires that the router could not clear (run top-route-22). The top
+# keeps the first micron outside the outer edge of each row free of M6, so that the strap
+# pair there is left out and the next pair, 5.4 um out, joins the M5 straps to M7.
+set edge_keepout [expr {round(1.0 * $dbu)}]
+foreach inst [list [lindex $partitions 0] [lindex $partitions 4]] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    odb::dbObstruction_create $block $m6 [$die xMin] [expr {[$box yMin] - $edge_keepout}] \
+      [$die xMax] [$box yMin]
+  } else {
+    odb::dbObstruction_create $block $m6 [$die xMin] [$box yMax] \
+      [$die xMax] [expr {[$box yMax] + $edge_keepout}]
+  }
+}
+
 # SRAMs
 # Their pins are all on the left edge. Pairs face each other across a 5 um channel (the
 # first of a pair mirrored), and the ninth faces east towards the aligner.

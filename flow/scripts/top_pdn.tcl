@@ -15,8 +15,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # Straps
 # M5 and M6 as in the partitions, for the spine's own cells. M7 crosses every partition's
 # M6 pins at 5.4 um, and the mesh above it carries the current along the die.
+# The M6 pair lies where neither row keeps an M6 band free for the chip's buses: from 3.748
+# to 4.420 um in each 5.4 um of the die's height. The north row's bands cover 1.57 to
+# 3.66 um of each period and the south row's 4.51 to 1.22 um, so a pair elsewhere is cut
+# across one row, and that row's channels and ends keep no M6 to join their M5 straps to
+# M7. At the offset 0.513 the pair fell in the north row's bands, and the cells in the
+# north channels dropped 4.7% (run clean-3).
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.812
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 5.4 -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0

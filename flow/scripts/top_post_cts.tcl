@@ -18,9 +18,12 @@ estimate_parasitics -global_routing
 # nearest leaf of the register tree, and then from one level further up at a time, until the
 # SRAM is clocked SRAM_CLOCK_ADVANCE ahead of the mean register arrival at the slow corner.
 # Hung on a leaf net itself, an SRAM sat on a long branch and was clocked up to 130 ps after
-# its registers, which hold repair then paid for at every address and data input.
+# its registers, which hold repair then paid for at every address and data input. The SRAM's
+# buffer is fed through a small tap buffer placed beside the tree buffer that it hangs from,
+# so that the tree net carries one short stub and not the long wire to the SRAM.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set advance $::env(SRAM_CLOCK_ADVANCE)
 
 proc net_driver {net} {
@@ -153,6 +156,21 @@ foreach gate [$block getInsts] {
     [$source getName] [llength $registers] $start [mean_arrival $registers]]
 }
 
+# Register arrivals before the SRAMs load the tree
+set ::register_arrivals [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  set name [$inst getName]/CLK
+  dict set ::register_arrivals $name [get_property [get_pins $name] arrival_max_rise]
+}
+
+set sram_sources {}
 set index 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
@@ -199,6 +217,17 @@ foreach inst [$block getInsts] {
     $iterm connect $net
   }
 
+  # Tap beside the tree buffer
+  # Fed straight from a tree net, the long wire to the SRAM's buffer slowed every register
+  # below that net by up to 46 ps (top-route-19), so a small buffer beside the tree buffer
+  # takes the SRAM's branch off the net.
+  set tap [odb::dbInst_create $block $tap_master clkbuf_sram_tap_$index]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block clknet_sram_tap_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  [$buffer findITerm A] connect $tap_net
+
   # Walk up the tree until the SRAM meets its aim
   set aim [expr {$register_mean - $advance}]
   set sram_pin [get_pins [$inst getName]/[[[lindex $pins 0] getMTerm] getName]]
@@ -208,16 +237,18 @@ foreach inst [$block getInsts] {
   set previous ""
   while {1} {
     set source [$driver getNet]
-    [$buffer findITerm A] connect $source
+    [$tap findITerm A] connect $source
+    $tap setLocation {*}[[$driver getInst] getLocation]
     global_route -end_incremental
     estimate_parasitics -global_routing
     set arrival [get_property $sram_pin arrival_max_rise]
     if {$arrival <= $aim} {
       if {$previous ne "" && [lindex $previous 1] - $aim < $aim - $arrival} {
         global_route -start_incremental
-        [$buffer findITerm A] disconnect
+        [$tap findITerm A] disconnect
         set source [lindex $previous 0]
-        [$buffer findITerm A] connect $source
+        [$tap findITerm A] connect $source
+        $tap setLocation {*}[lindex $previous 2]
         global_route -end_incremental
         estimate_parasitics -global_routing
         set arrival [get_property $sram_pin arrival_max_rise]
@@ -232,14 +263,84 @@ foreach inst [$block getInsts] {
     if {$parent eq ""} {
       break
     }
-    set previous [list $source $arrival]
+    set previous [list $source $arrival [[$driver getInst] getLocation]]
     global_route -start_incremental
-    [$buffer findITerm A] disconnect
+    [$tap findITerm A] disconnect
     set driver $parent
   }
   puts [format "SRAM clocks: [$inst getName] from %s through %s at %.1f ps, aim %.1f ps" \
     [$source getName] $name $arrival $aim]
+  lappend sram_sources $source
   incr index
+}
+
+# Tree buffers that drive SRAM taps
+# Each driver of a net with an SRAM tap takes the size that brings its registers' mean
+# arrival back nearest to where it was before the SRAMs.
+proc tree_registers {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master] || [string match ICG* $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      if {[dict exists $::register_arrivals $name]} {
+        lappend pins $name
+      }
+    }
+  }
+  return $pins
+}
+
+foreach source [lsort -unique $sram_sources] {
+  set driver [net_driver $source]
+  if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set buffer [get_cells [[$driver getInst] getName]]
+  set registers [tree_registers $source]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set before 0.0
+  foreach pin $registers {
+    set before [expr {$before + [dict get $::register_arrivals $pin]}]
+  }
+  set before [expr {$before / [llength $registers]}]
+  set register_pins {}
+  foreach name $registers {
+    lappend register_pins [get_pins $name]
+  }
+  set original [get_property $buffer ref_name]
+  set best ""
+  foreach master $::env(CTS_BUF_LIST) {
+    replace_cell $buffer $master
+    estimate_parasitics -global_routing
+    set after [mean_arrival $register_pins]
+    set error [expr {abs($after - $before)}]
+    if {$best eq "" || $error < [lindex $best 1]} {
+      set best [list $master $error $after]
+    }
+  }
+  lassign $best master error after
+  replace_cell $buffer $master
+  estimate_parasitics -global_routing
+  puts [format "SRAM clocks: %s from %s to %s, %d registers at %.1f ps, %.1f ps before the SRAMs" \
+    [get_full_name $buffer] $original $master [llength $registers] $after $before]
 }
 global_connect
 detailed_placement
