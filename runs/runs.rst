@@ -363,3 +363,69 @@ standard-cell area of the level alone.
      - PASS (sign-off deck, both levels)
      - partition 28,099, 6,255.7; top 39,008, 5,747.9
      - `clean3 <clean3.rst>`_
+   * - top-route-21
+     - 4642960 with the M6 pair moved
+     - rockling_tcd
+     - detailed routing (4 threads), stopped at the final report
+     - -26.7 (global route)
+     - -297.6 (global route)
+     - not read
+     - none at global route
+     - 107 left by the router
+     - not read
+     - `top_route <top_route.rst>`_
+   * - top-route-22
+     - top-route-21 with the SRAM clock taps
+     - rockling_tcd
+     - GDS, sign-off ir, parasitics and slack, clock trees
+     - -68.0 slow (flow's report), -75.5 (sign-off)
+     - -203.7 (flow's report)
+     - +6.4 slow, +0.5 fast (flow's report), +0.5 (sign-off)
+     - none at global route
+     - 27 left by the router
+     - 39,365, 5,759.5 (2,655 hold buffers)
+     - `top_route <top_route.rst>`_
+   * - top-route-23
+     - top-route-22 with synthesis buffers removed at the floorplan
+     - rockling_tcd
+     - detailed routing, stopped at the final report
+     - -22.9 (global route)
+     - -735.6 (global route)
+     - not read
+     - none at global route
+     - 55 left by the router
+     - not read
+     - `top_route <top_route.rst>`_
+   * - top-route-24
+     - top-route-22 with the M6 keep-out at the rows' outer edges (the flow scripts of d6749ea, but for one comment)
+     - rockling_tcd
+     - GDS, sign-off ir, parasitics and slack, flat timing, clock trees, lane table
+     - +6.8 slow (flow's report), +8.4 (sign-off)
+     - 0
+     - +6.1 slow, +5.7 fast (flow's report), +0.3 (sign-off)
+     - none left by the router
+     - none left by the router
+     - 39,156, 5,713.2
+     - `top_route <top_route.rst>`_
+   * - top-route-25
+     - top-route-24 with synthesis buffers removed at the floorplan
+     - rockling_tcd
+     - global route
+     - -27.0 (global route)
+     - -1,052.0 (global route)
+     - not read
+     - none
+     - not run
+     - not read
+     - `top_route <top_route.rst>`_
+   * - top-route-26
+     - top-route-24 without the SRAM clock taps
+     - rockling_tcd
+     - global route
+     - -35.5 (global route)
+     - -2,450.7 (global route)
+     - not read
+     - none
+     - not run
+     - not read
+     - `top_route <top_route.rst>`_

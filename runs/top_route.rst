@@ -513,3 +513,121 @@ Two fixes were tried from top-route-19's placement, and neither is in the flow:
 
 The tap is the cause-level fix, and it needs the placement buffers removed before setup
 repair, or global routing with room for them. This stays open (``signoff/pending``).
+
+Static IR drop and the SRAM clock taps
+--------------------------------------
+
+Clean-3 left two misses at the top: static IR drop of 4.70% (VDD) and 4.69% (VSS) against
+2%, all of it in the north channel between u_port0 and u_port1, and core_clk skew with OCV
+and common-path credit of 129.0 ps against 100 ps at the slow corner (both above and in
+``runs/clean3.rst``). Six runs followed, each from the partition and the top's netlist of
+clean-3, and each judged at global routing before it went further.
+
+The cause of the drop, read from the clean-3 database: the top's M6 pair (VSS from 1.449 to
+1.737 um and VDD from 1.833 to 2.121 um in each 5.4 um period of the die's height) lies
+inside the north row's free M6 bands, which cover 1.57 to 3.66 um of each period, so
+every pair was cut across the north row; the south row's bands cover 4.51 to 1.22 um and
+left the pair whole there (90 M6 straps on each rail in all, none in the north row). The
+only part of the period that neither row keeps free runs from 3.66 to 4.51 um, and a pair
+of 0.672 um fits in it with 0.09 um to spare on each side. ``flow/scripts/top_pdn.tcl`` now
+puts the pair there (offset 2.812 um, VSS from 3.748 um, VDD from 4.132 um): 174 M6 straps
+on each rail, with pieces in every channel and at the ends of both rows.
+
+The SRAM clock taps are the second fix tried in clean-3's record above: each SRAM's clock
+buffer is fed through a BUFx4 placed beside the tree buffer that it hangs from, and that
+tree buffer is resized to bring its registers back to their arrival before the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - buffers removed by setup repair after the tree
+     - global route: WNS / TNS (ps)
+     - detailed routing
+     - outcome
+   * - top-route-21
+     - M6 pair moved
+     - 2,252
+     - -26.7 / -297.6
+     - 107 violations left (routed at 4 threads)
+     - stopped at the final report: the extraction found 26 shorts (RCX-0577)
+   * - top-route-22
+     - M6 pair moved, SRAM taps
+     - 2,236
+     - -23.0 / -458.8
+     - 27 violations left
+     - routed to GDS; see below
+   * - top-route-23
+     - as top-route-22, and synthesis buffers removed at the floorplan
+     - 2,179
+     - -22.9 / -735.6
+     - 55 violations left
+     - stopped at the final report (RCX-0577)
+   * - top-route-24
+     - as top-route-22, and the first micron outside each row's outer edge kept free of M6
+     - 2,025
+     - -2.9 / -7.1
+     - none left
+     - routed to GDS; see below
+   * - top-route-25
+     - as top-route-24, and synthesis buffers removed at the floorplan
+     - 1,812
+     - -27.0 / -1,052.0
+     - not run
+     - not routed, worse at global route
+   * - top-route-26
+     - as top-route-24 without the SRAM taps
+     - 1,992
+     - -35.5 / -2,450.7
+     - not run
+     - not routed, worse at global route
+
+Removing the synthesis buffers at the floorplan (``REMOVE_ABC_BUFFERS``) took out 57 cells
+only, since the netlist's own buffers are not the synthesis tool's, and it is not in the
+flow. Global-route slack moved between -2.9 and -35.5 ps across these runs, more than their
+changes would explain on their own, so each run was judged on its own figures.
+
+Top-route-22 measured both fixes. The sign-off command's IR check on its layout
+(``signoff run --only ir``)::
+
+    drop/VDD  1.4484 % (at most 2), 10.1 mV at u_ctx_ram1.u_macro (39.54, 125.472)
+    drop/VSS  1.3366 % (at most 2), 9.36 mV at u_ctx_ram6.u_macro (100.412, 125.472)
+
+and the clock-tree check on its extracted netlist, functional mode, slow corner::
+
+    clock        sinks     skew  derated      ocv  limit skew  ocv   insertion  derated  limit
+    core_clk    102524     38.7     99.5     75.2    100 met   met      495.0    525.3    600 met
+
+against 82.5 ps nominal and 129.0 ps with OCV in clean-3. The router left 27 M5 spacing
+faults on it, every one between a VDD or VSS via landing and a lane wire, at y = 9.82 um
+and y = 241.28 um, just outside the outer edges of the south and north rows. The moved M6
+pair lies 0.2 um outside those edges, where the lane wires leave each partition on M5 for
+the die's edge. Its setup also failed by 68.0 ps at the SRAMs' read address: an AO22x1 on
+that path drove 40.1 fF with a 441.6 ps slew after detailed routing. The keep-out in
+``flow/scripts/top_macros.tcl`` (no M6 in the first micron outside each row's outer edge)
+leaves that pair out; the next pair, 5.4 um further out, joins the M5 straps there to M7.
+
+Top-route-24 carries all three changes (picture: ``doc/images/rockling_tcd_top_route_24.png``,
+with M6 straps now in the channels of both rows). The flow's final report, one corner per
+session::
+
+    slow setup: WNS 6.8 ps, TNS 0.0 ps, 0 failing endpoints
+    slow hold: WNS 6.1 ps, TNS 0.0 ps, 0 failing endpoints
+    fast setup: WNS 32.9 ps, TNS 0.0 ps, 0 failing endpoints
+    fast hold: WNS 5.7 ps, TNS 0.0 ps, 0 failing endpoints
+
+The sign-off command on its layout (``--only parasitics,slack,ir``): parasitics, slack and
+ir passed; setup +8.4 ps (lane output p3_lane3_data[17] at the slow corner), hold +0.3 ps
+(in_data[152] to u_ingress.r0_data[152] at the fast corner, where the flow's report read
++5.7 ps), static drop 1.45% (VDD) and 1.34% (VSS). The own flat checks on its extracted
+netlists passed in both modes at both corners: core_clk 41.0 ps nominal and 85.7 ps with
+OCV and credit at the slow corner (63.1 ps fast), every port_clk 31.4 ps, lane margin at
+the top's pins 2.5 ps slow and 30.3 ps fast. The nine SRAMs' read clocks arrive within
+484.0 to 492.8 ps at the slow corner (clean-3: 372.8 to 518.5 ps, u_ctx_ram4 and u_ctx_ram5
+about 110 ps before the rest), and the read address keeps at least 110.5 ps of setup slack.
+Top-route-24 has 39,156 cells and 5,713.2 um2 (clean-3: 39,008 and 5,747.9).
+
+Hold at the fast corner is 0.3 ps on an ingress input at sign-off, against 6.0 ps in clean-3.
+The 5.4 ps between the flow's report and the sign-off command on that path has not been
+traced. It is listed among the weaknesses in the release note.
