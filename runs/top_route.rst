@@ -629,5 +629,8 @@ about 110 ps before the rest), and the read address keeps at least 110.5 ps of s
 Top-route-24 has 39,156 cells and 5,713.2 um2 (clean-3: 39,008 and 5,747.9).
 
 Hold at the fast corner is 0.3 ps on an ingress input at sign-off, against 6.0 ps in clean-3.
-The 5.4 ps between the flow's report and the sign-off command on that path has not been
-traced. It is listed among the weaknesses in the release note.
+On that path the sign-off command's timing puts the capturing register's clock 8.3 ps later
+than the flow's final report does (320.5 against 312.2 ps) and the input's reference clock
+4.0 ps later (273.0 against 269.0 ps). The cells are the same on both sides and each times
+its own extraction, so the difference lies in the extractions or in how each is timed; it
+was not traced stage by stage. The flow's hold margin of 5 ps is about used up by it. It is listed among the weaknesses in the release note.
