@@ -12,11 +12,12 @@ team must provide and what software must do.
 Every figure below names the run that measured it. The runs are recorded in runs/.
 Run lanes-2 is the top of run top-route-16 with the partition of run port-route-7,
 extracted and timed by the sign-off command's timing checks alone (runs/lane_table.rst).
-Run clean-3 is the release run, every sign-off check on both levels from an empty build
-folder (runs/clean3.rst). Its layouts are those of port-route-7 and top-route-20, the
-top's at the same outline, pins and bands as top-route-16, so the pin and band figures of
-top-route-16 below hold for the release. Run clean-2 is an earlier whole run on an older
-top layout (runs/clean2.rst).
+Run clean-4 is the release run of release 1.1, every sign-off check on both levels from
+an empty build folder with the release bars (runs/clean4.rst). Its layouts are those of
+port-route-7 and top-route-24, the top's at the same outline, pins and bands as
+top-route-16, so the pin and band figures of top-route-16 below hold for the release.
+Runs clean-3 (release 1.0) and clean-2 are earlier whole runs on older top layouts
+(runs/clean3.rst, runs/clean2.rst).
 
 Placing the block
 -----------------
@@ -161,9 +162,11 @@ at 100 MHz by the tester.
 The block's clock trees start at its clock pins. Insertion is the latest arrival at a
 register from the pin, and skew the spread over all registers of that clock, both levels
 included. The figures are nominal, and the derated ones add the 5% OCV on each side.
-They come from the flat timing of run lanes-2 (``make clock-tree``). That check does not
-cover hclk, whose rows give the range of arrival at its 77 registers as the same run's
-sign-off timing reports it.
+The core_clk and port_clkN rows come from the flat timing of run clean-4 (``make
+clock-tree``), where core_clk's skew with OCV less the credit for the shared tree is
+85.7 ps at the slow corner and 63.1 ps at the fast one. That check does not cover hclk,
+whose rows give the range of arrival at its 77 registers as the sign-off timing of run
+lanes-2 reports it.
 
 .. list-table:: Clock insertion and skew (ps)
    :header-rows: 1
@@ -175,23 +178,23 @@ sign-off timing reports it.
      - Limits (insertion, skew)
    * - core_clk
      - slow
-     - 524.4, 558.0
-     - 82.4, 145.6
+     - 498.2, 529.5
+     - 41.0, 102.5
      - 600, 100
    * - core_clk
      - fast
-     - 311.4, 330.8
-     - 36.2, 73.2
+     - 310.1, 330.1
+     - 36.8, 73.9
      - 600, 100
    * - port_clkN
      - slow
-     - 124.7 to 124.8, 133.5
+     - 124.7 to 124.8, 133.5 to 133.6
      - 18.6, 34.3
      - 600, 80
    * - port_clkN
      - fast
-     - 73.1 to 73.2, 78.3
-     - 8.8, 18.1
+     - 73.1 to 73.2, 78.3 to 78.4
+     - 8.8, 18.0
      - 600, 80
    * - hclk
      - slow
@@ -211,6 +214,12 @@ check). The chip balances its own tree to these arrivals. Any skew that it leave
 its flops and the block's registers comes out of the slack that the block keeps at its
 pins. A block clock that arrives late costs hold slack at the inputs and setup slack at
 the outputs, and an early one costs the reverse.
+
+The table below is from run lanes-2 (top-route-16). On the released layout (run clean-4)
+the sign-off timing leaves the ingress data inputs 0.3 ps of hold at the fast corner
+(in_data[152], and under 2 ps on in_data[74], [129], [160] and [369]), so the chip may add
+no lateness to the block's core_clk against the demapper's flops at these pins. The other
+rows have not been measured again on the released layout.
 
 .. list-table:: Slack at the pins and the skew that the chip may add (ps, run lanes-2)
    :header-rows: 1
@@ -250,10 +259,10 @@ The lanes are source-synchronous, so neither the insertion of port_clkN nor its 
 against other clocks matters to them, and the chip may add any. What does matter is the
 duty cycle of port_clkN at its pin. Each lane clock rises on the falling edge of
 port_clkN and its data leaves on the rising edge, so a duty cycle away from 50% moves
-every lane clock against its data by the same amount. The lane table of run lanes-2
-leaves no margin for it at the slow corner, where lane 1 of every port is already up to
-4.9 ps outside the window at the top's pins (see Lane skew below). The timing assumes a
-50% duty cycle at the pin.
+every lane clock against its data by the same amount. The lane table of the release run
+clean-4 leaves 2.5 ps for it at the slow corner at the top's pins (see Lane skew below),
+which at the 1.28 ns port period is a duty cycle within about 50 ± 0.2%. The timing
+assumes a 50% duty cycle at the pin.
 
 Lane skew
 ---------
@@ -263,11 +272,13 @@ period at the partition pins, for all 32 lanes at both corners. The Lane skew ta
 document gives each lane at the partition's pins and at the top's pins, at both corners,
 and is made again by ``make lane-table`` from the lane reports of a run. In run lanes-2
 every lane meets the window at the partition's pins (at least 10.9 ps of margin at the
-slow corner and 32.0 ps at the fast one). At the top's pins the fast corner meets it by at
-least 27.8 ps, and at the slow corner lane 1 of every port misses by 4.3 to 4.9 ps. That
-table gives no credit for the clock path shared by the launch edge and the lane clock
-edge. The timer, which gives that credit, meets every lane with at least 6.3 ps. The miss
-is the block's to mend, and runs/lane_table.rst gives its cause.
+slow corner and 32.0 ps at the fast one). At the top's pins lane 1 of every port missed
+by 4.3 to 4.9 ps at the slow corner in lanes-2 (runs/lane_table.rst gives the cause).
+Since run top-route-20 the lane clock output buffers at the top are trimmed by threshold
+voltage on the routed layout, and in the release run clean-4 every lane at the top's pins
+meets the window with at least 2.5 ps of margin at the slow corner and 30.3 ps at the
+fast one. These tables give no credit for the clock path shared by the launch edge and
+the lane clock edge.
 
 The wires from the partition pins to the die pins belong to the block and are short,
 because the partitions' outer edges face the die edge. The chip's route from the die
@@ -328,18 +339,19 @@ which drop to the partitions' M6 straps, and each level has M5 and M6 straps and
 M2 followpins (``flow/scripts/top_pdn.tcl``). The chip's grid must connect to every M9
 strap.
 
-The static IR drop limit of 3% per rail (18.9 mV at 0.63 V) covers the block from its
-M9 pins to the cells, split 1% to the partitions and 2% to the top. Sign-off computes
-each level's drop with every one of its supply pins held at the ideal voltage over its
-whole length, so any drop along the M9 straps themselves is the chip's. The drops of the
-two levels add, and their sum is the block's drop from its M9 pins.
+The static IR drop limit of 3% per rail covers the block from its M9 pins to the cells,
+split 1% to the partitions and 2% to the top. Sign-off computes each level's drop at
+0.70 V with every one of its supply pins held at the ideal voltage over its whole length,
+so any drop along the M9 straps themselves is the chip's, and gives the drop as a share
+of 0.70 V. The drops of the two levels add, and their sum is the block's drop from its M9
+pins.
 
 .. list-table:: Static IR drop, worst rail
    :header-rows: 1
 
    * - Level
      - Drop
-     - Share of 0.63 V
+     - Share of 0.70 V
      - Limit
      - Run
    * - partition, from its M6 pins
@@ -348,30 +360,31 @@ two levels add, and their sum is the block's drop from its M9 pins.
      - 1%
      - port-route-7
    * - top, from its M9 pins
-     - 32.9 mV (VDD, in the north channel between u_port0 and u_port1)
-     - 4.70%
+     - 10.1 mV (VDD, at u_ctx_ram1 in the SRAM row)
+     - 1.45%
      - 2%
-     - clean-3 (top-route-20), failing
+     - clean-4 (top-route-24)
    * - block, sum of both
-     - 34.2 mV
-     - 4.89%
+     - 11.4 mV
+     - 1.63%
      - 3%
      -
 
 The sum is an upper bound, because the worst points of the two levels are not at the same
-place. The released top misses its own 2% (open item ir_drop in ``signoff/pending``). Its
-drop is confined to the north channel between u_port0 and u_port1, where the top places
-cells but has no M6 strap, since its M6 straps are cut out of the free bands across the
-rows. Run clean-2, before that change, had 11.0 mV (1.58%) at u_ctx_ram6. Until the top
-meets its limit, the chip has no share of the 3% left at that channel. Elsewhere the
-top's drop stayed within 2% in clean-3.
+place. Taken against the slow corner's 0.63 V instead, the same 11.4 mV is 1.81%. The
+chip's grid down to the block's M9 pins may therefore take up to 9.6 mV (1.37% of 0.70 V)
+at the SRAM row and more elsewhere. The top's worst points lie at the SRAM row, whose
+power is an estimate (see "Figures that are estimates"). In run clean-3 the top's M6 straps
+were cut across the north row, and the cells in the north channel between u_port0 and
+u_port1 dropped 32.9 mV (4.70%); the top's M6 straps now lie outside the free bands of
+both rows, with pieces in every channel (``runs/top_route.rst``).
 
 Power
 -----
 
-The block's power at the workload is 120.6 mW at the typical corner (run clean-3,
-sign-off power check), 121.1 mW in run clean-2 and 122.0 mW in run top-route-12. The
-split below is that of clean-2.
+The block's power at the workload is 120.3 mW at the typical corner (run clean-4,
+sign-off power check), 120.6 mW in run clean-3, 121.1 mW in run clean-2 and 122.0 mW in
+run top-route-12. The split below is that of clean-2.
 
 .. list-table:: Power of run clean-2 (mW, typical corner)
    :header-rows: 1

@@ -226,6 +226,33 @@ other lane passes at the slow corner by at least 2.6 ps. The fast corner passes 
 least 27.8 ps. In clean-2 only lanes 1 and 2 of port 0 missed, by 2.1 and 1.4 ps. We
 did not look for the cause, which lies outside the hand-off.
 
+On the release layouts (run clean-4)
+------------------------------------
+
+``make boundary-timing`` ran again after the release run clean-4 on its build (the
+partition of port-route-7 and the top of top-route-24, with the views that clean-4's
+``make handoff`` wrote), and ended ``BOUNDARY PASS``. Functional mode, view against flat
+timing (ps, positive: the view is optimistic)::
+
+    mode   corner  group         check      model      flat   model-flat
+    func   slow    bus_inputs    setup      137.9     134.7         +3.2
+    func   slow    bus_inputs    hold       126.9     131.4         -4.5
+    func   slow    bus_returns   setup      328.8     332.1         -3.3
+    func   slow    bus_returns   hold        63.9      61.2         +2.7
+    func   slow    lanes         setup        6.9      13.3         -6.4
+    func   slow    lanes         hold         6.1      16.3        -10.2
+    func   fast    bus_inputs    setup      500.3     497.6         +2.7
+    func   fast    bus_inputs    hold        63.3      66.2         -2.9
+    func   fast    bus_returns   setup      609.3     611.5         -2.2
+    func   fast    bus_returns   hold        25.3      23.9         +1.4
+    func   fast    lanes         setup       32.9      37.3         -4.4
+    func   fast    lanes         hold        30.9      36.9         -6.0
+
+The bus rows repeat the differences above: the view is optimistic by at most 3.2 ps (bus
+input setup) and 2.7 ps (hold of the returns), and pessimistic on the lanes. The scan and
+reset rows, which compare different things as explained above, are in the run's
+``build/handoff/boundary/boundary.txt``.
+
 Not run or not checked
 ----------------------
 
@@ -233,4 +260,5 @@ Not run or not checked
   flat checks above rest on their outputs.
 * The top's views against flat timing of the top, and any reading of the views in a
   chip-level tool beyond the pin check.
-* ``make signoff`` with the hand-off step, from a clean checkout.
+* ``make signoff`` with the hand-off step, from a clean checkout, was run later (runs
+  clean-3 and clean-4); the bullets above describe this record's own runs.

@@ -429,3 +429,14 @@ standard-cell area of the level alone.
      - not run
      - not read
      - `top_route <top_route.rst>`_
+   * - clean-4
+     - a5d01a8, make signoff SIGNOFF_ARGS=--release from an empty build folder (the release run of release 1.1)
+     - both
+     - GDS, sign-off of both levels with the release bars, own checks, hand-off views
+     - partition +26.1, top +8.4 (sign-off)
+     - 0
+     - partition +7.8, top +0.3 (sign-off)
+     - none left by the router
+     - PASS (sign-off deck, both levels)
+     - partition 28,099, 6,255.7; top 39,156, 5,713.2
+     - `clean4 <clean4.rst>`_

@@ -1,18 +1,18 @@
 name,figure,value
 rockling_tcd,bench_client_gbps,400
-rockling_tcd,cell_area_um2,5747.9
+rockling_tcd,cell_area_um2,5713.19
 rockling_tcd,core_area_um2,149591
 rockling_tcd,die_area_um2,151443
 rockling_tcd,excepted_endpoints,3069
 rockling_tcd,exceptions,29
-rockling_tcd,hold_slack_ns,0.006005
+rockling_tcd,hold_slack_ns,0.000304
 rockling_tcd,max_delays_ns,6.241
 rockling_tcd,period_ns,0.941
-rockling_tcd,power_mw,120.598
-rockling_tcd,setup_slack_ns,0.003163
+rockling_tcd,power_mw,120.291
+rockling_tcd,setup_slack_ns,0.008405
 rockling_tcd,synth_cells,25991
 rockling_tcd,timed_endpoints,42186
-rockling_tcd,wire_length_um,806128
+rockling_tcd,wire_length_um,794234
 tcd_port,bench_client_gbps,400
 tcd_port,cell_area_um2,6293.95
 tcd_port,core_area_um2,11463.4

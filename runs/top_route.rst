@@ -512,7 +512,8 @@ Two fixes were tried from top-route-19's placement, and neither is in the flow:
   short of tracks after 30 iterations (GRT-0116), so the run stopped there.
 
 The tap is the cause-level fix, and it needs the placement buffers removed before setup
-repair, or global routing with room for them. This stays open (``signoff/pending``).
+repair, or global routing with room for them. This stayed open in clean-3
+(``signoff/pending``); the next section closes it.
 
 Static IR drop and the SRAM clock taps
 --------------------------------------
