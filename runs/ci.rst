@@ -139,3 +139,8 @@ was 11.9 on average (at most 29.5) in ci-0, 18.1 (at most 26.4) in ci-1 and 11.1
 13.7) in ci-2. The busier machine is the likely cause of the longer steps in ci-1, and any
 figure here may be some 10% off an idle machine's. CI has not been run on an idle machine,
 and no run has yet failed a real step in the background.
+
+After the release run clean-4, ``.ci/run`` ran in a fresh clone of commit 8a649f2 with an
+empty HOME (``env -i`` with PATH, FLOW_HOME, PYTHON_EXE and PDK_ROOT alone), while no
+other layout or sign-off work ran, and ended ``ci: 13 passed, 0 failed`` in 11 min 55 s
+(``/usr/bin/time``: 11:55.08 elapsed, 593% CPU).
