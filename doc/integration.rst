@@ -215,13 +215,16 @@ its flops and the block's registers comes out of the slack that the block keeps 
 pins. A block clock that arrives late costs hold slack at the inputs and setup slack at
 the outputs, and an early one costs the reverse.
 
-The table below is from run lanes-2 (top-route-16). On the released layout (run clean-4)
-the sign-off timing leaves the ingress data inputs 0.3 ps of hold at the fast corner
-(in_data[152], and under 2 ps on in_data[74], [129], [160] and [369]), so the chip may add
-no lateness to the block's core_clk against the demapper's flops at these pins. The other
-rows have not been measured again on the released layout.
+The table is from the released layout (run clean-4). Hold of the ingress inputs is the
+sign-off command's (in_data[152] at the fast corner; under 2 ps also on in_data[74],
+[129], [160] and [369]); the other figures come from ``make pin-slack``
+(``checks/pin_slack.tcl``), which times the final database with the sign-off run's
+extracted parasitics, the functional constraints and the partition's views, one corner a
+session, and which reads the ingress hold
+2.2 ps higher (+2.5 ps) than the sign-off command. The chip may add no lateness to the
+block's core_clk against the demapper's flops at the ingress pins.
 
-.. list-table:: Slack at the pins and the skew that the chip may add (ps, run lanes-2)
+.. list-table:: Slack at the pins and the skew that the chip may add (ps, run clean-4)
    :header-rows: 1
 
    * - Clock
@@ -232,26 +235,26 @@ rows have not been measured again on the released layout.
      - Block clock early by at most
    * - core_clk
      - in_data, in_trib, in_valid
-     - +49.5
-     - +16.0
-     - 16.0
-     - 49.5
+     - +93.3
+     - +0.3
+     - 0.3
+     - 90.2
    * - core_clk
      - in_ready
-     - +182.9
-     - +105.9
+     - +173.6
+     - +90.2
      -
      -
    * - hclk
      - AHB inputs
-     - +596.5
-     - +29.7
-     - 29.7
-     - 57.4
+     - +615.2
+     - +31.7
+     - 31.7
+     - 64.7
    * - hclk
      - AHB outputs
-     - +485.6
-     - +57.4
+     - +615.2
+     - +64.7
      -
      -
 

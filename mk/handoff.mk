@@ -276,3 +276,16 @@ test-boundary-check: $(boundary_inputs) checks/boundary_compare.tcl
 	else \
 		echo "test-boundary-check: expected BOUNDARY FAIL on the model side, exit status $$status"; exit 1; \
 	fi
+
+# Worst slack at the top's ingress and AHB pins on the final layout, one corner a session, for
+# the integration notes. It reads the sign-off run's extracted parasitics.
+.PHONY: pin-slack
+pin-slack: checks/pin_slack.tcl $(TOP)/layout/6_final.odb
+	for corner in slow fast; do \
+		PIN_CORNER=$$corner PIN_DB=$(TOP)/layout/6_final.odb PIN_SDC=$(call func_sdc,rockling_tcd) \
+		PIN_LIBS="$$(if [ $$corner = slow ]; then echo '$(flat_libs_slow) $(PORT)/views/tcd_port_slow.lib'; \
+			else echo '$(flat_libs_fast) $(PORT)/views/tcd_port_fast.lib'; fi)" \
+		PIN_SPEF=$(FLAT_TOP_PARASITICS)/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
+		$(LAYOUT_BATCH) checks/pin_slack.tcl > build/pin_slack_$$corner.log 2>&1 || exit 1; \
+		sed -n '/^Pin slack/,/^ahb_outputs/p' build/pin_slack_$$corner.log | grep -v '^\[INFO'; \
+	done
