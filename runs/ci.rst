@@ -144,3 +144,5 @@ After the release run clean-4, ``.ci/run`` ran in a fresh clone of commit 8a649f
 empty HOME (``env -i`` with PATH, FLOW_HOME, PYTHON_EXE and PDK_ROOT alone), while no
 other layout or sign-off work ran, and ended ``ci: 13 passed, 0 failed`` in 11 min 55 s
 (``/usr/bin/time``: 11:55.08 elapsed, 593% CPU).
+The same ran again in a fresh clone of commit 50d5b31 and ended ``ci: 13 passed, 0
+failed`` in 11 min 36 s (11:35.65 elapsed, 624% CPU).
