@@ -23,6 +23,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
 	FLOW_FUNC_SDC=$(CURDIR)/$(call func_sdc,$(1)) \
 	NUM_CORES=$(THREADS) \
+	EXTRACT_EXE="$(EXTRACT_TOOL)" \
 	$(if $(filter rockling_tcd,$(1)),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/router_noise_off.tcl) \
 	-o $(CURDIR)/build/$(1)/layout/1_2_yosys.v \
 	-o $(CURDIR)/build/$(1)/layout/1_2_yosys.sdc \
@@ -33,6 +34,12 @@ layout_script = $(LAYOUT_BATCH) $(1) 2>&1 | tee $(2); test $${PIPESTATUS[0]} -eq
 
 # Pictures: OpenROAD's own viewer, since laypnr draws none
 PICTURE_TOOL = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Extraction of routed layouts for the flow's final reports, the lane trims and the views:
+# OpenROAD's, which the sign-off run uses. laypnr's extract_parasitics on the same database
+# gave clock leaf nets some 9% more capacitance and 3% less resistance than sign-off's, and
+# the top's ingress hold 3.2 ps more slack at the fast corner (run clean-4's layouts).
+EXTRACT_TOOL = openroad -no_init -threads 1 -exit
 
 # Simulation
 SIM_TOOL = poppy
