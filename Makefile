@@ -139,6 +139,15 @@ picture_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
 	$(wildcard $(PORT)/views/tcd_port.lef)
+
+# $(call extract,DEF,SPEF,LEFS) extracts a routed layout as the sign-off run does
+# (flow/scripts/extract.tcl). The top adds the partition's abstract to the LEFs.
+extract_lefs = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
+extract = EXTRACT_LEFS="$(3)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+	EXTRACT_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	EXTRACT_SET_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl $(EXTRACT_TOOL) $(SCRIPTS)/extract.tcl
 include mk/checks.mk
 include mk/ci.mk
 include model/model.mk

@@ -96,11 +96,12 @@ after the DEF's date. Otherwise make stops and asks for the level's sign-off run
 (``make signoff-port`` or ``make signoff-top``), since make cannot rebuild those files
 one at a time. The parasitics are copied after the netlist of the same run.
 
-The timing views, on the other hand, are written on the flow's own extraction of the
-final layout (``6_final.spef``), as the partition's views always were. Both extractions
-use the kit's one set of rules, but they are separate runs, and the sign-off run sets
-the via resistances that it uses first, so the two may differ by a few picoseconds on a
-path (see runs/handoff.rst).
+The timing views are written on the flow's extraction of the final layout
+(``6_final_rcx.spef``, ``flow/scripts/extract.tcl``), which reads the final DEF with
+the kit's rules and cut resistances as the sign-off run does, and gave the sign-off
+run's parasitics byte for byte on both levels of run clean-4. Until then the views were
+timed on the layout tool's own extraction of the database, which put up to 3.2 ps of
+optimism into the partition's view (runs/handoff.rst).
 
 ASAP7 has a single set of extraction rules, so the SS, TT and FF files of one level are
 the same file under three names. They are kept apart so that a flow that reads one SPEF

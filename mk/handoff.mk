@@ -113,15 +113,15 @@ handoff_variable_slow = SLOW_LIB_FILES
 handoff_variable_typical = TYPICAL_LIB_FILES
 handoff_variable_fast = FAST_LIB_FILES
 
-# The final report step writes the extracted parasitics beside the database, and the script
-# stops where they are missing.
-$(handoff_top)/rockling_tcd_%.lib: $(HANDOFF_TOP_LAYOUT)/6_final.odb \
+# The top is timed on its parasitics as the sign-off run extracts them (mk/layout_late.mk).
+$(handoff_top)/rockling_tcd_%.lib: $(HANDOFF_TOP_LAYOUT)/6_final.odb $(HANDOFF_TOP_LAYOUT)/6_final_rcx.spef \
 		$(HANDOFF_PORT_VIEWS)/tcd_port_%.lib $(SCRIPTS)/write_top_views.tcl $(call func_sdc,rockling_tcd)
 	mkdir -p $(@D) $(HANDOFF)/logs
 	$(call layout_flow,rockling_tcd,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/write_top_views.tcl \
 		RUN_LOG_NAME_STEM=top_views_$* CORNERS=$* VIEW_DIR=$(abspath $(@D)) \
 		RESULTS_DIR=$(abspath $(HANDOFF_TOP_LAYOUT)) LOG_DIR=$(abspath $(HANDOFF)/logs) \
 		REPORTS_DIR=$(abspath $(HANDOFF)/reports) OBJECTS_DIR=$(abspath $(HANDOFF)/objects) \
+		VIEW_SPEF=$(abspath $(HANDOFF_TOP_LAYOUT))/6_final_rcx.spef \
 		$(handoff_variable_$*)='$(handoff_top_libs_$*) $(abspath $(HANDOFF_PORT_VIEWS))/tcd_port_$*.lib') \
 		> $(HANDOFF)/logs/top_views_$*.out 2>&1 || { tail -n 20 $(HANDOFF)/logs/top_views_$*.out; exit 1; }
 	test -s $@

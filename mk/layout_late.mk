@@ -38,15 +38,23 @@ $(PORT)/layout/6_final.gds: $(PORT)/layout/6_final.def
 $(PORT)/layout/final.def: $(PORT)/layout/6_final.def
 	cp $< $@
 
+# Parasitics of the final stage as the sign-off run extracts them, for the reports and views
+$(PORT)/layout/6_final_rcx.spef: $(PORT)/layout/6_final.def $(SCRIPTS)/extract.tcl
+	$(call extract,$<,$@,$(extract_lefs)) > $(PORT)/logs/6_final_rcx.log 2>&1 || \
+		{ tail -n 20 $(PORT)/logs/6_final_rcx.log; exit 1; }
+
 $(PORT)/layout/final.gds: $(PORT)/layout/6_final.gds
 	cp $< $@
 
-# Timing, clocks and congestion at a routing stage, one session a corner
+# Timing, clocks and congestion at a routing stage, one session a corner. The final stage is
+# read with its extracted parasitics.
+$(PORT)/reports/6_final_timing.txt: $(PORT)/layout/6_final_rcx.spef
 $(PORT)/reports/%_timing.txt: $(PORT)/layout/%.odb $(SCRIPTS)/report_routed.tcl
 	mkdir -p $(@D)
 	for corner in slow fast; do \
 		$(call layout_flow,tcd_port,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
-			RUN_LOG_NAME_STEM=$*_timing_$$corner REPORT_STAGE=$* CORNERS=$$corner) || exit 1; \
+			RUN_LOG_NAME_STEM=$*_timing_$$corner REPORT_STAGE=$* CORNERS=$$corner \
+			REPORT_SPEF=$(CURDIR)/$(PORT)/layout/$*_rcx.spef) || exit 1; \
 	done > $@
 
 # Pictures of the late stages
@@ -67,12 +75,13 @@ build/pictures/tcd_port_final.png: $(PORT)/layout/6_final.def $(SCRIPTS)/picture
 .PHONY: views-port-final
 views-port-final: $(PORT)/views/6_final.done
 
-$(PORT)/views/6_final.done: $(PORT)/layout/6_final.odb $(SCRIPTS)/write_views.tcl $(call func_sdc,tcd_port)
+$(PORT)/views/6_final.done: $(PORT)/layout/6_final.odb $(PORT)/layout/6_final_rcx.spef \
+		$(SCRIPTS)/write_views.tcl $(call func_sdc,tcd_port)
 	mkdir -p $(@D)
 	for corner in slow fast typical; do \
 		$(call layout_flow,tcd_port,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_final_$$corner CORNERS=$$corner VIEW_DIR=$(CURDIR)/$(@D) \
-			VIEW_SOURCE=6_final) || exit 1; \
+			VIEW_SOURCE=6_final VIEW_SPEF=$(CURDIR)/$(PORT)/layout/6_final_rcx.spef) || exit 1; \
 	done
 	touch $@
 
@@ -88,11 +97,13 @@ $(eval $(call stage,rockling_tcd,4_1_cts,3_place.odb,\
 $(eval $(call stage,rockling_tcd,4_cts,4_1_cts.odb))
 $(eval $(call stage,rockling_tcd,5_1_grt,4_cts.odb,$(LANE_SCRIPTS) $(SCRIPTS)/top_post_grt.tcl))
 
+$(TOP)/reports/6_final_timing.txt: $(TOP)/layout/6_final_rcx.spef
 $(TOP)/reports/%_timing.txt: $(TOP)/layout/%.odb $(SCRIPTS)/report_routed.tcl
 	mkdir -p $(@D)
 	for corner in slow fast; do \
 		$(call layout_flow,rockling_tcd,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/report_routed.tcl \
-			RUN_LOG_NAME_STEM=$*_timing_$$corner REPORT_STAGE=$* CORNERS=$$corner) || exit 1; \
+			RUN_LOG_NAME_STEM=$*_timing_$$corner REPORT_STAGE=$* CORNERS=$$corner \
+			REPORT_SPEF=$(CURDIR)/$(TOP)/layout/$*_rcx.spef) || exit 1; \
 	done > $@
 
 # Routing and finishing of the top
@@ -120,6 +131,14 @@ $(TOP)/layout/6_final.gds: $(TOP)/layout/6_final.def $(PORT)/layout/6_final.gds
 
 $(TOP)/layout/final.def: $(TOP)/layout/6_final.def
 	cp $< $@
+
+# The top's parasitics as the sign-off run extracts them, with the partitions as macros. The
+# hand-off may read another build's top (HANDOFF_TOP_LAYOUT), with that build's partition.
+%/rockling_tcd/layout/6_final_rcx.spef: %/rockling_tcd/layout/6_final.def %/tcd_port/views/tcd_port.lef \
+		$(SCRIPTS)/extract.tcl
+	mkdir -p $*/rockling_tcd/logs
+	$(call extract,$<,$@,$(extract_lefs) $*/tcd_port/views/tcd_port.lef) \
+		> $*/rockling_tcd/logs/6_final_rcx.log 2>&1 || { tail -n 20 $*/rockling_tcd/logs/6_final_rcx.log; exit 1; }
 
 $(TOP)/layout/final.gds: $(TOP)/layout/6_final.gds
 	cp $< $@

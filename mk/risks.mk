@@ -40,13 +40,13 @@ fill_libs_slow = $(slow_libs) $(platform_dir)/lib/NLDM/fakeregfile_64x64.lib \
 fill_libs_fast = $(fast_libs) $(platform_dir)/lib/NLDM/fakeregfile_64x64.lib \
 	$(RISKS_BUILD)/tcd_port/views/tcd_port_fast.lib
 fill_inputs = checks/fill_loop.tcl $(call func_sdc,rockling_tcd) $(RISKS_BUILD)/rockling_tcd/layout/6_final.odb \
-	$(RISKS_BUILD)/rockling_tcd/layout/6_final.spef \
+	$(RISKS_BUILD)/rockling_tcd/layout/6_final_rcx.spef \
 	$(foreach corner,slow fast,$(RISKS_BUILD)/tcd_port/views/tcd_port_$(corner).lib)
 
 # $(call fill_loop,CORNER,EXTRA SDC)
 fill_loop = FILL_CORNER=$(1) FILL_LIBS="$(fill_libs_$(1))" \
 	FILL_DB=$(RISKS_BUILD)/rockling_tcd/layout/6_final.odb \
-	FILL_SPEF=$(RISKS_BUILD)/rockling_tcd/layout/6_final.spef \
+	FILL_SPEF=$(RISKS_BUILD)/rockling_tcd/layout/6_final_rcx.spef \
 	FILL_SDC=$(call func_sdc,rockling_tcd) FILL_EXTRA_SDC=$(2) $(LAYOUT_BATCH) checks/fill_loop.tcl
 
 # Both logs are kept when a path fails, and the target then fails on the verdict lines

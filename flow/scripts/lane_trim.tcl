@@ -3,9 +3,9 @@
 # clock 13 to 15 ps later on its data at the slow corner than extraction does. Here, on the
 # routed layout, each lane clock's last gates (the port's driver and the gate before it, when
 # each drives only the next) may change threshold voltage. A change of flavor keeps the
-# cell's outline and pins, so the routing stays. Each corner is extracted and timed in a
-# session of its own for every combination of flavors, and each lane keeps the combination
-# whose worst slack over its data, both corners and both checks is largest.
+# cell's outline and pins, so the routing stays. The layout is extracted once, and each
+# corner is timed in a session of its own for every combination of flavors; each lane keeps
+# the combination whose worst slack over its data, both corners and both checks is largest.
 if {![info exists ::env(LANE_CLOCK_PORTS)] || $::env(LANE_CLOCK_PORTS) eq ""} {
   error "lane clock trim: LANE_CLOCK_PORTS names no ports"
 }
@@ -43,6 +43,19 @@ set ::env(LANE_GATES) $lane_gates
 set lane_db $::env(RESULTS_DIR)/6_1_lanes.odb
 write_db $lane_db
 set ::env(LANE_DB) $lane_db
+
+# The layout is extracted once, as the sign-off run extracts it (extract.tcl), since a change
+# of flavor keeps every wire. Each corner session reads the result.
+set lane_def $::env(RESULTS_DIR)/6_1_lanes.def
+write_def $lane_def
+set ::env(EXTRACT_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+set ::env(EXTRACT_DEF) $lane_def
+set ::env(EXTRACT_SPEF) $::env(RESULTS_DIR)/6_1_lanes.spef
+set ::env(EXTRACT_RULES) $::env(RCX_RULES)
+set ::env(EXTRACT_SET_RC) $::env(PLATFORM_DIR)/setRC.tcl
+exec {*}$::env(EXTRACT_EXE) [file join [file dirname [info script]] extract.tcl] \
+  > $::env(LOG_DIR)/6_1_lanes_extract.log 2>@1
+set ::env(LANE_SPEF) $::env(EXTRACT_SPEF)
 set worst [dict create]
 foreach corner {slow fast} {
   set ::env(LANE_CORNER) $corner
@@ -60,7 +73,7 @@ foreach corner {slow fast} {
   }
   close $input
 }
-file delete $lane_db
+file delete $lane_db $lane_def $::env(LANE_SPEF)
 
 set changed 0
 set least ""

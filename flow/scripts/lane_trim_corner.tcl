@@ -1,5 +1,5 @@
 # Lane window of every lane clock for each threshold voltage of its last gates, at one
-# corner, on extracted parasitics of the routed layout
+# corner, on extracted parasitics of the routed layout (extract.tcl)
 set corner $::env(LANE_CORNER)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
@@ -10,13 +10,8 @@ set ::clock_tree_built 1
 set ::tcd_flow_sdc 1
 read_sdc $::env(FLOW_FUNC_SDC)
 set_propagated_clock [all_clocks]
-# Extraction annotates no delays by itself: the timer reads the result as SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(LANE_TABLE).spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+# Parasitics as the sign-off run extracts them, from the trim's own extraction
+read_spef $::env(LANE_SPEF)
 
 # Worst setup and hold slack over the data ports of a lane clock's lane
 proc lane_slack {port} {

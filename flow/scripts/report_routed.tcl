@@ -22,11 +22,11 @@ if {[string match 4_* $stage]} {
 } elseif {[string match 5_1_* $stage]} {
   estimate_parasitics -global_routing
 } else {
-  # The timer sees extracted parasitics only once they are read back as SPEF
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(REPORTS_DIR)/${stage}_$corner.spef
-  read_spef $::env(REPORTS_DIR)/${stage}_$corner.spef
+  # Extracted as the sign-off run extracts them (extract.tcl)
+  if {![info exists ::env(REPORT_SPEF)] || ![file exists $::env(REPORT_SPEF)]} {
+    error "no extracted parasitics for the routed stage $stage"
+  }
+  read_spef $::env(REPORT_SPEF)
 }
 
 # Size, once

@@ -17,7 +17,8 @@ set ::tcd_views_sdc 1
 read_sdc $::env(FLOW_FUNC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-set spef $::env(RESULTS_DIR)/6_final.spef
+# Extracted as the sign-off run extracts them (extract.tcl)
+set spef $::env(VIEW_SPEF)
 if {![file exists $spef]} {
   error "no extracted parasitics for the routed top: $spef"
 }

@@ -18,9 +18,10 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 # A routed source is timed on its extracted parasitics. Placement estimates put the lane
 # clocks' falling-edge arcs some 13 to 15 ps late against their data at the slow corner,
-# which the top's lane centering then carried to the chip's pins.
+# which the top's lane centering then carried to the chip's pins. The parasitics are
+# extracted as the sign-off run extracts them (extract.tcl).
 if {[string match {6_*} $::env(VIEW_SOURCE)]} {
-  set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
+  set spef $::env(VIEW_SPEF)
   if {![file exists $spef]} {
     error "no extracted parasitics for the routed view source: $spef"
   }
