@@ -93,6 +93,9 @@ proc spread {sinks} {
 }
 
 proc judge {name figure limit} {
+  if {$limit eq ""} {
+    return "-"
+  }
   if {$figure > $limit} {
     lappend ::clock_failures [format "%s %.1f ps over the limit of %.0f ps" $name $figure $limit]
     return over
@@ -389,6 +392,13 @@ proc timer_credits {clock tree edges} {
   return [list $rows $failures]
 }
 
+proc limit_text {limit} {
+  if {$limit eq ""} {
+    return "none"
+  }
+  return [format %.0f $limit]
+}
+
 # Trees
 set rows {}
 set ends {}
@@ -398,6 +408,11 @@ set trees [list core_clk "" $core_skew_limit $core_insertion_limit]
 foreach copy $copies {
   regexp {(\d+)$} $copy -> port
   lappend trees port_clk$port $copy $port_skew_limit $port_insertion_limit
+}
+# The specification sets no skew or insertion target for hclk, so its row is reported for the
+# integration notes and not judged. Its tree must still be whole, as the others'.
+if {[llength [get_clocks -quiet hclk]]} {
+  lappend trees hclk "" "" ""
 }
 foreach {clock copy skew_limit insertion_limit} $trees {
   set sinks [clock_sinks $clock]
@@ -449,10 +464,10 @@ foreach {clock copy skew_limit insertion_limit} $trees {
   lappend credit_rows {*}$compared
   lappend clock_failures {*}$disagreements
 
-  lappend rows [format "%-10s %7d %8.1f %8.1f %8.1f %6.0f %-5s %-5s %8.1f %8.1f %6.0f %-5s" $clock \
+  lappend rows [format "%-10s %7d %8.1f %8.1f %8.1f %6s %-5s %-5s %8.1f %8.1f %6s %-5s" $clock \
     [dict get $figures count] [dict get $figures nominal_skew] [dict get $figures derated_skew] \
-    $ocv_skew $skew_limit $skew_verdict $ocv_verdict $insertion \
-    [lindex [dict get $figures late_max] 1] $insertion_limit $insertion_verdict]
+    $ocv_skew [limit_text $skew_limit] $skew_verdict $ocv_verdict $insertion \
+    [lindex [dict get $figures late_max] 1] [limit_text $insertion_limit] $insertion_verdict]
   lappend ends $clock [dict get $figures early_min] [dict get $figures late_max] \
     [dict get $figures middle_min] [dict get $figures middle_max]
 }
@@ -493,7 +508,7 @@ puts "counted from the clock pin of the top. Skew and insertion are judged on no
 puts "the sign-off command's clock figures are. The derated columns add the 5% on each side with"
 puts "no credit for the shared part of the tree. The OCV column is the derated skew of the worst"
 puts "pair of sinks less the credit for the path that they share, as the timer removes it, and is"
-puts "judged against the same limit."
+puts "judged against the same limit. hclk has no limit in the specification and is not judged."
 puts [format "%-10s %7s %8s %8s %8s %6s %-5s %-5s %8s %8s %6s %-5s" clock sinks skew derated ocv \
   limit skew ocv insertion derated limit ""]
 foreach row $rows {
