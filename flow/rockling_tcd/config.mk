@@ -66,6 +66,11 @@ export HOLD_PASS_GAIN = 5
 # Each lane clock's output buffer is trimmed by threshold voltage on the routed layout, one
 # extracted corner per session, as in the partition
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/../scripts/top_pre_final.tcl
+# Hold ECO on the routed top (flow/scripts/hold_eco.tcl): a data pin whose hold slack at the
+# fast corner alone is under HOLD_SLACK_MARGIN gets one delay cell, unless its setup slack
+# at that corner is under the guard (ps)
+export ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export ECO_SETUP_GUARD = 150
 export LANE_CLOCK_PORTS = p*_lane*_clk
 export GDS_ALLOW_EMPTY = fake.*
 export ADDITIONAL_GDS = $(WORK_HOME)/../tcd_port/layout/6_final.gds
