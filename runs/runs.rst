@@ -440,3 +440,36 @@ standard-cell area of the level alone.
      - PASS (sign-off deck, both levels)
      - partition 28,099, 6,255.7; top 39,156, 5,713.2
      - `clean4 <clean4.rst>`_
+   * - port-route-8
+     - bc4f12f, the partition of clean-4 finished again on the sign-off extraction
+     - tcd_port
+     - GDS, final report
+     - +22.5 slow (flow's report)
+     - 0
+     - +7.8 fast (flow's report)
+     - none left by the router
+     - none left by the router
+     - 28,099, 6,255.7
+     - `top_route <top_route.rst>`_
+   * - top-route-27
+     - bc4f12f, the top from synthesis on port-route-8's views
+     - rockling_tcd
+     - GDS, sign-off parasitics and slack
+     - +10.8 slow (flow's report), +12.4 (sign-off)
+     - 0
+     - -1.4 fast (flow's report), -1.1 (sign-off)
+     - none left by the router
+     - none left by the router
+     - 39,213, 5,700.8
+     - `top_route <top_route.rst>`_
+   * - top-route-28
+     - 1660fd8, top-route-27 with the hold ECO after fill
+     - rockling_tcd
+     - GDS, sign-off parasitics and slack
+     - +10.8 slow (flow's report), +12.4 (sign-off)
+     - 0
+     - +5.0 fast (flow's report), +5.6 (sign-off)
+     - none left by the router
+     - none left by the router
+     - 39,255, 5,703.2
+     - `top_route <top_route.rst>`_

@@ -635,3 +635,106 @@ than the flow's final report does (320.5 against 312.2 ps) and the input's refer
 4.0 ps later (273.0 against 269.0 ps). The cells are the same on both sides and each times
 its own extraction, so the difference lies in the extractions or in how each is timed; it
 was not traced stage by stage. The flow's hold margin of 5 ps is about used up by it. It is listed among the weaknesses in the release note.
+
+The flow's extraction and a hold ECO at the fast corner (port-route-8, top-route-27, -28)
+---------------------------------------------------------------------------------------
+
+Cause of the ingress hold gap. The ingress hold of top-route-24 read +5.7 ps in the flow's
+report and +0.3 ps at sign-off. Two causes were found and each was measured on clean-4's
+layouts (the release layouts of release 1.1).
+
+First, the extraction. The flow extracted the final database with the layout tool's own
+``extract_parasitics``; the sign-off run extracts the final DEF with OpenROAD. Both use the
+kit's one rule file and the same cut resistances (17.2 ohm on V1 to V3, 11.8 on V4 and V5,
+8.2 on V6 and V7), but their results differ. On the partition of clean-4:
+
+.. list-table:: Partition of clean-4, the two extractions
+   :header-rows: 1
+
+   * - figure
+     - layout tool's extraction
+     - sign-off's
+   * - resistors, summed resistance (ohm)
+     - 330,385, 10,604,970
+     - 300,053, 10,805,866
+   * - capacitance summed over 28,627 nets
+     - 3.79 pF more
+     -
+   * - clock leaf net clknet_leaf_4__12046_: capacitance (fF), resistance (ohm)
+     - 6.27, 2,900
+     - 5.75, 2,985
+
+The same database extracted with the same tool's tech values zeroed, or from the final DEF,
+gave the first column again; OpenROAD's extraction of the final DEF with the platform's cut
+resistances (``flow/scripts/extract.tcl``) gave the sign-off run's SPEF byte for byte after
+its four header lines, for the partition (12 s) and for the top (30 s). On the top,
+``checks/pin_slack.tcl`` read the ingress hold at the fast corner as +5.7 ps with the flow's
+SPEF and +2.5 ps with the sign-off SPEF. The partition's views had also been written on the
+flow's SPEF, which is why they were up to 3.2 ps optimistic against flat timing
+(runs/handoff.rst). From commit bc4f12f the lane trims, the final timing reports and both
+levels' views read the OpenROAD extraction (``6_final_rcx.spef``).
+
+Second, the reference register of the ingress budgets. The constraints count the ingress
+input delay from the mean clock arrival (``at_mean_arrival`` of the sign-off command's SDC
+helper), which names the register closest to the mean over the corners that the session
+has loaded. The flow repairs hold with both corners loaded; the sign-off command times one
+corner a session. At global route of top-route-27, a session with both corners named
+``u_ingress.skid_data[1021]`` and read the worst ingress hold at the fast corner as -5.0 ps,
+while a session with the fast corner alone named ``u_ingress.skid_data[788]`` and read
+-7.7 ps (123 ends under 0 ps, 343.3 ps in all). The hook's hold repair on global routes found
+these ends, but repaired none::
+
+    Hold on global routes: 57 ends under 5.0 ps, 152.0 ps short in all
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    Hold repair stops: the pass gained 0.0 ps
+
+and clean-4 shows the same (124 ends, 3 buffers, RSZ-0064). This is why the routed ingress
+hold ends near zero at sign-off whatever the flow's margin.
+
+Runs. Port-route-8 is the partition of clean-4 finished again with the new extraction: the
+lane trim changed three gates (five at clean-4) and keeps a worst lane slack over both
+corners of 22.5 ps on these parasitics; its final report reads setup +22.5 / +43.2 ps and
+hold +23.7 / +7.8 ps at the slow and fast corners. Top-route-27 is the top built from
+synthesis on port-route-8's views (commit bc4f12f's flow): at global route 39,213 cells,
+2,716 hold buffers, setup +3.7 ps slow; routed with no violation left. Its final report,
+now on the sign-off extraction::
+
+    slow setup: WNS 10.8 ps, TNS 0.0 ps, 0 failing endpoints
+    slow hold: WNS 7.8 ps, TNS 0.0 ps, 0 failing endpoints
+    fast setup: WNS 33.7 ps, TNS 0.0 ps, 0 failing endpoints
+    fast hold: WNS -1.4 ps, TNS -1.4 ps, 1 failing endpoints
+
+and the sign-off command on it (``--only parasitics,slack``)::
+
+    figures: period_ns=0.941 setup_slack_ns=0.012407 hold_slack_ns=-0.001111
+    SIGNOFF FAIL rockling_tcd (not signed off): 1 passed; failed: slack; ...
+
+so the flow's report now agrees with sign-off within 0.3 ps on hold and 1.6 ps on setup
+(it was 5.4 ps apart on hold at clean-4), and shows the miss that the old report hid.
+
+The fix is a scripted ECO stage on the routed database, ``flow/scripts/hold_eco.tcl``, run
+by make after the fill step (commit 1660fd8). It times the routed top with the fast corner
+alone on the sign-off extraction, so that the reference register is the one that sign-off
+names, and puts one HB1xp67 delay cell before the data pin of each register whose hold
+slack is under the flow's hold margin (5 ps), if that pin keeps at least 150 ps of setup
+slack at the fast corner. The cells are placed and routed incrementally and the stage's
+database is written back. On top-route-27 (this is top-route-28)::
+
+    Hold ECO: 42 ends under 5.0 ps at the fast corner before
+    Hold ECO: u_ingress.r0_data[324]$_DFF_P_/D -1.4 ps, setup 390.1 ps: hold_eco16628 inserted
+    Hold ECO: 42 cells inserted, 0 ends left
+    Hold ECO: 0 ends under 5.0 ps at the fast corner after; worst hold 5.0 ps at u_ingress.r0_data[6]$_DFF_P_/D
+    Hold ECO: worst setup at the fast corner 32.5 ps
+
+All 42 are ingress registers (``u_ingress.r0_data`` and one ``skid_data``), with 378 to
+390 ps of setup slack at the fast corner. The router left no violation. The flow's final
+report of top-route-28 reads setup +10.8 ps slow and hold +5.0 ps fast (picture:
+``doc/images/rockling_tcd_top_route_28.png``).
+
+The sign-off command on top-route-28 (``--only parasitics,slack``)::
+
+    figures: period_ns=0.941 setup_slack_ns=0.012407 hold_slack_ns=0.005564
+    SIGNOFF PARTIAL rockling_tcd (not signed off): 2 passed; ...
+
+Hold is +5.6 ps at the fast corner (in_data[6] to u_ingress.r0_data[6], the end that the
+ECO reported at +5.0 ps), against +0.3 ps in clean-4, and setup +12.4 ps against +8.4 ps.
