@@ -146,3 +146,8 @@ other layout or sign-off work ran, and ended ``ci: 13 passed, 0 failed`` in 11 m
 (``/usr/bin/time``: 11:55.08 elapsed, 593% CPU).
 The same ran again in a fresh clone of commit 50d5b31 and ended ``ci: 13 passed, 0
 failed`` in 11 min 36 s (11:35.65 elapsed, 624% CPU).
+After the extraction change and the hold ECO (commit 235deae), ``.ci/run`` ran in a fresh
+clone with ``env -i`` (PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT and a HOME that did not
+exist) while the release run clean-5 was building the partition beside it, and ended
+``ci: 13 passed, 0 failed`` in about 11 min 11 s (from the clone to the log's last line;
+not timed by ``/usr/bin/time``).
