@@ -253,6 +253,35 @@ input setup) and 2.7 ps (hold of the returns), and pessimistic on the lanes. The
 reset rows, which compare different things as explained above, are in the run's
 ``build/handoff/boundary/boundary.txt``.
 
+On the release layouts of release 1.2 (run clean-5)
+---------------------------------------------------
+
+From commit bc4f12f the partition's views are written on the final layout extracted as the
+sign-off run extracts it (``flow/scripts/extract.tcl``), where they had been written on the
+layout tool's own extraction; the two differed by up to 9% in capacitance on a net
+(``runs/top_route.rst``). ``make boundary-timing`` ran after the release run clean-5 on its
+build (the partition of port-route-8 and the top of top-route-28) and ended ``BOUNDARY
+PASS``. Functional mode (ps, positive: the view is optimistic)::
+
+    mode   corner  group         check      model      flat   model-flat
+    func   slow    bus_inputs    setup      112.9     111.7         +1.2
+    func   slow    bus_inputs    hold       152.6     154.1         -1.5
+    func   slow    bus_returns   setup      288.4     290.1         -1.7
+    func   slow    bus_returns   hold        72.0      70.8         +1.2
+    func   slow    lanes         setup       10.8      19.0         -8.2
+    func   slow    lanes         hold         7.8      16.2         -8.4
+    func   fast    bus_inputs    setup      497.5     496.3         +1.2
+    func   fast    bus_inputs    hold        58.2      59.3         -1.1
+    func   fast    bus_returns   setup      566.5     567.0         -0.5
+    func   fast    bus_returns   hold        38.0      37.2         +0.8
+    func   fast    lanes         setup       33.7      38.8         -5.1
+    func   fast    lanes         hold        29.9      35.3         -5.4
+
+On the bus pins the view is now optimistic by at most 1.2 ps (bus input setup at both
+corners, hold of the returns at the slow corner), against 3.2 and 2.7 ps at clean-4, so
+most of the earlier gap came from the extraction. What is left was not traced. The lanes
+stay pessimistic, for the common-path credit that a view cannot carry.
+
 Not run or not checked
 ----------------------
 
@@ -261,4 +290,4 @@ Not run or not checked
 * The top's views against flat timing of the top, and any reading of the views in a
   chip-level tool beyond the pin check.
 * ``make signoff`` with the hand-off step, from a clean checkout, was run later (runs
-  clean-3 and clean-4); the bullets above describe this record's own runs.
+  clean-3, clean-4 and clean-5); the bullets above describe this record's own runs.

@@ -473,3 +473,14 @@ standard-cell area of the level alone.
      - none left by the router
      - 39,255, 5,703.2
      - `top_route <top_route.rst>`_
+   * - clean-5
+     - 1660fd8, make signoff SIGNOFF_ARGS=--release from an empty build folder (the release run of release 1.2)
+     - both
+     - GDS, sign-off of both levels with the release bars, own checks, hand-off views
+     - partition +27.1, top +12.4 (sign-off)
+     - 0
+     - partition +7.8, top +5.6 (sign-off)
+     - none left by the router
+     - PASS (sign-off deck, both levels)
+     - partition 28,099, 6,255.7; top 39,255, 5,703.2
+     - `clean5 <clean5.rst>`_
