@@ -116,6 +116,12 @@ On the run's build, after it ended:
 * ``make size-report`` and ``make risks`` re-made ``runs/size.rst``,
   ``runs/route_usage.rst`` and the figures of ``runs/risks.rst``; ``make
   test-risks-check`` failed on its bad input as intended.
+* ``signoff run --record --only bench,size,placement,routing,power,slack,sdc,exceptions,constrained``
+  on the run's build wrote both levels' figures of clean-5 to ``runs/signoff.csv`` (top:
+  cell area 5,703.24 um2, power 120.007 mW, wire length 780,089 um, setup +12.4 ps, hold
+  +5.6 ps; partition: setup +27.1 ps, hold +7.8 ps); the nine checks passed again at each
+  level. The record check of clean-5 itself had compared against the figures of clean-4
+  (top) and of an earlier partition run, and passed.
 * The README's small picture was drawn from the run's final DEF with
   ``flow/scripts/picture.tcl`` at 600 pixels (``PICTURE_PIXELS=600``); the full picture of
   the same layout is ``doc/images/rockling_tcd_top_route_28.png``.
