@@ -12,12 +12,12 @@ team must provide and what software must do.
 Every figure below names the run that measured it. The runs are recorded in runs/.
 Run lanes-2 is the top of run top-route-16 with the partition of run port-route-7,
 extracted and timed by the sign-off command's timing checks alone (runs/lane_table.rst).
-Run clean-4 is the release run of release 1.1, every sign-off check on both levels from
-an empty build folder with the release bars (runs/clean4.rst). Its layouts are those of
-port-route-7 and top-route-24, the top's at the same outline, pins and bands as
+Run clean-5 is the release run of release 1.2, every sign-off check on both levels from
+an empty build folder with the release bars (runs/clean5.rst). Its layouts are those of
+port-route-8 and top-route-28, the top's at the same outline, pins and bands as
 top-route-16, so the pin and band figures of top-route-16 below hold for the release.
-Runs clean-3 (release 1.0) and clean-2 are earlier whole runs on older top layouts
-(runs/clean3.rst, runs/clean2.rst).
+Runs clean-4 (release 1.1), clean-3 (release 1.0) and clean-2 are earlier whole runs on
+older layouts (runs/clean4.rst, runs/clean3.rst, runs/clean2.rst).
 
 Placing the block
 -----------------
@@ -162,11 +162,11 @@ at 100 MHz by the tester.
 The block's clock trees start at its clock pins. Insertion is the latest arrival at a
 register from the pin, and skew the spread over all registers of that clock, both levels
 included. The figures are nominal, and the derated ones add the 5% OCV on each side.
-The core_clk and port_clkN rows come from the flat timing of run clean-4 (``make
-clock-tree``), where core_clk's skew with OCV less the credit for the shared tree is
-85.7 ps at the slow corner and 63.1 ps at the fast one. That check does not cover hclk,
-whose rows give the range of arrival at its 77 registers as the sign-off timing of run
-lanes-2 reports it.
+Every row comes from the flat timing of run clean-5 (``make clock-tree``), where
+core_clk's skew with OCV less the credit for the shared tree is 91.4 ps at the slow corner
+and 67.8 ps at the fast one. The specification sets no target for hclk, so its rows are
+reported and not judged; the insertion column gives the range over its 77 registers
+(earliest and latest, nominal) and the skew column the nominal and the derated spread.
 
 .. list-table:: Clock insertion and skew (ps)
    :header-rows: 1
@@ -178,17 +178,17 @@ lanes-2 reports it.
      - Limits (insertion, skew)
    * - core_clk
      - slow
-     - 498.2, 529.5
-     - 41.0, 102.5
+     - 478.6, 510.5
+     - 46.2, 107.2
      - 600, 100
    * - core_clk
      - fast
-     - 310.1, 330.1
-     - 36.8, 73.9
+     - 300.5, 320.3
+     - 41.7, 77.7
      - 600, 100
    * - port_clkN
      - slow
-     - 124.7 to 124.8, 133.5 to 133.6
+     - 124.7 to 124.8, 133.4 to 133.6
      - 18.6, 34.3
      - 600, 80
    * - port_clkN
@@ -198,33 +198,36 @@ lanes-2 reports it.
      - 600, 80
    * - hclk
      - slow
-     - 140.4 to 144.6
-     - 4.2
+     - 154.4 to 156.9 (166.5 derated)
+     - 2.5, 21.7
      - none
    * - hclk
      - fast
-     - 81.0 to 87.6
-     - 6.6
+     - 90.4 to 92.2 (97.9 derated)
+     - 1.7, 12.8
      - none
 
 The ingress and AHB budgets of the Interface document count from the mean clock arrival
-at the block's port registers, which was 460.4 ps for core_clk and 151.2 ps for hclk at
-the slow corner, and 283.4 ps and 88.9 ps at the fast corner (run clean-2, sign-off clock
+at the block's port registers, which is 450.5 ps for core_clk and 155.6 ps for hclk at
+the slow corner, and 270.5 ps and 91.5 ps at the fast corner (run clean-5, sign-off clock
 check). The chip balances its own tree to these arrivals. Any skew that it leaves between
 its flops and the block's registers comes out of the slack that the block keeps at its
 pins. A block clock that arrives late costs hold slack at the inputs and setup slack at
 the outputs, and an early one costs the reverse.
 
-The table is from the released layout (run clean-4). Hold of the ingress inputs is the
-sign-off command's (in_data[152] at the fast corner; under 2 ps also on in_data[74],
-[129], [160] and [369]); the other figures come from ``make pin-slack``
-(``checks/pin_slack.tcl``), which times the final database with the sign-off run's
-extracted parasitics, the functional constraints and the partition's views, one corner a
-session, and which reads the ingress hold
-2.2 ps higher (+2.5 ps) than the sign-off command. The chip may add no lateness to the
-block's core_clk against the demapper's flops at the ingress pins.
+The table is from the released layout (run clean-5). Hold of the ingress inputs is the
+sign-off command's (in_data[6] to u_ingress.r0_data[6] at the fast corner); the other
+figures come from ``make pin-slack`` (``checks/pin_slack.tcl``), which times the final
+database with the sign-off run's extracted parasitics, the functional constraints and the
+partition's views, one corner a session, and which reads the ingress hold 0.6 ps lower
+(+5.0 ps) than the sign-off command. The late and early bounds are the smaller of the two
+slacks that each direction costs: a late block clock takes hold slack at the inputs and
+setup slack at the outputs, an early one setup slack at the inputs and hold slack at the
+outputs. The ingress hold comes from the hold ECO on the routed top (runs/top_route.rst).
+Ingress setup at the slow corner is +69.5 ps (clean-4: +93.3 ps, on another layout of the
+top).
 
-.. list-table:: Slack at the pins and the skew that the chip may add (ps, run clean-4)
+.. list-table:: Slack at the pins and the skew that the chip may add (ps, run clean-5)
    :header-rows: 1
 
    * - Clock
@@ -235,26 +238,26 @@ block's core_clk against the demapper's flops at the ingress pins.
      - Block clock early by at most
    * - core_clk
      - in_data, in_trib, in_valid
-     - +93.3
-     - +0.3
-     - 0.3
-     - 90.2
+     - +69.5
+     - +5.6
+     - 5.6
+     - 69.5
    * - core_clk
      - in_ready
-     - +173.6
-     - +90.2
+     - +216.8
+     - +89.5
      -
      -
    * - hclk
      - AHB inputs
-     - +615.2
-     - +31.7
-     - 31.7
-     - 64.7
+     - +563.4
+     - +45.4
+     - 45.4
+     - 54.9
    * - hclk
      - AHB outputs
-     - +615.2
-     - +64.7
+     - +335.9
+     - +54.9
      -
      -
 
@@ -263,8 +266,8 @@ against other clocks matters to them, and the chip may add any. What does matter
 duty cycle of port_clkN at its pin. Each lane clock rises on the falling edge of
 port_clkN and its data leaves on the rising edge, so a duty cycle away from 50% moves
 every lane clock against its data by the same amount. The lane table of the release run
-clean-4 leaves 2.5 ps for it at the slow corner at the top's pins (see Lane skew below),
-which at the 1.28 ns port period is a duty cycle within about 50 ± 0.2%. The timing
+clean-5 leaves 5.2 ps for it at the slow corner at the top's pins (see Lane skew below),
+which at the 1.28 ns port period is a duty cycle within about 50 ± 0.4%. The timing
 assumes a 50% duty cycle at the pin.
 
 Lane skew
@@ -278,9 +281,9 @@ every lane meets the window at the partition's pins (at least 10.9 ps of margin 
 slow corner and 32.0 ps at the fast one). At the top's pins lane 1 of every port missed
 by 4.3 to 4.9 ps at the slow corner in lanes-2 (runs/lane_table.rst gives the cause).
 Since run top-route-20 the lane clock output buffers at the top are trimmed by threshold
-voltage on the routed layout, and in the release run clean-4 every lane at the top's pins
-meets the window with at least 2.5 ps of margin at the slow corner and 30.3 ps at the
-fast one. These tables give no credit for the clock path shared by the launch edge and
+voltage on the routed layout, and in the release run clean-5 every lane at the top's pins
+meets the window with at least 5.2 ps of margin at the slow corner and 32.2 ps at the
+fast one (12.6 ps and 32.0 ps or more at the partition's pins). These tables give no credit for the clock path shared by the launch edge and
 the lane clock edge.
 
 The wires from the partition pins to the die pins belong to the block and are short,
@@ -361,12 +364,12 @@ pins.
      - 1.30 mV (VSS)
      - 0.19%
      - 1%
-     - port-route-7
+     - clean-5 (port-route-8)
    * - top, from its M9 pins
      - 10.1 mV (VDD, at u_ctx_ram1 in the SRAM row)
      - 1.45%
      - 2%
-     - clean-4 (top-route-24)
+     - clean-5 (top-route-28)
    * - block, sum of both
      - 11.4 mV
      - 1.63%
@@ -385,8 +388,8 @@ both rows, with pieces in every channel (``runs/top_route.rst``).
 Power
 -----
 
-The block's power at the workload is 120.3 mW at the typical corner (run clean-4,
-sign-off power check), 120.6 mW in run clean-3, 121.1 mW in run clean-2 and 122.0 mW in
+The block's power at the workload is 120.0 mW at the typical corner (run clean-5,
+sign-off power check), 120.3 mW in run clean-4, 120.6 mW in run clean-3, 121.1 mW in run clean-2 and 122.0 mW in
 run top-route-12. The split below is that of clean-2.
 
 .. list-table:: Power of run clean-2 (mW, typical corner)
