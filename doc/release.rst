@@ -113,7 +113,7 @@ Known weaknesses
   hold ECO there, run clean-5), the cost of a 0 ps minimum input delay at the mean clock
   arrival with no common-path credit for such an input (``runs/top_route.rst``).
 * The flow's repair before routing times hold with both corners loaded, and the
-  constraints' mean-arrival helper then names another reference register than the
+  constraints' mean-arrival procedure then names another reference register than the
   sign-off run's one-corner sessions do. The hold ECO after routing covers the gap for
   register data pins with setup to spare; a hold miss on another kind of end would be
   listed by the ECO and left (none in clean-5).

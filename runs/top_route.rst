@@ -676,7 +676,7 @@ levels' views read the OpenROAD extraction (``6_final_rcx.spef``).
 
 Second, the reference register of the ingress budgets. The constraints count the ingress
 input delay from the mean clock arrival (``at_mean_arrival`` of the sign-off command's SDC
-helper), which names the register closest to the mean over the corners that the session
+script), which names the register closest to the mean over the corners that the session
 has loaded. The flow repairs hold with both corners loaded; the sign-off command times one
 corner a session. At global route of top-route-27, a session with both corners named
 ``u_ingress.skid_data[1021]`` and read the worst ingress hold at the fast corner as -5.0 ps,
