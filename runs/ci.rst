@@ -151,3 +151,7 @@ clone with ``env -i`` (PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT and a HOME that did
 exist) while the release run clean-5 was building the partition beside it, and ended
 ``ci: 13 passed, 0 failed`` in about 11 min 11 s (from the clone to the log's last line;
 not timed by ``/usr/bin/time``).
+After the release run clean-5 had ended, ``.ci/run`` ran in a fresh clone of commit f87668f
+with an empty HOME (``env -i`` with PATH, FLOW_HOME, PYTHON_EXE and PDK_ROOT alone), while
+no other layout or sign-off work ran, and ended ``ci: 13 passed, 0 failed`` in 10 min 24 s
+(``/usr/bin/time``: 10:24.04 elapsed, 585% CPU).
