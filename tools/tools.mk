@@ -10,6 +10,9 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT_TOOL = /usr/local/bin/laypnr
 LAYOUT_BATCH = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
 
+# Incremental placement and routing of the top's hold ECO
+ECO_ROUTE_HOOK = tools/hooks/eco_route.tcl
+
 # $(call layout_flow,LEVEL,TARGETS) runs steps of the flow for one level. The -o
 # options keep the flow from building its own netlist over ours.
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -25,6 +28,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(THREADS) \
 	EXTRACT_EXE="$(EXTRACT_TOOL)" \
 	$(if $(filter rockling_tcd,$(1)),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/router_noise_off.tcl) \
+	$(if $(filter rockling_tcd,$(1)),ECO_ROUTE_TCL=$(CURDIR)/$(ECO_ROUTE_HOOK)) \
 	-o $(CURDIR)/build/$(1)/layout/1_2_yosys.v \
 	-o $(CURDIR)/build/$(1)/layout/1_2_yosys.sdc \
 	$(2)
