@@ -123,7 +123,8 @@ $(eval $(call stage,rockling_tcd,5_route,5_3_fillcell.odb,,do-5_route.sdc))
 # The flow's fill step, then the hold ECO on the routed database at the fast corner alone
 # (flow/scripts/hold_eco.tcl), which writes the stage's database again in place
 $(TOP)/layout/6_1_fill.odb $(TOP)/layout/6_1_fill.def &: $(TOP)/layout/5_route.odb \
-		$(SCRIPTS)/hold_eco.tcl $(SCRIPTS)/extract.tcl $(call func_sdc,rockling_tcd) flow/rockling_tcd/config.mk
+		$(SCRIPTS)/hold_eco.tcl $(ECO_ROUTE_HOOK) $(SCRIPTS)/extract.tcl $(call func_sdc,rockling_tcd) \
+		flow/rockling_tcd/config.mk
 	$(call layout_flow,rockling_tcd,do-6_1_fill do-6_1_fill.sdc)
 	$(call layout_flow,rockling_tcd,run RUN_SCRIPT=$(CURDIR)/$(SCRIPTS)/hold_eco.tcl \
 		RUN_LOG_NAME_STEM=6_1_hold_eco CORNERS=fast ECO_STAGE=6_1_fill)

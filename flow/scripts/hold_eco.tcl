@@ -1,5 +1,5 @@
 # Hold ECO on the routed top, at the fast corner alone
-# Hold is repaired before routing with both corners loaded. There the mean-arrival helper of
+# Hold is repaired before routing with both corners loaded. There the mean-arrival procedure of
 # the constraints picks its reference register over both corners, while the sign-off run,
 # one corner a session, picks it over the fast corner alone; at global route of the run that
 # brought this stage in, the two sessions put the worst ingress hold 2.7 ps apart (-5.0 and
@@ -60,7 +60,9 @@ extract_and_read 6_1_hold_eco_before
 set before [hold_ends $margin]
 puts [format "Hold ECO: %d ends under %.1f ps at the fast corner before" [llength $before] $margin]
 
-follow_edits
+# The router's incremental placement and routing of the new cells
+source $::env(ECO_ROUTE_TCL)
+eco_route_begin
 set inserted 0
 set skipped 0
 foreach end $before {
@@ -94,7 +96,7 @@ foreach end $before {
 puts "Hold ECO: $inserted cells inserted, $skipped ends left"
 
 if {$inserted > 0} {
-  set result [follow_edits -detailed]
+  set result [eco_route_finish]
   puts "Hold ECO: route $result"
   if {![dict exists $result violations] || [dict get $result violations] != 0} {
     error "hold ECO: routing left violations: $result"
