@@ -55,6 +55,11 @@ export GATE_ENABLE_MARGIN = 30
 export SCAN_REORDER = scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] \
   scan_in[6] scan_in[7] scan_in[16]
 export HOLD_SLACK_MARGIN = 5
+# Delay cells ahead of each ingress input's fork (top_post_cts.tcl), while the input keeps
+# this much setup slack (ps)
+export INGRESS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+  HB4xp67_ASAP7_75t_R
+export INGRESS_SETUP_GUARD = 100
 # Repair after global routing runs in the hook, one hold pass at a time, and stops at the
 # first pass that takes less than HOLD_PASS_GAIN (ps) off the summed hold shortfall. The lane
 # output buffers are then sized against the lane windows with one corner per session.

@@ -415,6 +415,129 @@ global_connect
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+# Ingress hold
+# Each demapper data input feeds R0 and both skid entries, and with the minimum input delay
+# of 0 ps at the mean clock arrival all three miss hold at the fast corner by 10 to 45 ps.
+# Repair buys hold at each register's own data pin, so such an input got three chains of
+# delay cells. Delay cells on the input buffer's net, ahead of the fork, now cover the worst
+# of its registers once. The skid entries reach R0 through its input mux, and once R0's data
+# pins had no delay cells of their own, up to 205 of these paths missed hold on global
+# routes, where the flow's repair mended none (RSZ-0064). They get their cells before the
+# mux input, where no other path passes. Each cell is the smallest of INGRESS_HOLD_CELLS
+# that clears the margin, a last cell is taken up through the list before another is added,
+# and every path through a cell keeps INGRESS_SETUP_GUARD (ps) of setup slack. All this is
+# done on placement estimates, on which the repair below runs, and again on global routes.
+proc hold_slack {object} {
+  return [get_property $object slack_min]
+}
+
+proc setup_slack {object} {
+  return [get_property $object slack_max]
+}
+
+# The setup that a cell costs at the slow corner, as the last one inserted cost
+set ::setup_cost 60.0
+set ::last_cell [dict create]
+
+# Delay cells before the pins that {*}$loads returns, until the hold slack through $object
+# clears the margin
+proc hold_cells {object loads margin cells} {
+  set name [get_full_name $object]
+  set hold [hold_slack $object]
+  if {$hold eq "" || $hold >= $margin} {
+    return 0
+  }
+  set start $hold
+  if {[dict exists $::last_cell $name]} {
+    set cell [get_cells [dict get $::last_cell $name]]
+    set size [lsearch -exact $cells [get_property $cell ref_name]]
+    unset_dont_touch $cell
+    foreach larger [lrange $cells [expr {$size + 1}] end] {
+      if {$hold >= $margin} {
+        break
+      }
+      replace_cell $cell $larger
+      set hold [hold_slack $object]
+    }
+    set_dont_touch $cell
+  }
+  set added 0
+  while {$hold < $margin} {
+    set setup [setup_slack $object]
+    if {$setup - $::setup_cost < $::env(INGRESS_SETUP_GUARD)} {
+      break
+    }
+    set cell [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [{*}$loads] \
+      -buffer_name ingress_hold -net_name ingress_hold_net]
+    set hold [hold_slack $object]
+    foreach larger [lrange $cells 1 end] {
+      if {$hold >= $margin} {
+        break
+      }
+      replace_cell $cell $larger
+      set hold [hold_slack $object]
+    }
+    set_dont_touch $cell
+    dict set ::last_cell $name [get_full_name $cell]
+    incr added
+    set ::setup_cost [expr {$setup - [setup_slack $object]}]
+  }
+  puts [format "Ingress hold: %s from %.1f to %.1f ps, %d cells added, setup %.1f ps" $name \
+    $start $hold $added [setup_slack $object]]
+  return $added
+}
+
+proc net_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# The input pin of R0's mux on the worst hold path from a skid entry
+proc mux_input {register} {
+  set data [get_pins [get_full_name $register]/D]
+  set paths [find_timing_paths -to $data -path_delay min -group_path_count 1]
+  if {[llength $paths] == 0 || [hold_slack $data] >= $::env(HOLD_SLACK_MARGIN)} {
+    return ""
+  }
+  set start [get_property [lindex $paths 0] startpoint]
+  if {[llength [get_ports -quiet [get_full_name $start]]] > 0} {
+    return ""
+  }
+  set points [get_property [lindex $paths 0] points]
+  return [get_property [lindex $points end-2] pin]
+}
+
+proc ingress_pass {block margin cells} {
+  set added 0
+  foreach port [get_ports {in_data[*]}] {
+    set net ""
+    foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+      set net [[[$iterm getInst] findITerm Y] getNet]
+    }
+    incr added [hold_cells $port [list net_loads $net] $margin $cells]
+  }
+  foreach register [get_cells {u_ingress.r0_data*}] {
+    set pin [mux_input $register]
+    if {$pin ne ""} {
+      incr added [hold_cells $pin [list list $pin] $margin $cells]
+    }
+  }
+  return $added
+}
+
+set added [ingress_pass $block $::env(HOLD_SLACK_MARGIN) $::env(INGRESS_HOLD_CELLS)]
+global_route
+estimate_parasitics -global_routing
+incr added [ingress_pass $block $::env(HOLD_SLACK_MARGIN) $::env(INGRESS_HOLD_CELLS)]
+puts "Ingress hold: $added cells before [dict size $::last_cell] inputs and mux pins"
+estimate_parasitics -placement
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
