@@ -6,9 +6,9 @@
 # -7.7 ps), and the flow's repair could not mend those ends on global routes (RSZ-0064). This
 # stage therefore times the routed database with the fast corner alone, on parasitics
 # extracted as the sign-off run extracts them (extract.tcl), and puts one hold delay cell
-# before the data pin of each register whose hold slack is under HOLD_SLACK_MARGIN. The new
-# cells are placed and routed incrementally, and the database is written back in place.
-# Ends whose setup slack at the fast corner is under ECO_SETUP_GUARD (ps) are left alone and
+# before each data pin of a register or an SRAM whose hold slack is under HOLD_SLACK_MARGIN.
+# The new cells are placed and routed incrementally, and the database is written back in
+# place. Ends whose setup slack at the fast corner is under ECO_SETUP_GUARD (ps) are left alone and
 # listed, since a delay cell could cost them setup at the slow corner.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -74,9 +74,9 @@ foreach end $before {
     continue
   }
   set cell [get_cells -of_objects $pin]
-  if {![get_property $cell is_sequential] || [get_property $cell is_macro]
-      || [get_property $pin is_register_clock]} {
-    puts [format "Hold ECO: %s (%.1f ps) left: not a register's data pin" $name $slack]
+  if {!([get_property $cell is_sequential] || [get_property $cell is_memory])
+      || [get_property $pin is_clock] || [get_property $pin is_register_clock]} {
+    puts [format "Hold ECO: %s (%.1f ps) left: not a data pin of a register or SRAM" $name $slack]
     incr skipped
     continue
   }
