@@ -484,3 +484,14 @@ standard-cell area of the level alone.
      - PASS (sign-off deck, both levels)
      - partition 28,099, 6,255.7; top 39,255, 5,703.2
      - `clean5 <clean5.rst>`_
+   * - top-route-29
+     - 5668efa, clean-5's top from the clock tree with ingress hold cells at the inputs and before R0's mux, and the hold ECO on SRAM data pins too
+     - rockling_tcd
+     - GDS, sign-off parasitics and slack, flat checks
+     - +10.8 slow (flow's report), +12.4 (sign-off)
+     - 0
+     - +5.4 fast (flow's report), +5.7 (sign-off)
+     - none left by the router
+     - none left by the router
+     - 38,376, 5,625.9
+     - `top_route <top_route.rst>`_

@@ -738,3 +738,110 @@ The sign-off command on top-route-28 (``--only parasitics,slack``)::
 
 Hold is +5.6 ps at the fast corner (in_data[6] to u_ingress.r0_data[6], the end that the
 ECO reported at +5.0 ps), against +0.3 ps in clean-4, and setup +12.4 ps against +8.4 ps.
+
+Ingress hold cells ahead of the fork (top-route-29)
+---------------------------------------------------
+
+Of the 2,758 hold cells of clean-5's top, 1,166 fed the skid buffer and 496 the rest of
+R0. Each demapper data input reaches three registers (R0 through its input mux and both
+skid entries), and with the minimum input delay of 0 ps at the mean clock arrival all
+three miss hold at the fast corner. On clean-5's database before the repair after the
+clock tree, in_data[511] read -37.5 ps at skid_data[1023], -23.7 ps at skid_data[511] and
+-2.2 ps at r0_data[511], with 291 ps of setup slack. The repair put a chain of cells in
+front of each register's own data pin, so one input carried three chains (in_data[300]:
+an HB4 before the first skid entry, an HB3 after R0's mux, an HB3 and an HB2 before the
+second skid entry).
+
+The fix is a step in ``flow/scripts/top_post_cts.tcl`` (commit f4faf05), after the setup
+repair and before the hold repair. It puts delay cells on each input buffer's net, ahead
+of the fork, until the worst of its registers clears the 5 ps margin, each the smallest of
+HB1 to HB4 that does so, while the input keeps 100 ps of setup slack. A first try with
+these cells alone left the skid entries' path into R0 without the cell that R0's data pin
+used to carry: on global routes 205 R0 data pins were then under the margin, the worst
+-9.2 ps from skid_data[136] through R0's mux, with 206 ps of setup slack, and the hook's
+repair again mended none of them (RSZ-0064). The step therefore also puts cells before
+the mux input on the worst hold path from a skid entry, where no other path passes. It
+runs on placement estimates, on which the repair that follows times hold, and again on
+global routes.
+
+Top-route-29 is clean-5's top (same synthesis and placement) from the clock tree on, with
+that step and with the hold ECO taking SRAM data pins as well (commit 5668efa). In the
+first routing of this run the ECO, which took only register data pins, left
+u_ctx_ram2.u_macro/wdata_in[62] at +2.6 ps. The log of the clock tree stage and of the
+ECO::
+
+    Ingress hold: 772 cells before 772 inputs and mux pins
+    [INFO RSZ-0046] Found 401 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 955 hold buffers.
+    Hold ECO: 7 ends under 5.0 ps at the fast corner before
+    Hold ECO: 7 cells inserted, 0 ends left
+    Hold ECO: 0 ends under 5.0 ps at the fast corner after; worst hold 5.4 ps at u_ingress.skid_data[522]$_DFF_P_/D
+
+The repair after the clock tree had found 1,723 endpoints and inserted 2,521 buffers in
+clean-5. Of the 772 cells, 497 sit at the inputs (one on each of 497 of the 512 data
+inputs, the least setup slack left 112.7 ps) and 275 before R0's mux. The router left no
+violation.
+
+.. list-table:: Hold cells of the top by the unit they feed (routed)
+   :header-rows: 1
+
+   * - unit
+     - clean-5
+     - top-route-29
+   * - ingress: cells at the inputs and before R0's mux
+     - none
+     - 772
+   * - ingress R0: skid buffer
+     - 1,166
+     - 309 (254 of them drive a skid data pin and 32 a scan input)
+   * - ingress R0: register, binding lookup, credits, slots
+     - 496
+     - 95
+   * - dispatch R6
+     - 497
+     - 470
+   * - aligner R1 to R4
+     - 420
+     - 154
+   * - lock R5, context RAM wrappers, binding table, AHB, pins
+     - 137
+     - 74
+   * - hold ECO after routing
+     - 42
+     - 7
+   * - all hold cells
+     - 2,758 (214 um2)
+     - 1,881 (137 um2)
+   * - top cells, standard-cell area
+     - 39,255, 5,703.2 um2
+     - 38,376, 5,625.9 um2
+
+.. list-table:: Slack of the top (ps), before and after
+   :header-rows: 1
+
+   * - figure
+     - clean-5
+     - top-route-29
+   * - sign-off hold, func, SS / TT / FF
+     - +27.2 / +15.4 / +5.6
+     - +19.4 / +12.1 / +5.7
+   * - sign-off setup, func, SS (internal paths / lane outputs)
+     - +50.0 / +12.4
+     - +73.1 / +12.4
+   * - flow's final report, hold slow / fast
+     - +7.8 / +5.0
+     - +7.8 / +5.4
+   * - flow's final report, setup slow / fast
+     - +10.8 / +33.7
+     - +10.8 / +33.7
+
+The sign-off figures are from ``signoff run --only parasitics,slack`` on each layout; the
+worst hold at the fast corner is now u_aligner.r1_data[235] into u_ctx_ram3's wdata_in[43].
+The project's flat checks on top-route-29's sign-off extraction pass: core_clk skew with
+OCV and common-path credit 93.8 ps at the slow corner (91.4 in clean-5, the same pair of
+sinks, each about 1 ps apart), nominal 48.5 ps, insertion 479.8 ps; the lane window at
+the top's pins has 5.2 ps of margin at the slow corner and 28.4 ps at the fast one (5.2
+and 28.7 in clean-5), and flat timing passes in both modes at both corners. The dispatch
+unit's 470 cells and the rest were not looked into in this run.
+
+Picture: ``doc/images/rockling_tcd_top_route_29.png``.
