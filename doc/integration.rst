@@ -12,12 +12,12 @@ team must provide and what software must do.
 Every figure below names the run that measured it. The runs are recorded in runs/.
 Run lanes-2 is the top of run top-route-16 with the partition of run port-route-7,
 extracted and timed by the sign-off command's timing checks alone (runs/lane_table.rst).
-Run clean-5 is the release run of release 1.2, every sign-off check on both levels from
-an empty build folder with the release bars (runs/clean5.rst). Its layouts are those of
-port-route-8 and top-route-28, the top's at the same outline, pins and bands as
+Run clean-6 is the release run of release 1.3, every sign-off check on both levels from
+an empty build folder with the release bars (runs/clean6.rst). Its layouts are those of
+port-route-8 and top-route-29, the top's at the same outline, pins and bands as
 top-route-16, so the pin and band figures of top-route-16 below hold for the release.
-Runs clean-4 (release 1.1), clean-3 (release 1.0) and clean-2 are earlier whole runs on
-older layouts (runs/clean4.rst, runs/clean3.rst, runs/clean2.rst).
+Runs clean-5 (release 1.2), clean-4 (release 1.1), clean-3 (release 1.0) and clean-2 are
+earlier whole runs (runs/clean5.rst, runs/clean4.rst, runs/clean3.rst, runs/clean2.rst).
 
 Placing the block
 -----------------
@@ -162,9 +162,9 @@ at 100 MHz by the tester.
 The block's clock trees start at its clock pins. Insertion is the latest arrival at a
 register from the pin, and skew the spread over all registers of that clock, both levels
 included. The figures are nominal, and the derated ones add the 5% OCV on each side.
-Every row comes from the flat timing of run clean-5 (``make clock-tree``), where
-core_clk's skew with OCV less the credit for the shared tree is 91.4 ps at the slow corner
-and 67.8 ps at the fast one. The specification sets no target for hclk, so its rows are
+Every row comes from the flat timing of run clean-6 (``make clock-tree``), where
+core_clk's skew with OCV less the credit for the shared tree is 93.8 ps at the slow corner
+and 69.9 ps at the fast one. The specification sets no target for hclk, so its rows are
 reported and not judged; the insertion column gives the range over its 77 registers
 (earliest and latest, nominal) and the skew column the nominal and the derated spread.
 
@@ -178,13 +178,13 @@ reported and not judged; the insertion column gives the range over its 77 regist
      - Limits (insertion, skew)
    * - core_clk
      - slow
-     - 478.6, 510.5
-     - 46.2, 107.2
+     - 479.8, 511.9
+     - 48.5, 109.5
      - 600, 100
    * - core_clk
      - fast
-     - 300.5, 320.3
-     - 41.7, 77.7
+     - 301.5, 321.3
+     - 43.8, 79.8
      - 600, 100
    * - port_clkN
      - slow
@@ -194,12 +194,12 @@ reported and not judged; the insertion column gives the range over its 77 regist
    * - port_clkN
      - fast
      - 73.1 to 73.2, 78.3 to 78.4
-     - 8.8, 18.0
+     - 8.8, 18.0 to 18.1
      - 600, 80
    * - hclk
      - slow
-     - 154.4 to 156.9 (166.5 derated)
-     - 2.5, 21.7
+     - 154.8 to 157.3 (166.9 derated)
+     - 2.5, 21.8
      - none
    * - hclk
      - fast
@@ -208,26 +208,27 @@ reported and not judged; the insertion column gives the range over its 77 regist
      - none
 
 The ingress and AHB budgets of the Interface document count from the mean clock arrival
-at the block's port registers, which is 450.5 ps for core_clk and 155.6 ps for hclk at
-the slow corner, and 270.5 ps and 91.5 ps at the fast corner (run clean-5, sign-off clock
+at the block's port registers, which is 449.0 ps for core_clk and 156.0 ps for hclk at
+the slow corner, and 269.5 ps and 91.5 ps at the fast corner (run clean-6, sign-off clock
 check). The chip balances its own tree to these arrivals. Any skew that it leaves between
 its flops and the block's registers comes out of the slack that the block keeps at its
 pins. A block clock that arrives late costs hold slack at the inputs and setup slack at
 the outputs, and an early one costs the reverse.
 
-The table is from the released layout (run clean-5). Hold of the ingress inputs is the
-sign-off command's (in_data[6] to u_ingress.r0_data[6] at the fast corner); the other
-figures come from ``make pin-slack`` (``checks/pin_slack.tcl``), which times the final
-database with the sign-off run's extracted parasitics, the functional constraints and the
-partition's views, one corner a session, and which reads the ingress hold 0.6 ps lower
-(+5.0 ps) than the sign-off command. The late and early bounds are the smaller of the two
+The table is from the released layout (run clean-6). Every figure comes from ``make
+pin-slack`` (``checks/pin_slack.tcl``), which times the final database with the sign-off
+run's extracted parasitics, the functional constraints and the partition's views, one
+corner a session. The sign-off command reads the block's worst hold at the fast corner as
++5.7 ps, at an SRAM data input, so it times every ingress input at +5.7 ps or more, while
+``make pin-slack`` reads the worst ingress input at +5.4 ps. The table keeps the lower
+figure. The late and early bounds are the smaller of the two
 slacks that each direction costs: a late block clock takes hold slack at the inputs and
 setup slack at the outputs, an early one setup slack at the inputs and hold slack at the
-outputs. The ingress hold comes from the hold ECO on the routed top (runs/top_route.rst).
-Ingress setup at the slow corner is +69.5 ps (clean-4: +93.3 ps, on another layout of the
-top).
+outputs. The ingress hold comes from the delay cells ahead of each input's fork and the
+hold ECO on the routed top (runs/top_route.rst). Ingress setup at the slow corner is +78.1
+ps (clean-5: +69.5 ps).
 
-.. list-table:: Slack at the pins and the skew that the chip may add (ps, run clean-5)
+.. list-table:: Slack at the pins and the skew that the chip may add (ps, run clean-6)
    :header-rows: 1
 
    * - Clock
@@ -238,26 +239,26 @@ top).
      - Block clock early by at most
    * - core_clk
      - in_data, in_trib, in_valid
-     - +69.5
-     - +5.6
-     - 5.6
-     - 69.5
+     - +78.1
+     - +5.4
+     - 5.4
+     - 78.1
    * - core_clk
      - in_ready
-     - +216.8
-     - +89.5
+     - +206.9
+     - +96.6
      -
      -
    * - hclk
      - AHB inputs
-     - +563.4
-     - +45.4
-     - 45.4
-     - 54.9
+     - +558.0
+     - +44.8
+     - 44.8
+     - 54.6
    * - hclk
      - AHB outputs
-     - +335.9
-     - +54.9
+     - +327.0
+     - +54.6
      -
      -
 
@@ -266,7 +267,7 @@ against other clocks matters to them, and the chip may add any. What does matter
 duty cycle of port_clkN at its pin. Each lane clock rises on the falling edge of
 port_clkN and its data leaves on the rising edge, so a duty cycle away from 50% moves
 every lane clock against its data by the same amount. The lane table of the release run
-clean-5 leaves 5.2 ps for it at the slow corner at the top's pins (see Lane skew below),
+clean-6 leaves 5.2 ps for it at the slow corner at the top's pins (see Lane skew below),
 which at the 1.28 ns port period is a duty cycle within about 50 ± 0.4%. The timing
 assumes a 50% duty cycle at the pin.
 
@@ -281,9 +282,9 @@ every lane meets the window at the partition's pins (at least 10.9 ps of margin 
 slow corner and 32.0 ps at the fast one). At the top's pins lane 1 of every port missed
 by 4.3 to 4.9 ps at the slow corner in lanes-2 (runs/lane_table.rst gives the cause).
 Since run top-route-20 the lane clock output buffers at the top are trimmed by threshold
-voltage on the routed layout, and in the release run clean-5 every lane at the top's pins
-meets the window with at least 5.2 ps of margin at the slow corner and 32.2 ps at the
-fast one (12.6 ps and 32.0 ps or more at the partition's pins). These tables give no credit for the clock path shared by the launch edge and
+voltage on the routed layout, and in the release run clean-6 every lane at the top's pins
+meets the window with at least 5.2 ps of margin at the slow corner and 28.4 ps at the
+fast one (12.6 ps and 30.6 ps or more at the partition's pins). These tables give no credit for the clock path shared by the launch edge and
 the lane clock edge.
 
 The wires from the partition pins to the die pins belong to the block and are short,
@@ -364,12 +365,12 @@ pins.
      - 1.30 mV (VSS)
      - 0.19%
      - 1%
-     - clean-5 (port-route-8)
+     - clean-6 (port-route-8)
    * - top, from its M9 pins
      - 10.1 mV (VDD, at u_ctx_ram1 in the SRAM row)
      - 1.45%
      - 2%
-     - clean-5 (top-route-28)
+     - clean-6 (top-route-29)
    * - block, sum of both
      - 11.4 mV
      - 1.63%
@@ -388,8 +389,8 @@ both rows, with pieces in every channel (``runs/top_route.rst``).
 Power
 -----
 
-The block's power at the workload is 120.0 mW at the typical corner (run clean-5,
-sign-off power check), 120.3 mW in run clean-4, 120.6 mW in run clean-3, 121.1 mW in run clean-2 and 122.0 mW in
+The block's power at the workload is 119.7 mW at the typical corner (run clean-6,
+sign-off power check), 120.0 mW in run clean-5, 120.3 mW in run clean-4, 120.6 mW in run clean-3, 121.1 mW in run clean-2 and 122.0 mW in
 run top-route-12. The split below is that of clean-2.
 
 .. list-table:: Power of run clean-2 (mW, typical corner)

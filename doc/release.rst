@@ -1,38 +1,37 @@
 =========================
-Rockling-TCD release 1.2
+Rockling-TCD release 1.3
 =========================
 
-Release 1.2 is the design of commit 1660fd8, built and checked from an empty build folder
-by one ``make signoff SIGNOFF_ARGS=--release`` (run clean-5, ``runs/clean5.rst``), which
+Release 1.3 is the design of commit 5668efa, built and checked from an empty build folder
+by one ``make signoff SIGNOFF_ARGS=--release`` (run clean-6, ``runs/clean6.rst``), which
 applies the sign-off command's release bars to both levels. Both levels are
 signed off: the sign-off command ended SIGNOFF PASS on tcd_port and on rockling_tcd, and
 every one of the project's own checks passed.
 
-Release 1.2 comes from the same RTL as releases 1.0 and 1.1 (run clean-4). It changes the
-flow in two places (``runs/top_route.rst``, the flow's extraction and a hold ECO at the
-fast corner):
+Release 1.3 comes from the same RTL as releases 1.0 to 1.2, and its partition is release
+1.2's byte for byte. It changes the top's flow in three places (``runs/top_route.rst``,
+ingress hold cells ahead of the fork):
 
-* The final stage of each level is extracted as the sign-off run extracts it
-  (``flow/scripts/extract.tcl``), and the lane trims, the final timing reports and the
-  views read that extraction. The layout tool's own extraction, used until release 1.1,
-  differed from sign-off's and left the partition's view up to 3.2 ps optimistic.
-* A scripted hold ECO on the routed top (``flow/scripts/hold_eco.tcl``) times it with the
-  fast corner alone, as sign-off does, and puts a delay cell before each register data pin
-  under the flow's 5 ps hold margin (42 cells, all before ingress registers).
+* After the clock tree, delay cells go on each demapper data input ahead of its fork to
+  R0 and the two skid entries, and before R0's mux input on the skid entries' path into
+  R0 (``flow/scripts/top_post_cts.tcl``). Hold repair had bought the same delay at each
+  register's own data pin. The top's hold cells went from 2,758 to 1,881 (772 of them
+  from this step) and its cells from 39,255 to 38,376.
+* The hold ECO on the routed top now also takes SRAM data pins.
+* The ECO's incremental placement and routing are called through a hook among the tool
+  files, so that every flow script is plain OpenROAD Tcl. The layout is the same.
 
-The top was built again from synthesis on the new partition views. Hold at the top rose
-from +0.3 ps to +5.6 ps and setup from +8.4 ps to +12.4 ps (sign-off); the flow's own
-final report now lies within 1.6 ps (setup) and 0.6 ps (hold) of sign-off, where it was
-5.4 ps apart on hold.
+Slack is as in release 1.2: top setup +12.4 ps and hold +5.7 ps (sign-off, +5.6 ps in
+release 1.2), the flow's own final report +10.8 ps and +5.4 ps.
 
 Run
 ===
 
-Clean-5 rebuilt both levels from the RTL. Its final DEFs are byte for byte those of runs
-port-route-8 (partition) and top-route-28 (top), so figures from those runs apply to the
+Clean-6 rebuilt both levels from the RTL. Its final DEFs are byte for byte those of runs
+port-route-8 (partition) and top-route-29 (top), so figures from those runs apply to the
 release too.
 
-.. list-table:: Verdicts of run clean-5
+.. list-table:: Verdicts of run clean-6
    :header-rows: 1
    :widths: 30 70
 
@@ -41,9 +40,9 @@ release too.
    * - sign-off command, tcd_port, with ``--release``
      - SIGNOFF PASS, 28 passed (setup +27.1 ps, hold +7.8 ps)
    * - sign-off command, rockling_tcd, with ``--release``
-     - SIGNOFF PASS, 30 passed (static IR drop 1.45%, setup +12.4 ps, hold +5.6 ps)
+     - SIGNOFF PASS, 30 passed (static IR drop 1.45%, setup +12.4 ps, hold +5.7 ps)
    * - project's own checks
-     - every check passes: the clock trees (core_clk 91.4 ps with OCV and common-path
+     - every check passes: the clock trees (core_clk 93.8 ps with OCV and common-path
        credit at the slow corner), flat timing, the lane tables at both levels (top's pins
        5.2 ps slow), scan shift, the four-state reset check, floorplan rules, layout
        figures and the latency
@@ -74,9 +73,9 @@ Views
 Open items
 ==========
 
-None: ``signoff/pending`` is empty, as in release 1.1. The items open in release 1.0
-(static IR drop of the top, 4.70%, and core_clk skew with OCV, 129.0 ps) were closed in
-release 1.1 and stay closed: 1.45% and 91.4 ps in clean-5.
+None: ``signoff/pending`` is empty, as in releases 1.1 and 1.2. The items open in release
+1.0 (static IR drop of the top, 4.70%, and core_clk skew with OCV, 129.0 ps) were closed in
+release 1.1 and stay closed: 1.45% and 93.8 ps in clean-6.
 
 Known weaknesses
 ================
@@ -84,15 +83,19 @@ Known weaknesses
 * The SRAM (fakeregfile_64x64) has only a typical timing view and no layout. Its timing
   carries twice the derate, the paths through it and the power and IR figures are
   estimates, and the GDS holds an empty cell at each SRAM place.
-* Hold at the fast corner is 5.6 ps on the ingress data inputs at the top (sign-off,
-  in_data[6] to u_ingress.r0_data[6]), which the hold ECO brought there; the flow's own
-  repair before routing cannot mend those ends (RSZ-0064), so each new layout of the top
-  relies on the ECO. The chip may add at most about 5 ps of lateness to the block's
-  core_clk against the demapper's flops at the ingress pins.
-* core_clk's skew with OCV and common-path credit is 91.4 ps at the slow corner against
-  the specification's 100 ps (85.7 ps in release 1.1): the tree of the rebuilt top is not
-  the same as release 1.1's.
-* The lane window at the top's pins is met by 5.2 ps at the slow corner (run clean-5),
+* Hold at the fast corner is 5.7 ps at the top (sign-off, u_aligner.r1_data[235] into an
+  SRAM data input), and the ingress inputs keep at least 5.4 ps (``make pin-slack``). The
+  ingress delay cells are sized after the clock tree on placement estimates and again on
+  global routes, which differed by up to 14 ps on these paths; at global route of
+  top-route-29 215 ends were still under the flow's 5 ps margin, and the flow's repair
+  there mends none of them (RSZ-0064). After routing and extraction 7 were left, which the
+  hold ECO took, so each new layout of the top relies on the ECO. The chip may add at most
+  about 5 ps of lateness to the block's core_clk against the demapper's flops at the
+  ingress pins.
+* core_clk's skew with OCV and common-path credit is 93.8 ps at the slow corner against
+  the specification's 100 ps (91.4 ps in release 1.2, 85.7 ps in release 1.1), a margin of
+  6.2 ps.
+* The lane window at the top's pins is met by 5.2 ps at the slow corner (run clean-6),
   with no credit for the shared clock tree. The lane clocks are trimmed by threshold
   voltage on the routed layout at both levels, so a change of layout needs the trim again.
 * The top's global-route slack moved between -2.9 and -35.5 ps across runs whose netlists
@@ -101,19 +104,21 @@ Known weaknesses
   layout must be judged on its own routed figures.
 * The partition's timing view is up to 1.2 ps optimistic on bus input setup and on the
   hold of the bus returns against flat timing (``runs/handoff.rst``, on the layouts of
-  clean-5; 3.2 ps in release 1.1, before the views were written on the sign-off
-  extraction).
+  clean-6 as of clean-5; 3.2 ps in release 1.1, before the views were written on the
+  sign-off extraction).
 * The two timers of the lane tables credit the shared clock path differently: without
   derates OpenROAD still credits 4.1 to 4.6 ps at the partition, the layout tool none at
   the top (``runs/lane_table.rst``).
 * The sign-off power adds the per-SRAM figure of the limits to the power that the SRAM's
   own view already gives, so the top's power and IR drop are likely high.
-* About 1,700 of the top's 2,758 hold cells sit in front of the ingress registers (1,166
-  before the skid buffer, 496 before the R0 data register and the 42 delay cells of the
-  hold ECO there, run clean-5), the cost of a 0 ps minimum input delay at the mean clock
-  arrival with no common-path credit for such an input (``runs/top_route.rst``).
+* About 1,180 of the top's 1,881 hold cells sit in front of the ingress registers (772 at
+  the inputs and before R0's mux, 309 before the skid buffer and 95 before R0, run
+  clean-6; about 1,700 of 2,758 in release 1.2), the cost of a 0 ps minimum input delay at
+  the mean clock arrival with no common-path credit for such an input
+  (``runs/top_route.rst``). The hold cells before the dispatch unit (470) and the aligner
+  (154) have not been examined.
 * The flow's repair before routing times hold with both corners loaded, and the
   constraints' mean-arrival procedure then names another reference register than the
   sign-off run's one-corner sessions do. The hold ECO after routing covers the gap for
-  register data pins with setup to spare; a hold miss on another kind of end would be
-  listed by the ECO and left (none in clean-5).
+  data pins of registers and SRAMs with setup to spare; a hold miss on another kind of end
+  (a port or a clock gate's enable) would be listed by the ECO and left (none in clean-6).

@@ -282,6 +282,31 @@ corners, hold of the returns at the slow corner), against 3.2 and 2.7 ps at clea
 most of the earlier gap came from the extraction. What is left was not traced. The lanes
 stay pessimistic, for the common-path credit that a view cannot carry.
 
+On the release layouts of release 1.3 (run clean-6)
+---------------------------------------------------
+
+``make boundary-timing`` ran again after the release run clean-6 on its build (the
+partition of port-route-8, unchanged, and the top of top-route-29) and ended ``BOUNDARY
+PASS``. Functional mode (ps, positive: the view is optimistic)::
+
+    mode   corner  group         check      model      flat   model-flat
+    func   slow    bus_inputs    setup      155.5     154.3         +1.2
+    func   slow    bus_inputs    hold       152.1     153.6         -1.5
+    func   slow    bus_returns   setup      299.0     300.7         -1.7
+    func   slow    bus_returns   hold        74.8      73.7         +1.1
+    func   slow    lanes         setup       10.8      19.0         -8.2
+    func   slow    lanes         hold         7.8      16.2         -8.4
+    func   fast    bus_inputs    setup      508.9     507.7         +1.2
+    func   fast    bus_inputs    hold        58.1      59.2         -1.1
+    func   fast    bus_returns   setup      573.9     574.4         -0.5
+    func   fast    bus_returns   hold        39.9      39.2         +0.7
+    func   fast    lanes         setup       33.7      38.8         -5.1
+    func   fast    lanes         hold        29.6      35.0         -5.4
+
+The differences are those of clean-5 within 0.1 ps: the view is optimistic by at most
+1.2 ps on the bus pins. The slacks themselves moved with the top's new layout (bus input
+setup at the slow corner 155.5 ps against 112.9 ps).
+
 Not run or not checked
 ----------------------
 
@@ -290,4 +315,4 @@ Not run or not checked
 * The top's views against flat timing of the top, and any reading of the views in a
   chip-level tool beyond the pin check.
 * ``make signoff`` with the hand-off step, from a clean checkout, was run later (runs
-  clean-3, clean-4 and clean-5); the bullets above describe this record's own runs.
+  clean-3, clean-4, clean-5 and clean-6); the bullets above describe this record's own runs.

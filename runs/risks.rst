@@ -1,9 +1,9 @@
-Known risks measured on port-route-8 and top-route-28
+Known risks measured on port-route-8 and top-route-29
 =====================================================
 
 The specification lists three known risks (Budgets, Known risks). We measured the first
 two on the released layouts, the partition of run port-route-8 and the top of run
-top-route-28, as rebuilt byte for byte by ``make signoff`` in run clean-5, with the
+top-route-29, as rebuilt byte for byte by ``make signoff`` in run clean-6, with the
 targets below pointed at that build (``RISKS_BUILD``). Neither layout has been changed
 for this record.
 
@@ -33,7 +33,7 @@ Broadcast bus and crossbar on M5 and M6
 
 The risk did not show. The top routes almost nothing over the partitions, because the
 partition pins lie on the spine edge and the bus drops to them inside the spine. Over
-every partition the top uses none of M4 to M7. The layout figures of top-route-28 give 35.6% of the M6 tracks free over every partition
+every partition the top uses none of M4 to M7. The layout figures of top-route-29 give 35.6% of the M6 tracks free over every partition
 (480 of 1,350) and 35.6% across each whole row, channels included, against the third
 that must stay free.
 
@@ -41,7 +41,7 @@ Usage is the routed wire length on a layer in a region over the region's track l
 and the bus's own share is in parentheses. The column regions are the spine beside each
 pair of partitions, from west to east.
 
-.. list-table:: Top, usage of the tracks in percent (bus), top-route-28
+.. list-table:: Top, usage of the tracks in percent (bus), top-route-29
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -51,45 +51,45 @@ pair of partitions, from west to east.
      - M6
      - M7
    * - Whole spine, 603.1 x 58.3 um
-     - 31.9 (14.5)
-     - 15.8 (10.1)
-     - 31.1 (16.3)
-     - 8.4 (6.7)
+     - 31.5 (14.2)
+     - 15.5 (10.0)
+     - 30.2 (16.3)
+     - 8.3 (6.7)
    * - Beside u_port0 and u_port4
-     - 41.9 (7.0)
-     - 25.3 (8.2)
-     - 52.9 (11.1)
-     - 18.6 (13.2)
+     - 41.7 (6.7)
+     - 24.5 (8.1)
+     - 51.5 (12.0)
+     - 18.5 (13.5)
    * - Beside u_port1 and u_port5
-     - 51.0 (18.7)
-     - 15.0 (10.3)
-     - 43.2 (25.9)
-     - 10.6 (9.7)
+     - 50.5 (18.4)
+     - 14.7 (10.2)
+     - 42.1 (26.2)
+     - 10.6 (9.8)
    * - Beside u_port2 and u_port6
-     - 23.8 (21.5)
-     - 11.0 (10.8)
-     - 23.2 (21.7)
-     - 2.4 (2.3)
+     - 23.6 (21.4)
+     - 10.8 (10.7)
+     - 22.3 (20.7)
+     - 2.5 (2.4)
    * - Beside u_port3 and u_port7
-     - 13.0 (12.0)
+     - 12.4 (11.4)
      - 13.8 (13.6)
-     - 8.3 (7.4)
-     - 3.4 (3.3)
+     - 8.2 (7.4)
+     - 3.0 (2.9)
    * - Over each partition
      - 0.0
      - 0.0
      - 0.0
      - 0.0
 
-The bus takes at most about a quarter of M6 in any part of the spine (25.9% beside u_port1
+The bus takes at most about a quarter of M6 in any part of the spine (26.2% beside u_port1
 and u_port5, where the dispatch registers sit with the lock unit and the control block)
-and at most 13.6% of M5. The busiest 10 um tiles reach 81% of M6 and 55% of M5, both in
+and at most 13.6% of M5. The busiest 10 um tiles reach 80% of M6 and 54% of M5, both in
 the west column, which holds the ingress, the SRAM row and most of the aligner.
 
-The global router saw the same. Its last iteration left 10,701 tracks over capacity at
-the top, 4,930 of them on M6.
+The global router saw the same. Its last iteration left 10,686 tracks over capacity at
+the top, 4,855 of them on M6.
 
-.. list-table:: Top, global routing of top-route-28
+.. list-table:: Top, global routing of top-route-29
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -100,30 +100,30 @@ the top, 4,930 of them on M6.
      - Tracks over capacity
    * - M4
      - 1,398,567
-     - 372,051
+     - 372,191
      - 26.6%
-     - 2,788
+     - 2,861
    * - M5
      - 1,351,343
-     - 162,377
+     - 161,773
      - 12.0%
-     - 14
+     - 10
    * - M6
      - 808,067
-     - 265,515
-     - 32.9%
-     - 4,930
+     - 264,163
+     - 32.7%
+     - 4,855
    * - M7
      - 2,078,539
-     - 87,385
+     - 86,758
      - 4.2%
-     - 4
+     - 10
 
 Its congestion report gives a direction but no layer for each crowded edge. By position,
-10,142 of the horizontal tracks over capacity lie in the west column of the spine, 434
+10,136 of the horizontal tracks over capacity lie in the west column of the spine, 416
 beside u_port1 and u_port5, none in the two eastern columns, where the spine holds the
-bus alone, 71 over u_port0 and 3 over u_port1. Detailed routing cleared all of them, and
-the router left no violations on top-route-28.
+bus alone, 64 over u_port0 and 4 over u_port1. Detailed routing cleared all of them, and
+the router left no violations on top-route-29.
 
 In the partition the crossbar stays on M4. The crossbar band is the 7.0 um of rows that
 hold the middle 90% of the crossbar's cells, across the whole width.
@@ -166,7 +166,7 @@ writes the control word back to macro 8. The table gives the worst path into eac
 of pins, timed on the routed top with its extracted parasitics, the partitions' views
 and the functional constraints (5% OCV, 10% on the macro).
 
-.. list-table:: Fill loop slack in ps, top-route-28
+.. list-table:: Fill loop slack in ps, top-route-29
    :header-rows: 1
    :widths: 34 22 22 22
 
@@ -175,27 +175,28 @@ and the functional constraints (5% OCV, 10% on the macro).
      - Setup, fast
      - Hold, fast
    * - Macro 8 read data into r2_control
-     - 592.2
-     - 623.5
-     - 167.2
+     - 590.8
+     - 622.5
+     - 167.7
    * - Into r3_fill (the loop)
-     - 249.3
-     - 558.2
-     - 44.0
+     - 247.6
+     - 557.0
+     - 43.5
    * - Into r3_window and r3_fine (the shift by the new fill)
-     - 94.2
-     - 464.4
-     - 52.5
+     - 114.6
+     - 466.2
+     - 52.1
    * - Control word into macro 8
-     - 60.6
-     - 417.3
-     - 10.9
+     - 71.5
+     - 421.2
+     - 9.4
 
-On top-route-28 the worst loop path at the slow corner starts at ``u_aligner.r2_trib[2]``
+On top-route-29 the worst loop path at the slow corner starts at ``u_aligner.r2_trib[2]``
 and ends at ``r3_fill[5]`` through 15 cells, and at the fast corner it takes the same
 path. The tightest path of R2's cycle is not the loop but the shift that uses its result
-(94.2 ps), and the tightest of the group is the write-back into macro 8 (60.6 ps, from
-``u_lock.r5_select[1]`` through 21 cells). On top-route-24 the loop had 282.3 ps and
+(114.6 ps), and the tightest of the group is the write-back into macro 8 (71.5 ps, from
+``u_lock.r5_trib[4]`` through 20 cells). On top-route-28 the loop had 249.3 ps and the
+write-back 60.6 ps, on top-route-24 the loop had 282.3 ps and
 the write-back 89.5 ps, on top-route-20 the loop had 306.9 ps and the
 write-back 110.5 ps, on top-route-16 294.8 ps and 60.1 ps, and the sign-off command's
 timing of run clean-2, an earlier top layout, gave 267.3 ps at the slow corner for setup

@@ -495,3 +495,14 @@ standard-cell area of the level alone.
      - none left by the router
      - 38,376, 5,625.9
      - `top_route <top_route.rst>`_
+   * - clean-6
+     - 5668efa, make signoff SIGNOFF_ARGS=--release from an empty build folder (the release run of release 1.3)
+     - both
+     - GDS, sign-off of both levels with the release bars, own checks, hand-off views
+     - partition +27.1, top +12.4 (sign-off)
+     - 0
+     - partition +7.8, top +5.7 (sign-off)
+     - none left by the router
+     - PASS (sign-off deck, both levels)
+     - partition 28,099, 6,255.7; top 38,376, 5,626.0
+     - `clean6 <clean6.rst>`_
