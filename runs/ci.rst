@@ -155,3 +155,7 @@ After the release run clean-5 had ended, ``.ci/run`` ran in a fresh clone of com
 with an empty HOME (``env -i`` with PATH, FLOW_HOME, PYTHON_EXE and PDK_ROOT alone), while
 no other layout or sign-off work ran, and ended ``ci: 13 passed, 0 failed`` in 10 min 24 s
 (``/usr/bin/time``: 10:24.04 elapsed, 585% CPU).
+After the release run clean-6 had ended, ``.ci/run`` ran in a fresh clone of commit 88ee41a
+with an empty HOME (``env -i`` with PATH, FLOW_HOME, PYTHON_EXE and PDK_ROOT alone), while
+the sign-off command's record run of clean-6 (four threads) went on beside it, and ended
+``ci: 13 passed, 0 failed`` in 11 min 00 s (``/usr/bin/time``: 11:00.41 elapsed, 587% CPU).

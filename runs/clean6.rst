@@ -123,3 +123,20 @@ On the run's build, after it ended:
 * ``make size-report`` and ``make risks`` re-made ``runs/size.rst``,
   ``runs/route_usage.rst`` and the figures of ``runs/risks.rst``; ``make
   test-risks-check`` failed on its bad input as intended.
+* ``signoff run --record --only bench,size,placement,routing,power,slack,sdc,exceptions,constrained``
+  on the run's build wrote both levels' figures of clean-6 to ``runs/signoff.csv`` (top:
+  cell area 5,625.96 um2, power 119.747 mW, wire length 778,363 um, setup +12.4 ps, hold
+  +5.7 ps; the partition's figures are those of clean-5, its layout being the same); the
+  nine checks passed again at each level. The record check of clean-6 itself had compared
+  against the figures of clean-5, and passed.
+* The README's small picture was drawn from the run's final DEF with
+  ``flow/scripts/picture.tcl`` at 600 pixels (``PICTURE_PIXELS=600``); the full picture of
+  the same layout is ``doc/images/rockling_tcd_top_route_29.png``.
+* ``.ci/run`` in a fresh clone of commit 88ee41a with an empty HOME: ``ci: 13 passed, 0
+  failed`` in 11 min 00 s (``runs/ci.rst``).
+
+Not run
+-------
+
+* The chip-level reading of the views beyond the pin check.
+* A sign-off run with another draw of mutants or DRC windows (``--seed``).
