@@ -115,8 +115,11 @@ Known weaknesses
   the inputs and before R0's mux, 309 before the skid buffer and 95 before R0, run
   clean-6; about 1,700 of 2,758 in release 1.2), the cost of a 0 ps minimum input delay at
   the mean clock arrival with no common-path credit for such an input
-  (``runs/top_route.rst``). The hold cells before the dispatch unit (470) and the aligner
-  (154) have not been examined.
+  (``runs/top_route.rst``). Of the 470 hold cells before the dispatch unit, 437 delay
+  the path from R5 into the bus registers, which keeps a median hold slack of 33.2 ps at
+  the fast corner after routing (12.0 ps at least, margin 5 ps): the repair after the
+  clock tree sizes them on placement estimates and overshoots. The aligner's 154 hold
+  cells have not been read.
 * The flow's repair before routing times hold with both corners loaded, and the
   constraints' mean-arrival procedure then names another reference register than the
   sign-off run's one-corner sessions do. The hold ECO after routing covers the gap for

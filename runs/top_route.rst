@@ -841,7 +841,17 @@ The project's flat checks on top-route-29's sign-off extraction pass: core_clk s
 OCV and common-path credit 93.8 ps at the slow corner (91.4 in clean-5, the same pair of
 sinks, each about 1 ps apart), nominal 48.5 ps, insertion 479.8 ps; the lane window at
 the top's pins has 5.2 ps of margin at the slow corner and 28.4 ps at the fast one (5.2
-and 28.7 in clean-5), and flat timing passes in both modes at both corners. The dispatch
-unit's 470 cells and the rest were not looked into in this run.
+and 28.7 in clean-5), and flat timing passes in both modes at both corners.
+
+The dispatch unit's hold cells were read afterwards on the same layout, as rebuilt in run
+clean-6, with the sign-off extraction at the fast corner. 437 of them drive the data pins
+of u_dispatch.bus_block. In the two bits whose paths were read in full (100 and 300) the
+hold path comes from u_lock.r5_block through one inverter. The bus registers sit behind the bus clock gate and are clocked 17.0 ps later
+than R5's on average (298.1 against 281.1 ps), and their hold slack now runs from 12.0 to
+63.2 ps, median 33.2 ps, against the 5 ps margin. For example r5_block[100] to
+bus_block[100] keeps 33.0 ps with an HB2 cell of 24.4 ps in the path. These cells were put
+in by the repair after the clock tree, which times hold on placement estimates, and most
+of them buy far more delay than the routed layout needs. Nothing was changed for this;
+the aligner's 154 cells have not been read.
 
 Picture: ``doc/images/rockling_tcd_top_route_29.png``.
