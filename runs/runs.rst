@@ -506,3 +506,14 @@ standard-cell area of the level alone.
      - PASS (sign-off deck, both levels)
      - partition 28,099, 6,255.7; top 38,376, 5,626.0
      - `clean6 <clean6.rst>`_
+   * - top-route-30
+     - 82bba95 with the hold repair after the clock tree on global-route estimates (scratch copy, not adopted)
+     - rockling_tcd
+     - global route
+     - not read
+     - not read
+     - 12 ends under the 5 ps margin on global routes
+     - 2 edges short of free tracks
+     - not routed
+     - 4,419 hold buffers from the repair after the clock tree (955 in top-route-29)
+     - `top_route <top_route.rst>`_

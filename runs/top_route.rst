@@ -637,7 +637,7 @@ its own extraction, so the difference lies in the extractions or in how each is 
 was not traced stage by stage. The flow's hold margin of 5 ps is about used up by it. It is listed among the weaknesses in the release note.
 
 The flow's extraction and a hold ECO at the fast corner (port-route-8, top-route-27, -28)
----------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------
 
 Cause of the ingress hold gap. The ingress hold of top-route-24 read +5.7 ps in the flow's
 report and +0.3 ps at sign-off. Two causes were found and each was measured on clean-4's
@@ -853,5 +853,23 @@ bus_block[100] keeps 33.0 ps with an HB2 cell of 24.4 ps in the path. These cell
 in by the repair after the clock tree, which times hold on placement estimates, and most
 of them buy far more delay than the routed layout needs. Nothing was changed for this;
 the aligner's 154 cells have not been read.
+
+One try followed, top-route-30, not adopted: the hold repair after the clock tree on
+global-route estimates instead of placement estimates (one line of
+``top_post_cts.tcl``, in a scratch copy), judged at global route. It found 487 ends under
+the margin against 401, and inserted 4,419 buffers against 955::
+
+    [INFO RSZ-0046] Found 487 endpoints with hold violations.
+           11 |      10 |    1440 |            0 |    +0.1% |   3.349 |   0.000 | p2_lane2_data[1]
+           26 |      42 |    4419 |            0 |    +0.3% |   3.349 |   0.000 | p2_lane2_data[1]
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+By its 11th pass 1,440 buffers had cured every end but a lane output, whose forwarded
+clock gets one corner's latency at both corners in a session with both loaded, and the
+later passes added 2,979 buffers without gaining anything, as the repair after global
+routing did before it was made to stop at the first pass that gains less than
+HOLD_PASS_GAIN. Even the 1,440 are more than the 955 of the placement estimates, so the
+estimates alone do not explain the bus registers' surplus. The run was not routed.
+
 
 Picture: ``doc/images/rockling_tcd_top_route_29.png``.
