@@ -159,3 +159,6 @@ After the release run clean-6 had ended, ``.ci/run`` ran in a fresh clone of com
 with an empty HOME (``env -i`` with PATH, FLOW_HOME, PYTHON_EXE and PDK_ROOT alone), while
 the sign-off command's record run of clean-6 (four threads) went on beside it, and ended
 ``ci: 13 passed, 0 failed`` in 11 min 00 s (``/usr/bin/time``: 11:00.41 elapsed, 587% CPU).
+It ran again in a fresh clone of commit 97ec120 with an empty HOME, the machine otherwise
+idle, and ended ``ci: 13 passed, 0 failed`` in 11 min 19 s (``/usr/bin/time``: 11:18.93
+elapsed, 608% CPU).
