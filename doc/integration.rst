@@ -277,7 +277,8 @@ Lane skew
 The specification holds every lane's data within ±60 ps of its lane clock less half a
 period at the partition pins, for all 32 lanes at both corners. The Lane skew table
 document gives each lane at the partition's pins and at the top's pins, at both corners,
-and is made again by ``make lane-table`` from the lane reports of a run. In run lanes-2
+and is made again by ``make lane-table-doc`` from the lane reports of a run's build (``make
+lane-table`` writes the same table into the build folder). In run lanes-2
 every lane meets the window at the partition's pins (at least 10.9 ps of margin at the
 slow corner and 32.0 ps at the fast one). At the top's pins lane 1 of every port missed
 by 4.3 to 4.9 ps at the slow corner in lanes-2 (runs/lane_table.rst gives the cause).
@@ -600,8 +601,8 @@ it came from.
      - the committed constraints of the functional and the shift mode
    * - Lane skew table
      - top, partition
-     - ``make lane-table``, from the lane scripts over a run's extracted timing, with and
-       without the derates
+     - ``make lane-table-doc``, from the lane scripts over a run's extracted timing, with
+       and without the derates
 
 Figures that are estimates
 --------------------------

@@ -73,7 +73,8 @@ Views
 Open items
 ==========
 
-None: ``signoff/pending`` is empty, as in releases 1.1 and 1.2. The items open in release
+None: the list of open items (``tb/pending``, formerly ``signoff/pending``) is empty, as in
+releases 1.1 and 1.2. The items open in release
 1.0 (static IR drop of the top, 4.70%, and core_clk skew with OCV, 129.0 ps) were closed in
 release 1.1 and stay closed: 1.45% and 93.8 ps in clean-6.
 

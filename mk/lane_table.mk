@@ -1,11 +1,13 @@
 # Lane table for the hand-off, from both levels' lane reports with and without the derates
 
-.PHONY: lane-table test-lane-table
+.PHONY: lane-table lane-table-doc test-lane-table
 
-LANE_TABLE ?= doc/lane_table.rst
-# The runs that the table names. A release run keeps the defaults.
+# A build writes its table into the build folder. The committed copy in doc/ is made from a
+# build by lane-table-doc, which must be told the run and commit that made that build.
+LANE_TABLE ?= $(FLAT)/lane_table.rst
 LANE_PORT_RUN ?= the make signoff run of commit $(shell git rev-parse --short HEAD)
 LANE_TOP_RUN ?= $(LANE_PORT_RUN)
+LANE_TABLE_DOC = doc/lane_table.rst
 
 # Lanes without derates
 # These sessions only measure how much of the window OCV takes. Their verdicts are ignored.
@@ -37,10 +39,19 @@ lane_table = tclsh checks/lane_table.tcl port $(1) port_nominal $(2) top $(3) to
 	port_run "$(LANE_PORT_RUN)" top_run "$(LANE_TOP_RUN)"
 
 lane-table: $(lane_reports) checks/lane_table.tcl
+	mkdir -p $(dir $(LANE_TABLE))
 	$(call lane_table,$(word 1,$(lane_reports)),$(word 2,$(lane_reports)),\
 		$(word 3,$(lane_reports)),$(word 4,$(lane_reports))) > $(LANE_TABLE).part
 	mv $(LANE_TABLE).part $(LANE_TABLE)
 	sed -n '/^Result/,/^Partition pins/{/^Partition pins/d;p}' $(LANE_TABLE)
+
+# Committed table
+# Made from the same reports with the run named by hand, for example
+# make lane-table-doc LANE_TABLE_RUN="run clean-7 (commit 1234abc)"
+lane-table-doc: $(lane_reports) checks/lane_table.tcl
+	@test -n "$(LANE_TABLE_RUN)" || { echo "lane-table-doc: name the run and commit in LANE_TABLE_RUN"; exit 1; }
+	$(MAKE) --no-print-directory lane-table LANE_TABLE=$(LANE_TABLE_DOC) \
+		LANE_PORT_RUN="$(LANE_TABLE_RUN)" LANE_TOP_RUN="$(LANE_TABLE_RUN)"
 
 # Bad input: a top report with lane 2 of port 3 missing at the slow corner must be refused
 test-lane-table: $(lane_reports) checks/lane_table.tcl
