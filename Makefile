@@ -159,6 +159,7 @@ include mk/figures.mk
 include mk/latency.mk
 include mk/flat.mk
 include mk/size.mk
+include mk/breakdown.mk
 include mk/risks.mk
 include mk/lane_table.mk
 include mk/handoff.mk
