@@ -121,7 +121,7 @@ if {!$views} {
 if {![llength [get_lib_cells -quiet */tcd_port]]} {
     set partition_inputs [get_pins {u_port*/bus_block[*] u_port*/bus_trib[*] u_port*/bus_valid}]
     set_output_delay -clock core_clk -max 313 $partition_inputs
-    set_output_delay -clock core_clk -min 0 $partition_inputs
+    set_output_delay -clock core_clk -min -30 $partition_inputs
     set partition_outputs [get_pins {u_port*/credit u_port*/port_up u_port*/type_errors[*]}]
     set_input_delay -clock core_clk -max 213 $partition_outputs
     set_input_delay -clock core_clk -min 0 $partition_outputs

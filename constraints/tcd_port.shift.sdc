@@ -44,7 +44,10 @@ set_timing_derate -late 1.05 -net_delay
 set core_side [at_mean_arrival core_clk]
 set bus_inputs [get_ports {bus_block[*] bus_trib[*] bus_valid}]
 set_input_delay {*}$core_side -max 600 $bus_inputs
-set_input_delay {*}$core_side -min 0 $bus_inputs
+# The bus leaves registers at the top and crosses the spine's repeaters, so it changes no
+# earlier than 30 ps after the mean clock arrival. The top's hold check on this view holds
+# it to that.
+set_input_delay {*}$core_side -min 30 $bus_inputs
 
 # Credit, port_up and type errors to the top
 set bus_outputs [get_ports {credit port_up type_errors[*]}]

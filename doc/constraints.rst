@@ -153,7 +153,7 @@ partition 213 ps, because the long wire is the less certain side.
      - Partition keeps
      - Top keeps
    * - bus_block, bus_trib, bus_valid
-     - 600 / 0 ps input
+     - 600 / 30 ps input
      - 313 ps
      - 600 ps
    * - credit, port_up, type_errors
@@ -161,15 +161,52 @@ partition 213 ps, because the long wire is the less certain side.
      - 213 ps
      - 700 ps
 
-A minimum of 0 means that the partition holds its inputs against a bus that changes at
-its mean clock arrival, and that its outputs may change right after it. The top
-checks its side through the partition's view, so a bus that changes earlier shows up as
-a hold miss at the top.
+A minimum of 0 on the outputs means that they may change right after the partition's
+mean clock arrival. The bus inputs have a minimum of 30 ps, which comes from the top's
+layout rather than from an estimate. The bus leaves R6 at the middle of the spine and
+crosses the spine's repeaters, so it reaches no partition pin right at the clock edge. We
+measured the earliest change at each copy's pins in flat timing of release 1.3's layouts
+(run clean-6), at the fast corner with the early derate, against the mean clock arrival at
+that copy's registers:
+
+.. list-table:: Earliest bus change at the partition pins (clean-6, fast corner)
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Copy
+     - Earliest pin
+     - After the mean clock arrival
+   * - u_port1
+     - bus_block[120]
+     - 34.2 ps
+   * - u_port2
+     - bus_block[76]
+     - 54.1 ps
+   * - u_port5
+     - bus_valid
+     - 55.7 ps
+   * - u_port6
+     - bus_block[13]
+     - 60.4 ps
+   * - u_port0, u_port3, u_port4, u_port7
+     -
+     - 93.4 ps or more
+
+At the slow corner the earliest change is 70.2 ps (u_port1). With a minimum of 0 the
+partition bought this delay again with about 1,270 hold cells behind its bus pins (the
+record Cells and power by class and unit), some 33 ps of them on a typical pin. A minimum
+of 30 ps keeps 4 ps below the earliest change that was measured. The top holds its side to
+the budget in two ways. While no view of the partition is loaded, the top's file gives the
+bus pins an output delay of -30 ps at the minimum, so the top must deliver the bus at
+least 30 ps after the clock. Once the view is loaded, its hold arcs at the bus pins carry
+the partition's own need, and the top's hold check and repair time the bus against them.
+The flat timing check then times the bus from R6 into each copy's P0 registers at both
+corners, with the budgets removed.
 
 The top's file mirrors these budgets on the partition pins for as long as no view of
-tcd_port is loaded, as in a synthesis run with the partition as a black box. The bus
-pins then get an output delay of 313 ps and the partition outputs an input delay of
-213 ps, both with a minimum of 0. Once a view is read, its arcs take over and the
+tcd_port is loaded, as in a synthesis run with the partition as a black box. The bus pins
+then get an output delay of 313 ps with a minimum of -30 ps, and the partition outputs an
+input delay of 213 ps with a minimum of 0. Once a view is read, its arcs take over and the
 mirror is skipped.
 
 Lane window
