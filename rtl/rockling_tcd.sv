@@ -373,6 +373,7 @@ module rockling_tcd (
   // Macros 0 to 7 hold the residue, 64 bits each, and macro 8 holds the control word.
   tcd_ctx_ram u_ctx_ram0 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(residue_read_enable),
     .read_address(context_read_address),
     .read_data(residue_read_data[63:0]),
@@ -383,6 +384,7 @@ module rockling_tcd (
 
   tcd_ctx_ram u_ctx_ram1 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(residue_read_enable),
     .read_address(context_read_address),
     .read_data(residue_read_data[127:64]),
@@ -393,6 +395,7 @@ module rockling_tcd (
 
   tcd_ctx_ram u_ctx_ram2 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(residue_read_enable),
     .read_address(context_read_address),
     .read_data(residue_read_data[191:128]),
@@ -403,6 +406,7 @@ module rockling_tcd (
 
   tcd_ctx_ram u_ctx_ram3 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(residue_read_enable),
     .read_address(context_read_address),
     .read_data(residue_read_data[255:192]),
@@ -413,6 +417,7 @@ module rockling_tcd (
 
   tcd_ctx_ram u_ctx_ram4 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(residue_read_enable),
     .read_address(context_read_address),
     .read_data(residue_read_data[319:256]),
@@ -423,6 +428,7 @@ module rockling_tcd (
 
   tcd_ctx_ram u_ctx_ram5 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(residue_read_enable),
     .read_address(context_read_address),
     .read_data(residue_read_data[383:320]),
@@ -433,6 +439,7 @@ module rockling_tcd (
 
   tcd_ctx_ram u_ctx_ram6 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(residue_read_enable),
     .read_address(context_read_address),
     .read_data(residue_read_data[447:384]),
@@ -443,6 +450,7 @@ module rockling_tcd (
 
   tcd_ctx_ram u_ctx_ram7 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(residue_read_enable),
     .read_address(context_read_address),
     .read_data(residue_read_data[511:448]),
@@ -453,6 +461,7 @@ module rockling_tcd (
 
   tcd_ctx_ram u_ctx_ram8 (
     .clk(core_clk),
+    .scan_en(scan_en),
     .read_enable(context_read_enable),
     .read_address(context_read_address),
     .read_data(control_read_data),

@@ -122,6 +122,10 @@ foreach gate [$block getInsts] {
   }
   set clock_pin [$gate findITerm CLK]
   set source [$clock_pin getNet]
+  # An SRAM port's gate is off the tree until the SRAM clocks below hang it back
+  if {$source eq "NULL"} {
+    continue
+  }
   set start [mean_arrival $registers]
   set error [expr {abs($start - $register_mean)}]
   while {1} {
@@ -214,7 +218,15 @@ foreach inst [$block getInsts] {
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   foreach iterm $pins {
-    $iterm connect $net
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $net
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        [[$driver getInst] findITerm CLK] connect $net
+      }
+    }
   }
 
   # Tap beside the tree buffer
