@@ -182,3 +182,48 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Dispatch region: $members registers about x = [format %.1f $middle] um"
+
+# SRAM write masks
+# Every mask bit is tied high, and the tie repair gave each of the 64 pins a tie cell of its
+# own. One tie cell beside each SRAM drives its whole mask.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend srams $inst
+  }
+}
+set removed 0
+foreach inst $srams {
+  set kept ""
+  foreach iterm [$inst getITerms] {
+    if {![string match wmask_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set tie ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+        set tie [$driver getInst]
+      }
+    }
+    if {$tie eq ""} {
+      utl::error FLW 931 "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a tie cell"
+    }
+    if {$kept eq ""} {
+      set kept $net
+      continue
+    }
+    if {$net eq $kept} {
+      continue
+    }
+    if {[llength [$net getITerms]] != 2} {
+      utl::error FLW 932 "the tie net of [$inst getName]/[[$iterm getMTerm] getName] has other loads"
+    }
+    $iterm disconnect
+    $iterm connect $kept
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "SRAM write masks: $removed tie cells removed"
