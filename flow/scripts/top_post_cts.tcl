@@ -522,7 +522,12 @@ proc mux_input {register} {
     return ""
   }
   set points [get_property [lindex $paths 0] points]
-  return [get_property [lindex $points end-2] pin]
+  set pin [get_property [lindex $points end-2] pin]
+  # A path that already runs through an input's own cell is that input's to mend
+  if {[string match ingress_hold* [get_full_name $pin]]} {
+    return ""
+  }
+  return $pin
 }
 
 proc ingress_pass {block margin cells} {
