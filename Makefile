@@ -163,3 +163,4 @@ include mk/breakdown.mk
 include mk/risks.mk
 include mk/lane_table.mk
 include mk/handoff.mk
+include mk/ctx_ram_gate.mk
