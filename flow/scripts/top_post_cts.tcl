@@ -480,8 +480,17 @@ proc hold_cells {object loads margin cells} {
     if {$setup - $::setup_cost < $::env(INGRESS_SETUP_GUARD)} {
       break
     }
+    # A cell of the earlier pass may be the only load, and insertion refuses a dont_touch load
+    set earlier ""
+    if {[dict exists $::last_cell $name]} {
+      set earlier [get_cells [dict get $::last_cell $name]]
+      unset_dont_touch $earlier
+    }
     set cell [insert_buffer -buffer_cell [lindex $cells 0] -load_pins [{*}$loads] \
       -buffer_name ingress_hold -net_name ingress_hold_net]
+    if {$earlier ne ""} {
+      set_dont_touch $earlier
+    }
     set hold [hold_slack $object]
     foreach larger [lrange $cells 1 end] {
       if {$hold >= $margin} {
