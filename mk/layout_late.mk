@@ -93,9 +93,10 @@ grt-top: $(TOP)/layout/5_1_grt.odb $(TOP)/reports/5_1_grt_timing.txt
 
 $(eval $(call stage,rockling_tcd,4_1_cts,3_place.odb,\
 	$(SCRIPTS)/sram_clocks.tcl $(SCRIPTS)/top_post_cts.tcl $(SCRIPTS)/scan_reorder.tcl \
-	$(call func_sdc,rockling_tcd) $(PORT)/views/6_final.done))
+	$(SCRIPTS)/lane_nets.tcl $(call func_sdc,rockling_tcd) $(PORT)/views/6_final.done))
 $(eval $(call stage,rockling_tcd,4_cts,4_1_cts.odb))
-$(eval $(call stage,rockling_tcd,5_1_grt,4_cts.odb,$(LANE_SCRIPTS) $(SCRIPTS)/top_post_grt.tcl))
+$(eval $(call stage,rockling_tcd,5_1_grt,4_cts.odb,$(LANE_SCRIPTS) $(SCRIPTS)/top_post_grt.tcl \
+	$(SCRIPTS)/lane_nets.tcl))
 
 $(TOP)/reports/6_final_timing.txt: $(TOP)/layout/6_final_rcx.spef
 $(TOP)/reports/%_timing.txt: $(TOP)/layout/%.odb $(SCRIPTS)/report_routed.tcl

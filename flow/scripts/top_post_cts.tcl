@@ -564,7 +564,16 @@ incr added [ingress_pass $block $::env(HOLD_SLACK_MARGIN) $::env(INGRESS_HOLD_CE
 puts "Ingress hold: $added cells before [dict size $::last_cell] inputs and mux pins"
 estimate_parasitics -placement
 
+# Lane outputs
+# Hold repair leaves the lane data alone. On estimated wires it buffered up to 103 lane bits
+# against hold misses that extraction did not show, and each buffer took some 28 ps off the
+# bit's setup at the slow corner. The lane buffers are sized one corner per session after
+# global routing, and the lane clocks trimmed on the routed layout.
+source [file join [file dirname [info script]] lane_nets.tcl]
+set lane_nets [lane_data_nets]
+set_dont_touch $lane_nets
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+unset_dont_touch $lane_nets
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 detailed_placement
 check_placement -verbose

@@ -14,6 +14,11 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 
+# The lane data stay out of repair, as after the clock tree (top_post_cts.tcl). The setup
+# repair also buffers for hold, and put delay cells on 20 lane bits in top-route-34.
+source [file join [file dirname [info script]] lane_nets.tcl]
+set lane_nets [lane_data_nets]
+set_dont_touch $lane_nets
 repair_timing_helper -setup
 
 proc hold_shortfall {margin} {
@@ -46,6 +51,7 @@ while {$count > 0 && $pass < 30} {
   }
   set shortfall $after
 }
+unset_dont_touch $lane_nets
 set_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 global_route -start_incremental
