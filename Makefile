@@ -164,3 +164,4 @@ include mk/risks.mk
 include mk/lane_table.mk
 include mk/handoff.mk
 include mk/ctx_ram_gate.mk
+include mk/recovery.mk

@@ -30,7 +30,8 @@ signoff-top: final-top $(PORT)/views/6_final.done
 OWN_CHECKS = check-floorplan-port check-floorplan-top \
 	layout-figures-port layout-figures-top \
 	check-scan-port check-scan-top check-reset-xprop \
-	lane-skew-port lane-skew-top lane-table flat-timing clock-tree check-latency
+	lane-skew-port lane-skew-top lane-table flat-timing clock-tree check-latency \
+	check-ctx-ram-gate check-recovery
 
 own-checks:
 	@failed=""; \
