@@ -517,3 +517,124 @@ standard-cell area of the level alone.
      - not routed
      - 4,419 hold buffers from the repair after the clock tree (955 in top-route-29)
      - `top_route <top_route.rst>`_
+   * - port-route-9
+     - 101cd28 with a minimum bus input delay of 25 ps (scratch copy)
+     - tcd_port
+     - global route
+     - +23.9 slow (flow's report)
+     - 0
+     - +20.5 slow (flow's report)
+     - none
+     - not routed
+     - 27,374; 1,108 hold cells
+     - `recovery <recovery.rst>`_
+   * - port-route-10
+     - port-route-9 with no buffers kept from timing-driven placement (scratch copy, not adopted)
+     - tcd_port
+     - GDS, final report
+     - +14.1 slow at lane0_data[1] (flow's report)
+     - 0
+     - +9.7 fast (flow's report)
+     - not read
+     - not read
+     - 26,569, 6,143.9
+     - `recovery <recovery.rst>`_
+   * - port-route-11
+     - port-route-10 with a minimum of 30 ps (scratch copy, not adopted)
+     - tcd_port
+     - GDS, final report
+     - +14.9 slow at lane0_data[8] (flow's report)
+     - 0
+     - +10.1 fast (flow's report)
+     - none left by the router
+     - none left by the router
+     - 26,376, 6,132.2
+     - `recovery <recovery.rst>`_
+   * - port-route-12
+     - ffbf944, minimum bus input delay of 30 ps
+     - tcd_port
+     - GDS, final report, sign-off parasitics, slack and power
+     - +24.2 slow (flow's report), +28.8 (sign-off)
+     - 0
+     - +7.4 fast (flow's report), +7.5 (sign-off)
+     - none left by the router
+     - none left by the router
+     - 27,198, 6,161.0
+     - `recovery <recovery.rst>`_
+   * - port-route-13
+     - ffbf944 with hold repaired on global routes only (scratch copy, not adopted)
+     - tcd_port
+     - GDS, final report
+     - +18.8 slow at lane2_data[17] (flow's report)
+     - 0
+     - +6.4 fast (flow's report)
+     - none left by the router
+     - none left by the router
+     - 26,749, 6,127.8
+     - `recovery <recovery.rst>`_
+   * - top-route-31
+     - 51b0867 with the SRAM port clock gates, on clean-6's partition (scratch copy)
+     - rockling_tcd
+     - GDS, final report
+     - +6.3 slow at p3_lane3_data[12] (flow's report)
+     - 0
+     - +5.4 fast (flow's report)
+     - none left by the router
+     - none left by the router
+     - 36,983, 5,566.8
+     - `recovery <recovery.rst>`_
+   * - top-route-32
+     - 51b0867 with no buffers kept from timing-driven placement (scratch copy, not adopted)
+     - rockling_tcd
+     - global route
+     - -26.1 slow, 52 ends failing
+     - -186.1
+     - +2.2 fast
+     - not read
+     - not routed
+     - 38,413
+     - `recovery <recovery.rst>`_
+   * - top-route-33
+     - f1373c1's sources: port-route-12's views, the SRAM port gates and the mask ties
+     - rockling_tcd
+     - GDS, final report, sign-off parasitics, slack and power
+     - +7.8 slow at p4_lane0_data[9] (flow's report), +9.3 (sign-off)
+     - 0
+     - +5.1 fast (flow's report), +5.1 (sign-off)
+     - none left by the router
+     - none left by the router
+     - 38,572, 5,676.1
+     - `recovery <recovery.rst>`_
+   * - top-route-34
+     - 0c3bce3 with the lane pin and port nets out of the hold calls (scratch copy)
+     - rockling_tcd
+     - GDS, final report
+     - +8.9 slow (flow's report)
+     - 0
+     - +5.2 fast (flow's report)
+     - none left by the router
+     - none left by the router
+     - 38,746, 5,705.2
+     - `recovery <recovery.rst>`_
+   * - top-route-35
+     - top-route-34 with every lane net out of the hold calls (scratch copy)
+     - rockling_tcd
+     - GDS, final report
+     - +8.9 slow (flow's report)
+     - 0
+     - +5.2 fast (flow's report)
+     - none left by the router
+     - none left by the router
+     - 38,746, 5,705.2
+     - `recovery <recovery.rst>`_
+   * - top-route-36
+     - c260641, every lane net out of the hold and setup repair
+     - rockling_tcd
+     - GDS, final report
+     - +12.9 slow (flow's report)
+     - 0
+     - +5.2 fast (flow's report)
+     - none left by the router
+     - none left by the router
+     - 38,648, 5,711.7
+     - `recovery <recovery.rst>`_
