@@ -24,7 +24,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "bus_*"
-input_ns = [0.0, 0.6]
+input_ns = [0.03, 0.6]
 
 [[timing.port]]
 name = "credit"
