@@ -173,6 +173,13 @@ Each of these took cells off and cost a margin, so none went in.
        hold is repaired on global routes alone
      - 26,749 (484 hold cells)
      - lane2 setup +18.8 ps at the partition's pins, fast hold +6.4 ps
+   * - port-route-14
+     - port-route-10's placement with the partition's lane data nets out of every repair,
+       as at the top
+     - 26,275 (805 hold cells)
+     - lane setup +30.9 ps but lane hold -2.1 ps at the slow corner (27 lane ends), which the
+       lane clock trim could not move (worst over both corners -2.0 ps): the hold cells on
+       the partition's lane data are real, unlike the top's
    * - top-route-32
      - no buffers kept from timing-driven placement at the top
      - 38,413 at global routing (8,230 placement buffers became 5,822 from the repair after
@@ -199,7 +206,10 @@ These candidates of the breakdown were read but not changed:
   needs one inversion.
 * The repair buffers from timing-driven placement (2,336 a partition, mostly on the FIFO
   write data, and 8,226 at the top, mostly on the bus at the partition pins). Placement
-  without them cost the lanes and the ingress as above.
+  without them cost the lanes and the ingress as above. In the partition the cost falls
+  on the lanes alone (port-route-10 and 14), so a lane clock with more range than its two
+  gates' flavors give, or lane hold cells sized one corner per session, may let the
+  partition drop them.
 * The top's dispatch hold cells that overshoot and the aligner's, and clock gating of
   register banks in idle cycles. The SRAM gates alone meet the power target.
 

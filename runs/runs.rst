@@ -638,3 +638,14 @@ standard-cell area of the level alone.
      - none left by the router
      - 38,648, 5,711.7
      - `recovery <recovery.rst>`_
+   * - port-route-14
+     - ffbf944 with no buffers kept from timing-driven placement and the lane data nets out of every repair (scratch copy, not adopted)
+     - tcd_port
+     - GDS, final report
+     - +30.9 slow (flow's report)
+     - 0
+     - -2.1 slow at lane2_data[16], +6.6 fast (flow's report)
+     - none left by the router
+     - none left by the router
+     - 26,275, 6,115.4
+     - `recovery <recovery.rst>`_
