@@ -347,12 +347,14 @@ proc last_shared {tree first second} {
 # Credit against the timer
 # The timer's own pessimism removal on a few register-to-register paths of the clock, setup
 # and hold, must give the credit that the tree gives at the pin where the two clock paths part.
+# The paths start at the clock's registers, because the worst paths of a clock may all start
+# at input ports (core_clk at the fast corner in release 1.4), which have no clock path.
 proc timer_credits {clock tree edges} {
   set rows {}
   set failures {}
   foreach side {max min} {
     set found 0
-    foreach path_end [find_timing_paths -path_delay $side -from [get_clocks $clock] \
+    foreach path_end [find_timing_paths -path_delay $side -from [all_registers -clock $clock] \
         -to [get_clocks $clock] -group_path_count 50 -endpoint_path_count 1] {
       set start [get_property $path_end startpoint]
       if {[catch {get_cells -of_objects $start} cell] || ![llength $cell]} {
