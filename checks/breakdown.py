@@ -826,6 +826,11 @@ def main():
 
     port_placed = reports["tcd_port"]["figures"].get("placed_cells")
     top_placed = reports["rockling_tcd"]["figures"].get("placed_cells")
+    missing = [f"{level}: the sign-off report has no figure placed_cells"
+               for level, value in (("tcd_port", port_placed), ("rockling_tcd", top_placed))
+               if value is None]
+    if missing:
+        fail_all(missing)
     if (port_placed, top_placed) == (port_total, top_total):
         lines.append(f"These totals are the sign-off figures of the run (placed_cells {number(port_placed)} "
                      f"and {number(top_placed)}), so the whole block has {PLACEMENTS} x {number(port_total)} + "
