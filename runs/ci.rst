@@ -162,3 +162,7 @@ the sign-off command's record run of clean-6 (four threads) went on beside it, a
 It ran again in a fresh clone of commit 97ec120 with an empty HOME, the machine otherwise
 idle, and ended ``ci: 13 passed, 0 failed`` in 11 min 19 s (``/usr/bin/time``: 11:18.93
 elapsed, 608% CPU).
+At release 1.4, ``.ci/run`` ran in a fresh clone of commit beec03c with a new empty folder
+as HOME (``env -i`` with PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT and HOME alone), while the
+candidate build cand-7 (four threads) went on beside it, and ended ``ci: 13 passed, 0
+failed`` in 10 min 10 s (``/usr/bin/time``: 10:10.14 elapsed, 593% CPU).

@@ -69,3 +69,18 @@ short test reaches it:
   11 core cycles after release and the FIFO is always empty after a flush, so the 16-cycle
   count alone decides when port_up rises. Only a stopped port clock, which the
   specification does not cover, would show either.
+
+Release 1.4
+-----------
+
+The SRAM port clock gates (commit b5db833) changed the draw of the top in one place. The
+sign-off command's mutant check at commit 9a28c84 (mutants 627 s) passed with four
+survivors at the top: 14, 17 and 23 as above, and 18, which takes the place of 19 (the
+write clock inverted, whose line the gates replaced)::
+
+    18  rtl/tcd_clock_gate.sv:9: scan_en stuck at 1 at pin SE of u_ctx_ram4.u_write_gate.u_icg
+
+* 18: with SE held high the write gate is always open, and the macro then sees every edge
+  with wen_in as before, so the function is the unmutated design's. ``make
+  check-ctx-ram-gate`` proves exactly this (the gated wrapper equals the plain one at
+  scan_en 1). Only the power check sees it, so it stands in ``tb/pending``.
