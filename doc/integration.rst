@@ -208,27 +208,29 @@ reported and not judged; the insertion column gives the range over its 77 regist
      - none
 
 The ingress and AHB budgets of the Interface document count from the mean clock arrival
-at the block's port registers, which is 449.0 ps for core_clk and 156.0 ps for hclk at
-the slow corner, and 269.5 ps and 91.5 ps at the fast corner (run clean-6, sign-off clock
+at the block's port registers, which is 454.7 ps for core_clk and 132.0 ps for hclk at
+the slow corner, and 282.0 ps and 77.4 ps at the fast corner (run clean-7, sign-off clock
 check). The chip balances its own tree to these arrivals. Any skew that it leaves between
 its flops and the block's registers comes out of the slack that the block keeps at its
 pins. A block clock that arrives late costs hold slack at the inputs and setup slack at
 the outputs, and an early one costs the reverse.
 
-The table is from the released layout (run clean-6). Every figure comes from ``make
+The table is from the released layout (run clean-7). Every figure comes from ``make
 pin-slack`` (``checks/pin_slack.tcl``), which times the final database with the sign-off
 run's extracted parasitics, the functional constraints and the partition's views, one
-corner a session. The sign-off command reads the block's worst hold at the fast corner as
-+5.7 ps, at an SRAM data input, so it times every ingress input at +5.7 ps or more, while
-``make pin-slack`` reads the worst ingress input at +5.4 ps. The table keeps the lower
-figure. The late and early bounds are the smaller of the two
-slacks that each direction costs: a late block clock takes hold slack at the inputs and
-setup slack at the outputs, an early one setup slack at the inputs and hold slack at the
-outputs. The ingress hold comes from the delay cells ahead of each input's fork and the
-hold ECO on the routed top (runs/top_route.rst). Ingress setup at the slow corner is +78.1
-ps (clean-5: +69.5 ps).
+corner a session, except where the sign-off command reads a lower figure. It reads the
+block's worst hold at the fast corner as +4.9 ps (from R0 into R1), so it times every
+ingress input at +4.9 ps or more, while ``make pin-slack`` reads the worst ingress input
+at +5.8 ps, and it reads the worst ingress setup at the slow corner as +17.8 ps (in_trib[0]
+into R0), where ``make pin-slack`` reads +19.0 ps. The table keeps the lower figures. The
+late and early bounds are the smaller of the two slacks that each direction costs: a late
+block clock takes hold slack at the inputs and setup slack at the outputs, an early one
+setup slack at the inputs and hold slack at the outputs. The ingress hold comes from the
+delay cells ahead of each input's fork and the hold ECO on the routed top
+(runs/top_route.rst). Ingress setup at the slow corner fell from +78.1 ps in release 1.3
+to +17.8 ps, because hold repair on global routes put a 77 ps delay cell on in_trib[0].
 
-.. list-table:: Slack at the pins and the skew that the chip may add (ps, run clean-6)
+.. list-table:: Slack at the pins and the skew that the chip may add (ps, run clean-7)
    :header-rows: 1
 
    * - Clock
@@ -239,26 +241,26 @@ ps (clean-5: +69.5 ps).
      - Block clock early by at most
    * - core_clk
      - in_data, in_trib, in_valid
-     - +78.1
-     - +5.4
-     - 5.4
-     - 78.1
+     - +17.8
+     - +4.9
+     - 4.9
+     - 17.8
    * - core_clk
      - in_ready
-     - +206.9
-     - +96.6
+     - +191.2
+     - +74.2
      -
      -
    * - hclk
      - AHB inputs
-     - +558.0
-     - +44.8
-     - 44.8
-     - 54.6
+     - +635.1
+     - +22.7
+     - 22.7
+     - 66.8
    * - hclk
      - AHB outputs
-     - +327.0
-     - +54.6
+     - +531.3
+     - +66.8
      -
      -
 
@@ -267,9 +269,26 @@ against other clocks matters to them, and the chip may add any. What does matter
 duty cycle of port_clkN at its pin. Each lane clock rises on the falling edge of
 port_clkN and its data leaves on the rising edge, so a duty cycle away from 50% moves
 every lane clock against its data by the same amount. The lane table of the release run
-clean-6 leaves 5.2 ps for it at the slow corner at the top's pins (see Lane skew below),
-which at the 1.28 ns port period is a duty cycle within about 50 ± 0.4%. The timing
+clean-7 leaves 9.4 ps for it at the slow corner at the top's pins (see Lane skew below),
+which at the 1.28 ns port period is a duty cycle within about 50 ± 0.7%. The timing
 assumes a 50% duty cycle at the pin.
+
+Budgets between the levels
+--------------------------
+
+The top times each partition through the partition's timing view, and the two levels
+share the core_clk budget of the block bus as the constraints document derives it. The
+partition's side of that budget changed in release 1.4. The partition now takes its bus
+inputs (bus_block, bus_trib, bus_valid) with a minimum input delay of 30 ps against its
+mean clock arrival, where releases 1.0 to 1.3 took 0 ps. The figure comes from the top's
+layout: in flat timing of release 1.3 the bus changed no earlier than 34.2 ps after a
+copy's mean clock arrival at the fast corner (u_port1). The view's hold arcs at the bus
+pins carry the partition's need, so the top's hold check and repair keep the bus late
+enough, and the flat timing check times the bus into every copy's P0 registers. Nothing of
+this reaches the chip, whose pins and budgets are those above. A chip team that re-places
+the top must keep the bus's earliest change at a partition's pins at least 30 ps after
+that partition's mean clock arrival at the fast corner, which the top's own sign-off
+checks through the view.
 
 Lane skew
 ---------
@@ -390,30 +409,33 @@ both rows, with pieces in every channel (``runs/top_route.rst``).
 Power
 -----
 
-The block's power at the workload is 119.7 mW at the typical corner (run clean-6,
-sign-off power check), 120.0 mW in run clean-5, 120.3 mW in run clean-4, 120.6 mW in run clean-3, 121.1 mW in run clean-2 and 122.0 mW in
-run top-route-12. The split below is that of clean-2.
+The block's power at the workload is 99.5 mW at the typical corner (run clean-7,
+sign-off power check), against 119.7 mW in release 1.3 (run clean-6). Release 1.4 clocks
+each SRAM port through a clock gate with the port's own enable, because each macro's clock
+pins drew their full power on every core_clk edge while its ports are enabled in 67% of
+the workload's cycles. The record Cells and power by class and unit gives the split of
+both releases by class and unit.
 
-.. list-table:: Power of run clean-2 (mW, typical corner)
+.. list-table:: Power of run clean-7 (mW, typical corner)
    :header-rows: 1
 
    * - Part
      - Power
      - Source
    * - top's own cells
-     - 31.60
+     - 29.55
      - activity of the workload run
    * - nine SRAMs, from their Liberty view
-     - 53.16
+     - 36.29
      - the view's internal power and leakage at that activity
    * - nine SRAMs, stated
      - 13.50
      - 1.5 mW a macro, the specification's figure, added to the above
    * - eight partitions
-     - 22.85
-     - 2.856 mW each, from the partition's own sign-off run on the same workload
+     - 20.12
+     - 2.515 mW each, from the partition's own sign-off run on the same workload
    * - total
-     - 121.10
+     - 99.46
      -
 
 The activity comes from the testbench's sustained workload run (``+test=workload``,
@@ -424,8 +446,8 @@ the power analysis at the typical corner, so glitch power is left out. The parti
 macros at the top, so each counts with the power of its own sign-off run. The 1.5 mW for
 each SRAM stands under ``[power]`` in the top's limits file
 (``signoff/rockling_tcd.limits.toml``), and the command adds it to what the macro's
-Liberty view gives. Each SRAM therefore counts with about 7.4 mW, against the 1.5 mW that
-the specification gives it, and the nine together with 66.7 mW.
+Liberty view gives. Each SRAM therefore counts with about 5.5 mW, against the 1.5 mW
+that the specification gives it, and the nine together with 49.8 mW.
 
 Free M6 tracks
 --------------

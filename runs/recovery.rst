@@ -216,6 +216,48 @@ These candidates of the breakdown were read but not changed:
 Where it stands
 ---------------
 
-From port-route-12 and top-route-36 the block has 8 x 27,198 + 38,648 = 256,232 routed
-cells, 6.6% fewer than release 1.3 and 16,232 over the target of 240,000. That target
-stays open (``tb/pending``). The release run of these changes is clean-7 (``runs/clean7.rst``).
+The release run clean-7 (``runs/clean7.rst``) built commit 11b7367, with the bus budget,
+the SRAM port gates and the lane data kept out of the top's hold repair, and reproduced
+the candidate build cand-7 byte for byte. Its figures against release 1.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (clean-6)
+     - release 1.4 (clean-7)
+     - target
+   * - routed cells, 8 x partition + top
+     - 263,168
+     - 255,105 (8 x 27,198 + 37,521)
+     - at most 240,000, missed
+   * - power at the workload (mW)
+     - 119.7
+     - 99.5
+     - at most 116.0
+   * - partition setup / hold (ps)
+     - +27.1 / +7.8
+     - +28.8 / +7.5
+     - 25.1 / 5.8 or more
+   * - top setup / hold (ps)
+     - +12.4 / +5.7
+     - +14.2 / +4.9
+     - 10.4 / 3.7 or more
+   * - core_clk skew with OCV, slow (ps)
+     - 93.8
+     - 89.5
+     - 95.8 or less
+   * - lane margin, partition pins, slow / fast (ps)
+     - 12.6 / 30.6
+     - 14.3 / 32.0
+     - 10.6 / 28.6 or more
+   * - lane margin, top pins, slow / fast (ps)
+     - 5.2 / 28.4
+     - 9.4 / 30.5
+     - 3.2 / 26.4 or more
+
+The top came out with 37,521 cells, 1,127 fewer than top-route-36 from the same sources
+less the reverted mask ties, because the top's layout moves with any change (repair
+buffers 8,419, hold cells 1,065). The cell target is 15,105 cells away and stays open in
+``tb/pending``; the tries that took more cells off cost a margin each, and the lead that
+port-route-14 gives (a lane clock with more range in the partition) was not tried.

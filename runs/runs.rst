@@ -649,3 +649,25 @@ standard-cell area of the level alone.
      - none left by the router
      - 26,275, 6,115.4
      - `recovery <recovery.rst>`_
+   * - cand-7
+     - beec03c, make final-port views-port-final final-top in a fresh clone; signoff --record of both levels and a full run of the partition
+     - both
+     - GDS, sign-off record checks, full partition sign-off, flat checks, boundary and pin slack
+     - partition +28.8, top +14.2 (sign-off)
+     - 0
+     - partition +7.5, top +4.9 (sign-off)
+     - none left by the router
+     - partition PASS (sign-off deck)
+     - partition 27,198, 6,161.0; top 37,521, 5,550.7
+     - `clean7 <clean7.rst>`_
+   * - clean-7
+     - 11b7367, make signoff SIGNOFF_ARGS=--release from an empty build folder (the release run of release 1.4)
+     - both
+     - GDS, sign-off of both levels with the release bars, own checks, hand-off views
+     - partition +28.8, top +14.2 (sign-off)
+     - 0
+     - partition +7.5, top +4.9 (sign-off)
+     - none left by the router
+     - PASS (sign-off deck, both levels)
+     - partition 27,198, 6,161.0; top 37,521, 5,550.7
+     - `clean7 <clean7.rst>`_
