@@ -259,5 +259,5 @@ the candidate build cand-7 byte for byte. Its figures against release 1.3:
 The top came out with 37,521 cells, 1,127 fewer than top-route-36 from the same sources
 less the reverted mask ties, because the top's layout moves with any change (repair
 buffers 8,419, hold cells 1,065). The cell target is 15,105 cells away and stays open in
-``tb/pending``; the tries that took more cells off cost a margin each, and the lead that
-port-route-14 gives (a lane clock with more range in the partition) was not tried.
+``tb/pending``; the tries that took more cells off cost a margin each, and the way that
+port-route-14 points to (a lane clock with more range in the partition) was not tried.
