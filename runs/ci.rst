@@ -166,3 +166,7 @@ At release 1.4, ``.ci/run`` ran in a fresh clone of commit beec03c with a new em
 as HOME (``env -i`` with PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT and HOME alone), while the
 candidate build cand-7 (four threads) went on beside it, and ended ``ci: 13 passed, 0
 failed`` in 10 min 10 s (``/usr/bin/time``: 10:10.14 elapsed, 593% CPU).
+After the release run clean-7 had ended, ``.ci/run`` ran again in a fresh clone of commit
+59493d5 with a new empty folder as HOME, beside a file copy of the run's build, and ended
+``ci: 13 passed, 0 failed`` in 10 min 07 s (``/usr/bin/time``: 10:06.81 elapsed, 578%
+CPU).
