@@ -10,27 +10,28 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT_TOOL = /usr/local/bin/laypnr
 LAYOUT_BATCH = $(LAYOUT_TOOL) -no_init -threads $(THREADS) -exit
 
-# Incremental placement and routing of the top's hold ECO
+# Incremental placement and routing of the top's hold ECO and of the functional ECO stages
 ECO_ROUTE_HOOK = tools/hooks/eco_route.tcl
 
-# $(call layout_flow,LEVEL,TARGETS) runs steps of the flow for one level. The -o
-# options keep the flow from building its own netlist over ours.
+# $(call layout_flow,LEVEL,TARGETS[,ROOT]) runs steps of the flow for one level, in the build
+# folder ROOT (build when left out). The -o options keep the flow from building its own
+# netlist over ours.
 layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	OPENROAD_EXE=$(LAYOUT_TOOL) \
-	SYNTH_NETLIST_FILES=$(CURDIR)/build/$(1)/synth/$(1).v \
-	WORK_HOME=$(CURDIR)/build/$(1) \
-	RESULTS_DIR=$(CURDIR)/build/$(1)/layout \
-	LOG_DIR=$(CURDIR)/build/$(1)/logs \
-	REPORTS_DIR=$(CURDIR)/build/$(1)/reports \
-	OBJECTS_DIR=$(CURDIR)/build/$(1)/objects \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(or $(3),build)/$(1)/synth/$(1).v \
+	WORK_HOME=$(CURDIR)/$(or $(3),build)/$(1) \
+	RESULTS_DIR=$(CURDIR)/$(or $(3),build)/$(1)/layout \
+	LOG_DIR=$(CURDIR)/$(or $(3),build)/$(1)/logs \
+	REPORTS_DIR=$(CURDIR)/$(or $(3),build)/$(1)/reports \
+	OBJECTS_DIR=$(CURDIR)/$(or $(3),build)/$(1)/objects \
 	FLOW_FUNC_SDC=$(CURDIR)/$(call func_sdc,$(1)) \
 	NUM_CORES=$(THREADS) \
 	EXTRACT_EXE="$(EXTRACT_TOOL)" \
 	$(if $(filter rockling_tcd,$(1)),PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/hooks/router_noise_off.tcl) \
-	$(if $(filter rockling_tcd,$(1)),ECO_ROUTE_TCL=$(CURDIR)/$(ECO_ROUTE_HOOK)) \
-	-o $(CURDIR)/build/$(1)/layout/1_2_yosys.v \
-	-o $(CURDIR)/build/$(1)/layout/1_2_yosys.sdc \
+	ECO_ROUTE_TCL=$(CURDIR)/$(ECO_ROUTE_HOOK) \
+	-o $(CURDIR)/$(or $(3),build)/$(1)/layout/1_2_yosys.v \
+	-o $(CURDIR)/$(or $(3),build)/$(1)/layout/1_2_yosys.sdc \
 	$(2)
 
 # $(call layout_script,SCRIPT,LOG) runs one of our own scripts in the layout tool
