@@ -116,6 +116,7 @@ proc walk_chain {block index} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       dict incr walk own
+      lappend ::chain_order($index) [$inst getName]
       dict set walk parity [expr {![dict get $walk parity]}]
       if {![lindex [flop_clock $inst] 1]} {
         set rising_seen 1
@@ -147,6 +148,7 @@ proc walk_chain {block index} {
       }
       dict set walk blocks [linsert [dict get $walk blocks] 0 \
         "[dict get $facts length] in [$inst getName] chain $inner"]
+      lappend ::chain_order($index) "[$inst getName] chain $inner"
       set net [[$inst findITerm "scan_in\[$inner\]"] getNet]
     } else {
       set inputs [signal_inputs $inst]
@@ -251,4 +253,17 @@ if {[info exists ::env(SCAN_SUMMARY)]} {
   }]
   puts $summary [list dict set block_chains [$block getName] $entries]
   close $summary
+}
+
+# Flops of each chain in order, from scan_out back to scan_in
+if {[info exists ::env(SCAN_ORDER)]} {
+  set order [open $::env(SCAN_ORDER) w]
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    if {[info exists ::chain_order($index)]} {
+      foreach name $::chain_order($index) {
+        puts $order "$index $name"
+      }
+    }
+  }
+  close $order
 }

@@ -7,6 +7,8 @@ FIGURES_TOP_DEF ?= $(TOP)/layout/6_final.def
 # The partition abstract that both levels are measured with. CI has no routed partition and
 # gives the placed one's (views_placed).
 FIGURES_PORT_LEF ?= $(PORT)/views/tcd_port.lef
+# Build folder whose LEVEL/reports get the reports
+FIGURES_ROOT ?= build
 
 figures_lefs = $(cell_lefs) $(platform_dir)/lef/fakeregfile_64x64.lef $(FIGURES_PORT_LEF)
 
@@ -16,11 +18,12 @@ layout_figures = LEVEL=$(1) DEF=$(2) FIGURES_EDIT=$(3) LEFS="$(figures_lefs)" \
 
 # The report is written whatever the verdict, and the target then fails on a FAIL verdict.
 # $(call figures_report,LEVEL,DEF)
-figures_report = mkdir -p build/$(1)/reports; \
-	$(call layout_figures,$(1),$(2)) > build/$(1)/reports/layout_figures.log 2>&1; \
-	sed -n '/^Layout figures/,$$p' build/$(1)/reports/layout_figures.log > build/$(1)/reports/layout_figures.txt; \
-	cat build/$(1)/reports/layout_figures.txt; \
-	grep -qx 'FIGURES PASS' build/$(1)/reports/layout_figures.txt
+figures_report = mkdir -p $(FIGURES_ROOT)/$(1)/reports; \
+	$(call layout_figures,$(1),$(2)) > $(FIGURES_ROOT)/$(1)/reports/layout_figures.log 2>&1; \
+	sed -n '/^Layout figures/,$$p' $(FIGURES_ROOT)/$(1)/reports/layout_figures.log \
+		> $(FIGURES_ROOT)/$(1)/reports/layout_figures.txt; \
+	cat $(FIGURES_ROOT)/$(1)/reports/layout_figures.txt; \
+	grep -qx 'FIGURES PASS' $(FIGURES_ROOT)/$(1)/reports/layout_figures.txt
 
 layout-figures-port: $(FIGURES_PORT_DEF) $(FIGURES_PORT_LEF)
 	$(call figures_report,tcd_port,$(FIGURES_PORT_DEF))

@@ -4,6 +4,7 @@
 
 # Inputs, by default the layout and extracted parasitics that the partition's sign-off run writes
 LANE_PORT_OUT ?= build/signoff/tcd_port
+LANE_REPORTS ?= $(PORT)/reports
 signoff_port = $(LANE_PORT_OUT)
 # The kit holds a second, later SIMPLE_RVT fast library, which is left out so that the fast
 # corner uses the same library set as the sign-off run.
@@ -20,11 +21,11 @@ lane_skew = $(4) LANE_CORNER=$(1) LANE_LIBS="$(2)" LANE_SPEF=$(signoff_port)/par
 	openroad -no_init -threads $(THREADS) -exit checks/lane_skew.tcl
 
 # The report is kept when a lane fails, and the target then fails on its verdict lines
-lane-skew-port: $(PORT)/reports/lane_skew.txt
+lane-skew-port: $(LANE_REPORTS)/lane_skew.txt
 	cat $<
 	test $$(grep -cx 'LANE PASS' $<) -eq 2
 
-$(PORT)/reports/lane_skew.txt: $(lane_inputs) $(signoff_port)/parasitics/SS.spef $(signoff_port)/parasitics/FF.spef
+$(LANE_REPORTS)/lane_skew.txt: $(lane_inputs) $(signoff_port)/parasitics/SS.spef $(signoff_port)/parasitics/FF.spef
 	mkdir -p $(@D)
 	-$(call lane_skew,slow,$(slow_libs),SS) > $(@D)/lane_skew_slow.log 2>&1
 	-$(call lane_skew,fast,$(fast_libs),FF) > $(@D)/lane_skew_fast.log 2>&1

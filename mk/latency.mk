@@ -4,14 +4,17 @@
 
 # The specification's limit from an ingress pin to a partition pin, in core cycles
 latency_limit = 8
-latency_log = $(TOP)/checks/latency.log
-latency_files = models/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.v)) $(TOP_SOURCES) \
-	tb/tcd_stimulus.sv tb/tcd_model.sv tb/tcd_tb.sv tb/tcd_partition_probe.sv
+# LATENCY_SOURCE is the folder that holds the RTL and the testbench, and LATENCY_DIR takes the logs
+LATENCY_SOURCE ?= .
+LATENCY_DIR ?= $(TOP)/checks
+latency_log = $(LATENCY_DIR)/latency.log
+latency_files = models/fakeregfile_64x64.sv $(addprefix $(LATENCY_SOURCE)/,$(sort $(wildcard tb/cells/*.v)) \
+	$(TOP_SOURCES) tb/tcd_stimulus.sv tb/tcd_model.sv tb/tcd_tb.sv tb/tcd_partition_probe.sv)
 latency_run = $(call simulate_gates,tcd_tb,,$(latency_files)) +test=credit_stall
 
 # The run must pass, and its summary line must stay within the limit
 check-latency:
-	mkdir -p $(TOP)/checks
+	mkdir -p $(LATENCY_DIR)
 	$(latency_run) > $(latency_log) 2>&1
 	grep '^ingress to partition:' $(latency_log)
 	grep -qx 'BENCH PASS' $(latency_log)
@@ -20,10 +23,10 @@ check-latency:
 
 # Bad input: a limit below the seven cycles of the pipeline must fail the run
 test-latency-check:
-	mkdir -p $(TOP)/checks
-	$(latency_run) +latency_limit=6 > $(TOP)/checks/test_latency.log 2>&1; \
-	if grep -qx 'BENCH FAIL' $(TOP)/checks/test_latency.log && \
-		grep -q 'core cycles from ingress to partition' $(TOP)/checks/test_latency.log; then \
+	mkdir -p $(LATENCY_DIR)
+	$(latency_run) +latency_limit=6 > $(LATENCY_DIR)/test_latency.log 2>&1; \
+	if grep -qx 'BENCH FAIL' $(LATENCY_DIR)/test_latency.log && \
+		grep -q 'core cycles from ingress to partition' $(LATENCY_DIR)/test_latency.log; then \
 		echo "test-latency-check: fails as expected"; \
 	else \
 		echo "test-latency-check: expected the run to fail on the latency limit"; exit 1; \

@@ -42,15 +42,18 @@ $(SIM_TOP)/rockling_tcd.v: $(TOP_SIM_DB) checks/placed_netlist.tcl
 # give the length and polarity of its chains inside the top's.
 top_scan_clocks = $(foreach port,0 1 2 3 4 5 6 7,core_clk) $(foreach port,0 1 2 3 4 5 6 7,port_clk$(port)) hclk
 
-$(SIM_PORT)/scan_chains.svh $(SIM_PORT)/scan_chains.tcl &: $(PORT_SIM_DB) checks/scan_shift.tcl
+$(SIM_PORT)/scan_chains.svh $(SIM_PORT)/scan_chains.tcl $(SIM_PORT)/scan_order.txt &: $(PORT_SIM_DB) \
+		checks/scan_shift.tcl
 	mkdir -p $(@D)
 	SCAN_DB=$< SCAN_CLOCKS="core_clk port_clk" SCAN_FACTS=$(SIM_PORT)/scan_chains.svh \
-		SCAN_SUMMARY=$(SIM_PORT)/scan_chains.tcl \
+		SCAN_SUMMARY=$(SIM_PORT)/scan_chains.tcl SCAN_ORDER=$(SIM_PORT)/scan_order.txt \
 		$(call layout_script,checks/scan_shift.tcl,$(SIM_PORT)/scan_chains.log)
 
-$(SIM_TOP)/scan_chains.svh: $(TOP_SIM_DB) $(SIM_PORT)/scan_chains.tcl checks/scan_shift.tcl
+$(SIM_TOP)/scan_chains.svh $(SIM_TOP)/scan_order.txt &: $(TOP_SIM_DB) $(SIM_PORT)/scan_chains.tcl \
+		checks/scan_shift.tcl
 	mkdir -p $(@D)
-	SCAN_DB=$< SCAN_CLOCKS="$(top_scan_clocks)" SCAN_FACTS=$@ SCAN_BLOCK_FACTS=$(SIM_PORT)/scan_chains.tcl \
+	SCAN_DB=$< SCAN_CLOCKS="$(top_scan_clocks)" SCAN_FACTS=$(SIM_TOP)/scan_chains.svh \
+		SCAN_BLOCK_FACTS=$(SIM_PORT)/scan_chains.tcl SCAN_ORDER=$(SIM_TOP)/scan_order.txt \
 		$(call layout_script,checks/scan_shift.tcl,$(@D)/scan_chains.log)
 
 # Scan shift
