@@ -167,7 +167,8 @@ ECO_CHECK_VARS = SIM_STAGE=6_final \
 
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) \
-		OWN_CHECKS="$(OWN_CHECKS) check-eco-scan-order check-eco-targets"
+		OWN_CHECKS="$(OWN_CHECKS) check-eco-scan-order test-eco-scan-check check-eco-targets \
+		test-eco-targets-check"
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS)
