@@ -154,3 +154,55 @@ word, the header walk, the crossbar and the bit interleave for legal blocks, the
 reach and the logic depth per stage at the slow corner, the pin counts on the partition
 and west edges, the 10 um channels, the free third of M6, the IR split and the top's
 size estimate.
+
+Functional ECO 1
+----------------
+
+The plan of functional ECO 1 (odd lane parity, the idle word and ID revision 2, made on
+release 1.4's routed databases) was reviewed in the same way before any work on it. The
+ER rows give what that review found.
+
+.. list-table:: Review of functional ECO 1
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - ER-1
+     - If the lane register were flushed to the idle word, a port in reset would send
+       0x30000 on lane 3, which breaks the rule that a port in reset reads as stopped
+       and the testbench's reset checks.
+     - high
+     - A flush still loads zero. Only a running port with nothing to send loads the
+       idle word.
+     - +test=port_reset, +test=core_reset and +test=reset_all of the patched testbench
+   * - ER-2
+     - The testbench of release 1.4 stops at the first idle word of the patched RTL, so
+       a run of it shows nothing of the new parity and ID checks.
+     - medium
+     - The patched testbench is run once on release 1.4's RTL and must fail at its
+       parity check and at its ID read.
+     - recorded run in the ECO record
+   * - ER-3
+     - A patch that copied the changed cones from the new synthesis would replace both
+       parity trees (some 70 cells) and much of the register read mux.
+     - medium
+     - The ECO scripts change only the gates that differ, two at each level.
+     - the [frozen] figures of both ECO sign-off runs
+   * - ER-4
+     - The ECO configurations have no rows in the run table, and a run with the
+       release bars cannot write them, so the release run would fail its record check.
+     - medium
+     - A candidate build is recorded first, and the rows are committed before the
+       release run.
+     - record check of the release run
+   * - ER-5
+     - The router may move neighbouring wires and clock wires when it routes the new
+       cells, which the [frozen] clock_tree item does not see.
+     - medium
+     - The rerouted nets, the lane table and the clock skew are compared with release
+       1.4 before a layout is adopted.
+     - ECO record and make check-eco-targets

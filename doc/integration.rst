@@ -649,7 +649,7 @@ Software
 All registers live in the core domain, and software reaches them through the AHB port.
 
 1. After a core reset, poll any register until the access answers OKAY, then check that
-   ID reads 0x5443_4401 and STATUS.init_done reads 1.
+   ID reads 0x5443_4402 (0x5443_4401 before release 1.5) and STATUS.init_done reads 1.
 2. Write LOCK_CFG if the default counts (lock after 64 passing blocks, unlock after 16
    failures in 64 blocks) do not suit.
 3. Bind each tributary t by writing BIND[t] with enable in bit 0, the port in bits 6:4

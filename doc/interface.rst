@@ -416,19 +416,26 @@ lane L carrying ``w[18L+17:18L]``.
      - 1 when the word carries a block
    * - w[70]
      - parity 0
-     - even parity over w[35:0] (lanes 0 and 1)
+     - odd parity over w[35:0] (lanes 0 and 1)
    * - w[71]
      - parity 1
-     - even parity over w[69:36]
+     - odd parity over w[69:36]
 
-Even parity means that the XOR of the covered bits and the parity bit is 0. A port
-sends its blocks in the order R6 dispatched them, each as eight words for slots 0 to 7
-in order. When the FIFO is empty the word is all zero, which has valid 0 and correct
-parity. Error blocks have the value ``{10, 0x1E, eight copies of 7'h1E}``.
+Odd parity means that the XOR of the covered bits and the parity bit is 1, on every word
+that a running port sends. A port sends its blocks in the order R6 dispatched them, each
+as eight words for slots 0 to 7 in order. When the FIFO is empty the port sends the idle
+word, which has valid 0, every data and tributary bit 0 and both parity bits 1, so lanes
+0 to 2 carry 0 and lane 3 carries 0x30000. Lanes stuck at 0 therefore never look like an
+idle port. Error blocks have the value ``{10, 0x1E, eight copies of 7'h1E}``.
 
 As an example, a data block with payload 0x0123456789ABCDEF for local tributary 5 gives
-w = 0xF5_0123_4567_89AB_CDEF. Lane 0 carries 0x3CDEF, lane 1 0x1E26A, lane 2 0x23456
-and lane 3 0x3D404.
+w = 0x35_0123_4567_89AB_CDEF. Lane 0 carries 0x3CDEF, lane 1 0x1E26A, lane 2 0x23456
+and lane 3 0x0D404.
+
+Release 1.4 and earlier sent even parity (XOR of the covered bits and the parity bit
+0), and an all-zero word when the FIFO was empty. Release 1.5 made the change by a
+functional ECO on release 1.4's layouts. In the example above, release 1.4 put 0x3D404
+on lane 3.
 
 Lane data is launched on the rising edge of port_clk. The lane clock falls at the
 launch and rises half a period (640 ps) later. At the partition pins the rising edge of
@@ -489,8 +496,8 @@ unmapped.
    * - 0x000
      - ID
      - RO
-     - 0x5443_4401
-     - block identifier
+     - 0x5443_4402
+     - block identifier, revision 2 (0x5443_4401 in release 1.4 and earlier)
    * - 0x004
      - LOCK_CFG
      - RW
@@ -546,8 +553,8 @@ unmapped.
      - [31:0]
      - id
      - RO
-     - 0x5443_4401
-     - constant
+     - 0x5443_4402
+     - constant, 0x5443_4401 in release 1.4 and earlier
    * - LOCK_CFG
      - [6:0]
      - lock_count
