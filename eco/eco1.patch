@@ -45,3 +45,252 @@
      end else begin
        lane_word <= word;
      end
+--- a/tb/tcd_model.sv
++++ b/tb/tcd_model.sv
+@@ -117,18 +117,21 @@
+     end
+   endfunction
+ 
+-  // Lane word of one 66-bit block
++  // Lane word of one 66-bit block, with odd parity
+   function automatic bit [71:0] lane_word(bit [65:0] slot, bit [2:0] local_trib);
+     bit [71:0] word;
+     word = '0;
+     word[65:0] = slot;
+     word[68:66] = local_trib;
+     word[69] = 1'b1;
+-    word[70] = ^word[35:0];
+-    word[71] = ^word[69:36];
++    word[70] = ~^word[35:0];
++    word[71] = ~^word[69:36];
+     return word;
+   endfunction
+ 
++  // Word of a running port with no block to send: valid 0 and only the parity bits set
++  localparam bit [71:0] IDLE_LANE_WORD = {2'b11, 70'd0};
++
+   // One block as it must leave a port
+   class lane_entry;
+     bit [65:0] slots[8];
+--- a/tb/tcd_tb.sv
++++ b/tb/tcd_tb.sv
+@@ -21,7 +21,7 @@
+   localparam bit [11:0] ADDR_LOCK_CFG = 12'h004;
+   localparam bit [11:0] ADDR_STATUS = 12'h008;
+   localparam bit [11:0] ADDR_TRIB_INIT = 12'h00C;
+-  localparam bit [31:0] ID_EXPECTED = 32'h5443_4401;
++  localparam bit [31:0] ID_EXPECTED = 32'h5443_4402;
+   localparam bit [31:0] LOCK_CFG_DEFAULT = 32'h0000_1040;
+ 
+   function automatic bit [11:0] addr_bind(int t);
+@@ -517,6 +517,19 @@
+     if (!error || aborted) check_fail($sformatf("access to %h with size %0d did not end with ERROR", address, size));
+   endtask
+ 
++  // ID register
++  function automatic string id_text(bit [31:0] value);
++    return $sformatf("%h_%h", value[31:16], value[15:0]);
++  endfunction
++
++  task automatic check_id(input string occasion);
++    bit [31:0] data;
++    bit error;
++    reg_read(ADDR_ID, data, error);
++    if (error) check_fail($sformatf("ID read %s ended with ERROR", occasion));
++    else if (data != ID_EXPECTED) check_fail($sformatf("ID read %s gave %s, expected %s", occasion, id_text(data), id_text(ID_EXPECTED)));
++  endtask
++
+   // Slot reads, bracketed by the words accepted around the access
+   longint slot_reads = 0;
+   realtime slot_latency_max = 0;
+@@ -597,6 +610,7 @@
+   bit receive_enable = 1'b0;
+   bit [17:0] lane_queue [8][4][$];
+   realtime lane_change [8][4];
++  longint lane_rises [8][4];
+   longint valid_words [8];
+   longint idle_words [8];
+   bit previous_valid [8];
+@@ -612,6 +626,33 @@
+   int phase_latency_count [4];
+ 
+   bit [71:0] recent_words [8][$];
++  longint reset_words [8];
++  longint lane_faults [8];
++
++  // Only the first lane fault of each port is reported, so that one wrong word format cannot
++  // hide the other failures of the run. finish_run gives the totals.
++  function automatic void lane_fault(int n, string message);
++    lane_faults[n]++;
++    if (lane_faults[n] == 1) check_fail(message);
++  endfunction
++
++  function automatic string lane_text(bit [71:0] word);
++    return $sformatf("%h %h %h %h", word[17:0], word[35:18], word[53:36], word[71:54]);
++  endfunction
++
++  // Both parity bits odd on every word, and the idle word whenever valid is low
++  function automatic void check_word_format(int n, bit [71:0] word);
++    string faults;
++    faults = "";
++    if (^{word[70], word[35:0]} != 1'b1) faults = {faults, ", parity 0 even over w[35:0]"};
++    if (^{word[71], word[69:36]} != 1'b1) faults = {faults, ", parity 1 even over w[69:36]"};
++    if (!word[69] && word != IDLE_LANE_WORD) faults = {faults, $sformatf(", valid low but not the idle word (lanes 0..3 %s)", lane_text(IDLE_LANE_WORD))};
++    if (faults != "") lane_fault(n, $sformatf("port %0d lane word %h (lanes 0..3 %s)%s", n, word, lane_text(word), faults));
++  endfunction
++
++  function automatic bit reset_pin_low(int n);
++    return port_rst_n[n] === 1'b0 || core_rst_n === 1'b0;
++  endfunction
+ 
+   function automatic void lane_word_received(int n, bit [71:0] word);
+     bit idle_start;
+@@ -619,14 +660,20 @@
+     if (recent_words[n].size() > 24) void'(recent_words[n].pop_front());
+     idle_start = !previous_valid[n];
+     previous_valid[n] = word[69];
++
++    // The flush clears the lane word on the edge that may also give the lane clock its last
++    // rise, so one zero word can arrive once a reset pin is low
++    if (word == '0 && reset_pin_low(n)) begin
++      reset_words[n]++;
++      return;
++    end
++
++    check_word_format(n, word);
+     if (!word[69]) begin
+       idle_words[n]++;
+-      if (word != '0) check_fail($sformatf("port %0d lane word %h has valid low but is not zero", n, word));
+       return;
+     end
+     valid_words[n]++;
+-    if ((^word[35:0]) != word[70]) check_fail($sformatf("port %0d lane word %h: parity bit 70 wrong", n, word));
+-    if ((^word[69:36]) != word[71]) check_fail($sformatf("port %0d lane word %h: parity bit 71 wrong", n, word));
+     for (int h = 0; h < HYPOTHESES; h++) begin
+       bit first_slot;
+       realtime latency;
+@@ -662,6 +709,8 @@
+     for (genvar l = 0; l < 4; l++) begin : lane
+       always @(lane_data[n][l]) lane_change[n][l] = $realtime;
+ 
++      always @(posedge lane_clk[n][l]) lane_rises[n][l]++;
++
+       always @(posedge lane_clk[n][l]) begin
+         if (receive_enable) begin
+           if ($isunknown(lane_data[n][l])) begin
+@@ -689,6 +738,37 @@
+         end
+       end
+     end
++
++    // Lanes idle during a core reset too, which flushes the port side as well
++    int core_reset_cycles = 0;
++    always @(posedge port_clk[n]) begin
++      if (core_rst_n === 1'b0) core_reset_cycles++;
++      else core_reset_cycles = 0;
++      if (receive_enable && core_reset_cycles > 6) begin
++        for (int l = 0; l < 4; l++) begin
++          if (lane_clk[n][l] !== 1'b1 || lane_data[n][l] !== '0) begin
++            lane_fault(n, $sformatf("port %0d lane %0d carries %h with its clock at %b in core reset, expected 0 with the clock high",
++                                    n, l, lane_data[n][l], lane_clk[n][l]));
++          end
++        end
++      end
++    end
++
++    // A running port sends a word in every port cycle, so each lane clock rises once per cycle
++    // from the sixth edge after both reset pins are high
++    int run_cycles = 0;
++    longint rises_before [4];
++    always @(posedge port_clk[n]) begin
++      if (port_rst_n[n] === 1'b1 && core_rst_n === 1'b1) run_cycles++;
++      else run_cycles = 0;
++      for (int l = 0; l < 4; l++) begin
++        if (receive_enable && run_cycles > 6 && lane_rises[n][l] != rises_before[l] + 1) begin
++          lane_fault(n, $sformatf("port %0d lane %0d clock rose %0d times in a port cycle of a running port",
++                                  n, l, lane_rises[n][l] - rises_before[l]));
++        end
++        rises_before[l] = lane_rises[n][l];
++      end
++    end
+   end
+ 
+   // Ingress to partition latency
+@@ -1064,7 +1144,7 @@
+     release_core_reset();
+     receive_enable = 1'b1;
+     wait_init(1'b0);
+-    expect_read(ADDR_ID, ID_EXPECTED, '1);
++    check_id("after bring-up");
+     expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
+   endtask
+ 
+@@ -1621,7 +1701,7 @@
+     #200.0;
+     for (int round = 0; round < 6; round++) begin
+       bit [31:0] lock_before;
+-      for (int k = 0; k <= round; k++) expect_read(ADDR_ID, ID_EXPECTED, '1);
++      for (int k = 0; k <= round; k++) check_id($sformatf("before core reset %0d", round));
+       lock_before = reference().lock_cfg();
+       if (round == 0) begin
+         // Every binding entry set, with no traffic on the new ones, so that the reset must clear each
+@@ -1700,8 +1780,8 @@
+       // First cycle after the reset
+       ahb_transfer(1'b0, ADDR_ID, '0, 3'b010, data, error, aborted, cycles);
+       if (error || aborted || data != ID_EXPECTED) begin
+-        check_fail($sformatf("ID read in the first cycle after an hclk reset %0d cycles into an access gave %h, ERROR %0d, after %0d cycles",
+-                             offset, data, error, cycles));
++        check_fail($sformatf("ID read in the first cycle after an hclk reset %0d cycles into an access gave %s, ERROR %0d, after %0d cycles, expected %s",
++                             offset, id_text(data), error, cycles, id_text(ID_EXPECTED)));
+       end
+ 
+       // The write in flight took effect in full or not at all
+@@ -1840,7 +1920,7 @@
+     expect_error(1'b0, ADDR_ID, 3'b001);
+     expect_error(1'b1, ADDR_LOCK_CFG, 3'b000);
+     reg_write(ADDR_ID, 32'hFFFF_FFFF);
+-    expect_read(ADDR_ID, ID_EXPECTED, '1);
++    check_id("after a write to it");
+     expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
+ 
+     configure(4, 16);
+@@ -2018,6 +2098,22 @@
+     end
+   endtask
+ 
++  // Every port must have sent idle words, or the idle check never ran on it
++  function automatic void lane_summary();
++    longint idle_total;
++    longint reset_total;
++    idle_total = 0;
++    reset_total = 0;
++    for (int p = 0; p < 8; p++) begin
++      idle_total += idle_words[p];
++      reset_total += reset_words[p];
++      if (idle_words[p] == 0) check_fail($sformatf("port %0d sent no idle word", p));
++      if (lane_faults[p] > 1) check_fail($sformatf("port %0d had %0d lane faults in all, the first reported above", p, lane_faults[p]));
++    end
++    $display("LANES %0d lane words checked for odd parity (%0d valid, %0d idle), %0d zero words as a reset began",
++             valid_total() + idle_total, valid_total(), idle_total, reset_total);
++  endfunction
++
+   // Summary and verdict
+   task automatic finish_run();
+     if (finished) return;
+@@ -2030,6 +2126,7 @@
+       if (paced_latency_max > 24.0) check_fail($sformatf("a block took %0.3f ns from ingress to an idle port's lanes", paced_latency_max));
+     end
+     partition_summary();
++    lane_summary();
+     for (int h = 0; h < HYPOTHESES; h++) begin
+       if (models[h].alive()) $display("MODEL %s: matches", models[h].name);
+       else $display("MODEL %s: %s", models[h].name, models[h].first_failure());
+@@ -2103,6 +2200,8 @@
+       valid_words[p] = 0;
+       idle_words[p] = 0;
+       previous_valid[p] = 1'b0;
++      reset_words[p] = 0;
++      lane_faults[p] = 0;
+       for (int l = 0; l < 4; l++) lane_change[p][l] = 0;
+     end
+     for (int s = 0; s <= 8; s++) spacing_seen[s] = 0;
