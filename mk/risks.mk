@@ -6,6 +6,9 @@
 RISKS_BUILD ?= build
 RISKS_RUNS ?= $(error name the runs that built $(RISKS_BUILD) in RISKS_RUNS)
 RISKS ?= build/risks
+# Global routing logs and congestion report, from the same build unless a later stage (an ECO)
+# edited that build's routed layouts in a folder of their own
+RISKS_ROUTE_BUILD ?= $(RISKS_BUILD)
 
 risks: route-usage fill-loop risk-figures
 
@@ -19,9 +22,9 @@ route_usage = python3 checks/route_usage.py --tech-lef $(platform_dir)/lef/asap7
 	--port-netlist $(RISKS_BUILD)/tcd_port/synth/tcd_port.v \
 	--port-routed $(RISKS_BUILD)/tcd_port/layout/6_final.def \
 	--top-routed $(1) \
-	--port-global-log $(RISKS_BUILD)/tcd_port/logs/5_1_grt.log \
-	--top-global-log $(RISKS_BUILD)/rockling_tcd/logs/5_1_grt.log \
-	--top-congestion $(RISKS_BUILD)/rockling_tcd/reports/congestion.rpt \
+	--port-global-log $(RISKS_ROUTE_BUILD)/tcd_port/logs/5_1_grt.log \
+	--top-global-log $(RISKS_ROUTE_BUILD)/rockling_tcd/logs/5_1_grt.log \
+	--top-congestion $(RISKS_ROUTE_BUILD)/rockling_tcd/reports/congestion.rpt \
 	--runs "$(RISKS_RUNS)" --output $(2)
 
 route_inputs = checks/route_usage.py checks/size_report.py $(RISKS_BUILD)/tcd_port/views/tcd_port.lef \
