@@ -234,3 +234,22 @@ test-eco-targets-check: checks/eco_targets.py
 	else \
 		echo "test-eco-targets-check: expected the moved cell alone to miss, exit status $$status"; exit 1; \
 	fi
+
+# Pictures: the ECO'd top, and each new cell in its neighbourhood
+.PHONY: eco-pictures
+
+eco-pictures: build/pictures/eco1_rockling_tcd.png build/pictures/eco1.done
+
+build/pictures/eco1_rockling_tcd.png: $(ECO_TOP)/layout/6_final.def $(SCRIPTS)/picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_LEFS="$(picture_lefs)" \
+		$(PICTURE_TOOL) $(SCRIPTS)/picture.tcl 2>&1 | tee $(@D)/eco1_rockling_tcd.log
+
+build/pictures/eco1.done: $(ECO_PORT)/layout/final.gds $(ECO_TOP)/layout/final.gds $(SCRIPTS)/eco_picture.py
+	mkdir -p $(@D)
+	for level in tcd_port rockling_tcd; do \
+		$(PYTHON_EXE) $(SCRIPTS)/eco_picture.py --gds $(ECO)/$$level/layout/final.gds \
+			--def $(ECO)/$$level/layout/final.def --lefs $(cell_lefs) --cells eco1_ \
+			--output $(@D)/$${level}_ || exit 1; \
+	done
+	touch $@
