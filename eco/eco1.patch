@@ -72,6 +72,120 @@
    // One block as it must leave a port
    class lane_entry;
      bit [65:0] slots[8];
+@@ -144,10 +147,12 @@
+     order_t state[8];
+     longint type_errors;
+     bit order_seen[8][3][4];
++    longint carried_errors[8];
+ 
+     function new();
+       reset();
+       foreach (order_seen[p, s, k]) order_seen[p][s][k] = 1'b0;
++      foreach (carried_errors[l]) carried_errors[l] = 0;
+     endfunction
+ 
+     // Order steps taken so far, by position, state and block class (96 in all)
+@@ -170,13 +175,19 @@
+     endfunction
+ 
+     function void reset();
+-      for (int l = 0; l < 8; l++) state[l] = ORDER_UNKNOWN;
++      flush();
+       type_errors = 0;
+     endfunction
+ 
++    // A port or core reset flushes the partition, which leaves every order state at UNKNOWN
++    function void flush();
++      for (int l = 0; l < 8; l++) state[l] = ORDER_UNKNOWN;
++    endfunction
++
+     function lane_entry process(bit [512:0] block, bit [2:0] local_trib);
+       lane_entry entry;
+       int rows;
++      bit carried;
+       entry = new();
+       entry.local_trib = local_trib;
+       if (!chain_rule(block, rows)) begin
+@@ -186,12 +197,21 @@
+         return entry;
+       end
+       rebuild(block, rows, entry.slots);
++
++      // Errors met while the state is still the one left by the previous block, which needs
++      // only data slots ahead of the error
++      carried = 1'b1;
+       for (int p = 0; p < 8; p++) begin
+-        order_seen[p][int'(state[local_trib])][int'(slot_kind(entry.slots[p]))] = 1'b1;
+-        if (order_error(state[local_trib], slot_kind(entry.slots[p]))) begin
++        kind_t kind;
++        kind = slot_kind(entry.slots[p]);
++        order_seen[p][int'(state[local_trib])][int'(kind)] = 1'b1;
++        if (order_error(state[local_trib], kind)) begin
+           entry.slots[p] = ERROR_SLOT;
+           type_errors++;
++          if (carried) carried_errors[local_trib]++;
++          carried = 1'b0;
+         end
++        if (kind != KIND_D) carried = 1'b0;
+       end
+       return entry;
+     endfunction
+@@ -317,6 +337,11 @@
+       release_time = now;
+     endfunction
+ 
++    // A block accepted in this gap never reaches the partition's order check
++    function bit in_reset_gap(realtime now);
++      return port_in_reset || (resets_pending > 0 && now < up_time());
++    endfunction
++
+     // Blocks of a reset still queued when no later block arrived count as missing
+     function void settle();
+       if (resets_pending == 0) return;
+@@ -588,6 +613,7 @@
+             int port;
+             port = int'(bind_port[t]);
+             entry = ports[port].process(block, bind_local[t]);
++            if (checkers[port].in_reset_gap(now)) ports[port].flush();
+             entry.trib = t;
+             entry.accept_time = now;
+             entry.word_index = index;
+--- a/tb/tcd_stimulus.sv
++++ b/tb/tcd_stimulus.sv
+@@ -46,7 +46,8 @@
+     FAULT_D_OUTSIDE,
+     FAULT_S_INSIDE,
+     FAULT_C_INSIDE,
+-    FAULT_T_OUTSIDE
++    FAULT_T_OUTSIDE,
++    FAULT_C_CARRIED
+   } fault_t;
+ 
+   // Order state that a decoder holds between 66-bit blocks
+@@ -312,6 +313,14 @@
+ 
+     // Apply an order fault to one suitable position; returns 0 if the group has none
+     function bit order_fault(fault_t fault, ref bit [65:0] group[8], input bit outside[8]);
++      // An idle block in place of the first data block of a group that the decoder enters
++      // inside a frame, so that only the order state left by the previous block makes it an error
++      if (fault == FAULT_C_CARRIED) begin
++        if (frame != FRAME_INSIDE || group[0][65:64] == 2'b10) return 1'b0;
++        group[0] = control_block(8'h1E);
++        return 1'b1;
++      end
++
+       for (int p = 0; p < 8; p++) begin
+         bit is_control;
+         bit [7:0] block_type;
+@@ -392,7 +401,7 @@
+         mixed_left--;
+       end else begin
+         client_group(group, outside, want_idle);
+-        if (faults.size() != 0 && faults[0] inside {FAULT_D_OUTSIDE, FAULT_T_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE}) begin
++        if (faults.size() != 0 && faults[0] inside {FAULT_D_OUTSIDE, FAULT_T_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE, FAULT_C_CARRIED}) begin
+           if (order_fault(faults[0], group, outside)) begin
+             void'(faults.pop_front());
+             faults_made++;
 --- a/tb/tcd_tb.sv
 +++ b/tb/tcd_tb.sv
 @@ -21,7 +21,7 @@
@@ -216,7 +330,19 @@
    end
  
    // Ingress to partition latency
-@@ -1064,7 +1144,7 @@
+@@ -909,7 +989,10 @@
+   // Reset pulses
+   task automatic assert_port_reset(input int p);
+     port_rst_n[p] = 1'b0;
+-    for (int h = 0; h < HYPOTHESES; h++) models[h].checkers[p].note_port_reset();
++    for (int h = 0; h < HYPOTHESES; h++) begin
++      models[h].checkers[p].note_port_reset();
++      models[h].ports[p].flush();
++    end
+   endtask
+ 
+   task automatic release_port_reset(input int p);
+@@ -1064,7 +1147,7 @@
      release_core_reset();
      receive_enable = 1'b1;
      wait_init(1'b0);
@@ -225,7 +351,82 @@
      expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
    endtask
  
-@@ -1621,7 +1701,7 @@
+@@ -1426,6 +1509,38 @@
+       if (!reference().tribs[tribs[i]].lock) check_fail($sformatf("tributary %0d lost lock under blocks of mixed class", tribs[i]));
+     end
+ 
++    // Order errors that only the state left by the previous block can show, on every local
++    // number of every port. Each round moves the tributaries up two local numbers and sends
++    // order faults until the model has seen such an error on both numbers of each port. Two
++    // faults go out first, because the first block on a new local number starts from UNKNOWN
++    // and can leave it there.
++    for (int round = 0; round < 4; round++) begin
++      if (round != 0) begin
++        foreach (tribs[i]) bind_trib(tribs[i], tribs[i] % 8, tribs[i] / 8 + 2 * round);
++      end
++      for (int attempt = 0; attempt < 6; attempt++) begin
++        bit pending;
++        pending = 1'b0;
++        foreach (tribs[i]) begin
++          if (reference().ports[tribs[i] % 8].carried_errors[tribs[i] / 8 + 2 * round] == 0) begin
++            repeat (attempt == 0 ? 2 : 1) sources[tribs[i]].faults.push_back(FAULT_C_CARRIED);
++            pending = 1'b1;
++          end
++        end
++        if (!pending) break;
++        auto_mode = 1'b1;
++        wait_faults_sent(tribs, 2000.0);
++        #100.0;
++        stop_traffic();
++        wait_drained(2000.0);
++      end
++    end
++    for (int p = 0; p < 8; p++) begin
++      for (int l = 0; l < 8; l++) begin
++        if (reference().ports[p].carried_errors[l] == 0) check_fail($sformatf("port %0d local %0d met no order error carried from its previous block", p, l));
++      end
++    end
++
+     // Lock loss at the unlock count, then relock, on two tributaries with a clean window
+     configure(3, 3);
+     for (int t = 16; t < 18; t++) begin
+@@ -1575,7 +1690,34 @@
+       read_drop(p, drops);
+       if (drops != 0) check_fail($sformatf("DROP[%0d] counted %0d with the port up", p, drops));
+     end
+-    final_counters('{0, 5, 11});
++
++    // Order state after a port reset. Tributary 22 stops inside a frame at port 6, local 2,
++    // and its first block after the reset begins with an idle block where a data block was.
++    // That block is legal only from the UNKNOWN state that the reset leaves. The source makes
++    // a block one word before the aligner completes it, so the fault is in place once the
++    // last word ahead of the reset has been offered.
++    start_source(22, TRAFFIC_FRAMES, 0, 0);
++    bind_trib(22, 6, 2);
++    auto_tribs = '{22};
++    auto_mode = 1'b1;
++    wait_locked('{22}, 1000.0);
++    stop_traffic();
++    sources[22].faults.push_back(FAULT_C_CARRIED);
++    for (int k = 0; k < 64 && sources[22].faults.size() != 0; k++) begin
++      offer_words(22, 1);
++      wait_offers_done(1000.0);
++    end
++    wait_drained(2000.0);
++    if (reference().ports[6].state[2] != ORDER_INSIDE) check_fail("tributary 22 was not inside a frame at port 6 before the reset");
++    pulse_port_reset(6, RESET_LENGTH);
++    repeat (2 * PORT_UP_EDGES) @(posedge core_clk);
++    offer_words(22, 2);
++    wait_recovered(6, 1000.0);
++    wait_offers_done(1000.0);
++    wait_drained(2000.0);
++    read_drop(6, drops);
++    close_port_reset(6, drops);
++    final_counters('{0, 5, 11, 22});
+   endtask
+ 
+   // Core reset in mid-traffic, at several points of a transfer
+@@ -1621,7 +1763,7 @@
      #200.0;
      for (int round = 0; round < 6; round++) begin
        bit [31:0] lock_before;
@@ -234,7 +435,7 @@
        lock_before = reference().lock_cfg();
        if (round == 0) begin
          // Every binding entry set, with no traffic on the new ones, so that the reset must clear each
-@@ -1700,8 +1780,8 @@
+@@ -1700,8 +1842,8 @@
        // First cycle after the reset
        ahb_transfer(1'b0, ADDR_ID, '0, 3'b010, data, error, aborted, cycles);
        if (error || aborted || data != ID_EXPECTED) begin
@@ -245,7 +446,7 @@
        end
  
        // The write in flight took effect in full or not at all
-@@ -1840,7 +1920,7 @@
+@@ -1840,7 +1982,7 @@
      expect_error(1'b0, ADDR_ID, 3'b001);
      expect_error(1'b1, ADDR_LOCK_CFG, 3'b000);
      reg_write(ADDR_ID, 32'hFFFF_FFFF);
@@ -254,7 +455,7 @@
      expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
  
      configure(4, 16);
-@@ -2018,6 +2098,22 @@
+@@ -2018,6 +2160,22 @@
      end
    endtask
  
@@ -277,7 +478,7 @@
    // Summary and verdict
    task automatic finish_run();
      if (finished) return;
-@@ -2030,6 +2126,7 @@
+@@ -2030,6 +2188,7 @@
        if (paced_latency_max > 24.0) check_fail($sformatf("a block took %0.3f ns from ingress to an idle port's lanes", paced_latency_max));
      end
      partition_summary();
@@ -285,7 +486,7 @@
      for (int h = 0; h < HYPOTHESES; h++) begin
        if (models[h].alive()) $display("MODEL %s: matches", models[h].name);
        else $display("MODEL %s: %s", models[h].name, models[h].first_failure());
-@@ -2103,6 +2200,8 @@
+@@ -2103,6 +2262,8 @@
        valid_words[p] = 0;
        idle_words[p] = 0;
        previous_valid[p] = 1'b0;
