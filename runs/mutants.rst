@@ -84,3 +84,47 @@ write clock inverted, whose line the gates replaced)::
   with wen_in as before, so the function is the unmutated design's. ``make
   check-ctx-ram-gate`` proves exactly this (the gated wrapper equals the plain one at
   scan_en 1). Only the power check sees it, so it stands in ``tb/pending``.
+
+Release 1.5
+-----------
+
+The patched RTL of functional ECO 1 changes the draw of both levels. With the patch's
+first testbench, ``signoff run ... --only lock,design,bench,mutants -j 4`` on both ECO
+configurations left the top's four known survivors (14, 17, 18 and 23, with 18 at the
+same pin under another net name) and three at the partition: 96 and 106 as above, and a
+new one::
+
+    109  rtl/tcd_port_check.sv:127: 'core_reset_core_n && port_reset_core_n' inverted in
+         'order_state[t] <= tcd_pkg::ORDER_UNKNOWN', in the logic of u_check.order_state
+
+In the mutated netlist the inverted term reaches only the clear of local tributary 6,
+which it then clears in every cycle, so every block on local 6 is checked from the reset
+state. block_errors had put its order faults on local numbers 0 and 1 alone. A mutant
+made by hand that never clears the order state on a flush also passed every run. The
+testbench part of the patch then gained two tests: block_errors sends an order error
+that only the state carried from the previous block makes on every port and local
+number, and port_reset resets a port while one of its tributaries is inside a frame and
+then sends a first block that is legal only from the reset state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 85% of 30)
+     - control logic (bar 70% of 20)
+     - mutant check
+   * - tcd_port_eco1, first testbench
+     - 30 of 30
+     - 17 of 20
+     - 221 s
+   * - tcd_port_eco1, better tests
+     - 30 of 30
+     - 18 of 20
+     - 180 s
+   * - rockling_tcd_eco1, both
+     - 26 of 30 (86.7%)
+     - 20 of 20
+     - 582 s, 562 s
+
+The survivors left are release 1.4's: 14, 17, 23 and 18 at the top, 96 and 106 at the
+partition, with the reasons given above.
