@@ -44,13 +44,14 @@ ECO_SCRIPTS := $(SCRIPTS)/eco1_common.tcl $(ECO_ROUTE_HOOK)
 
 .PHONY: eco-port eco-top
 
-# $(call eco_stage,LEVEL,SCRIPT)
-eco_stage = $(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=eco1 \
+# $(call eco_stage,LEVEL,SCRIPT) first compares the level's start with its recorded checksums
+eco_stage = grep ' $(1)/' $(ECO_START_SUMS) | (cd build && sha256sum --strict -c) && \
+	$(call layout_flow,$(1),run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=eco1 \
 	ECO_START_DB=$(CURDIR)/build/$(1)/layout/6_final.odb \
 	ECO_DB=$(CURDIR)/$(ECO)/$(1)/layout/6_final.odb ECO_DEF=$(CURDIR)/$(ECO)/$(1)/layout/6_final.def,$(ECO))
 
 $(ECO_PORT)/layout/6_final.odb $(ECO_PORT)/layout/6_final.def &: $(PORT)/layout/6_final.odb \
-		$(SCRIPTS)/eco1_port.tcl $(ECO_SCRIPTS) flow/tcd_port/config.mk
+		$(PORT)/layout/final.def $(SCRIPTS)/eco1_port.tcl $(ECO_SCRIPTS) flow/tcd_port/config.mk
 	mkdir -p $(ECO_PORT)/layout
 	$(call eco_stage,tcd_port,$(SCRIPTS)/eco1_port.tcl)
 
@@ -120,7 +121,7 @@ eco-synth: $(ECO_PORT)/synth/tcd_port.v $(ECO_TOP)/synth/rockling_tcd.v
 
 # The top's ECO reads the ECO'd partition's views
 $(ECO_TOP)/layout/6_final.odb $(ECO_TOP)/layout/6_final.def &: $(TOP)/layout/6_final.odb \
-		$(ECO_PORT)/views/6_final.done $(SCRIPTS)/eco1_top.tcl $(ECO_SCRIPTS) flow/rockling_tcd/config.mk
+		$(TOP)/layout/final.def $(ECO_PORT)/views/6_final.done $(SCRIPTS)/eco1_top.tcl $(ECO_SCRIPTS) flow/rockling_tcd/config.mk
 	mkdir -p $(ECO_TOP)/layout
 	$(call eco_stage,rockling_tcd,$(SCRIPTS)/eco1_top.tcl)
 
@@ -134,14 +135,17 @@ eco-top: $(ECO_TOP)/layout/final.def $(ECO_TOP)/layout/final.gds $(ECO_TOP)/repo
 
 # Sign-off of the ECO'd levels
 # Each configuration includes its level's locked limits, and its [frozen] table starts from
-# release 1.4's final layout of that level.
+# release 1.4's final layout of that level. The command's thread count (SIGNOFF_THREADS) is
+# its own, so that it can differ from THREADS, which every layout stage keeps to repeat
+# release 1.4's databases exactly.
+SIGNOFF_THREADS ?= $(THREADS)
 .PHONY: signoff-port-eco signoff-top-eco
 
 signoff-port-eco: eco-source eco-synth eco-port
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/tcd_port_eco1.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/tcd_port_eco1.toml
 
 signoff-top-eco: eco-source eco-synth eco-top
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/rockling_tcd_eco1.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/rockling_tcd_eco1.toml
 
 # The project's own checks on the ECO'd layouts
 # Every check of make own-checks runs on the ECO'd databases and their sign-off runs, with the

@@ -13,6 +13,20 @@ rockling_tcd,setup_slack_ns,0.014215
 rockling_tcd,synth_cells,26034
 rockling_tcd,timed_endpoints,42222
 rockling_tcd,wire_length_um,773041
+rockling_tcd_eco1,bench_client_gbps,400
+rockling_tcd_eco1,cell_area_um2,5550.72
+rockling_tcd_eco1,core_area_um2,149591
+rockling_tcd_eco1,die_area_um2,151443
+rockling_tcd_eco1,excepted_endpoints,3069
+rockling_tcd_eco1,exceptions,29
+rockling_tcd_eco1,hold_slack_ns,0.004935
+rockling_tcd_eco1,max_delays_ns,6.241
+rockling_tcd_eco1,period_ns,0.941
+rockling_tcd_eco1,power_mw,99.4559
+rockling_tcd_eco1,setup_slack_ns,0.014215
+rockling_tcd_eco1,synth_cells,26027
+rockling_tcd_eco1,timed_endpoints,42222
+rockling_tcd_eco1,wire_length_um,773072
 tcd_port,bench_client_gbps,400
 tcd_port,cell_area_um2,6160.97
 tcd_port,core_area_um2,11463.4
@@ -27,3 +41,17 @@ tcd_port,setup_slack_ns,0.028808
 tcd_port,synth_cells,22802
 tcd_port,timed_endpoints,48357
 tcd_port,wire_length_um,223557
+tcd_port_eco1,bench_client_gbps,400
+tcd_port_eco1,cell_area_um2,6161.03
+tcd_port_eco1,core_area_um2,11463.4
+tcd_port_eco1,die_area_um2,11943.9
+tcd_port_eco1,excepted_endpoints,636
+tcd_port_eco1,exceptions,24
+tcd_port_eco1,hold_slack_ns,0.00746
+tcd_port_eco1,max_delays_ns,3.08
+tcd_port_eco1,period_ns,0.941
+tcd_port_eco1,power_mw,2.51522
+tcd_port_eco1,setup_slack_ns,0.028806
+tcd_port_eco1,synth_cells,22839
+tcd_port_eco1,timed_endpoints,48357
+tcd_port_eco1,wire_length_um,223615
