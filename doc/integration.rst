@@ -626,6 +626,27 @@ it came from.
      - ``make lane-table-doc``, from the lane scripts over a run's extracted timing, with
        and without the derates
 
+Release 1.5
+-----------
+
+Release 1.5 changes the function in two places, by a functional ECO on release 1.4's
+routed layouts. Every lane word now carries odd parity, and a running port with nothing
+to send puts the idle word on its lanes (lanes 0 to 2 at 0, lane 3 at 0x30000) in place
+of zero. A port in reset still sends zero with its lane clocks high. The PHY's lane
+checker must therefore expect odd parity, and can now tell a port whose lanes are stuck
+at 0 from an idle one. ID reads 0x5443_4402 (0x5443_4401 in release 1.4), so software
+can tell the two releases apart. The Interface document gives both.
+
+Nothing else changes: the pins, their order, the outlines, the clock trees, the scan
+chains (flop by flop) and every placed cell of release 1.4 stay where they were. The ECO
+replaced two gates at each level (``runs/eco1.rst``), so every view of both levels must
+be replaced: GDS, LEF (which equals release 1.4's), Liberty, netlist and SPEF. The SDC
+files are unchanged. The block has no spare cells, so the new gates are new cells, and
+the change reaches the base layers at four sites (two in the partition, and so in each
+of its eight copies, and two in the top's own logic). The wires of the changed nets are
+on M1 to M6 in the partition and on M1 to M7 at the top, so every mask from the base
+layers to M7 changes. Timing at the pins is release 1.4's within 0.1 ps.
+
 Figures that are estimates
 --------------------------
 
