@@ -167,7 +167,7 @@ ECO_CHECK_VARS = SIM_STAGE=6_final \
 	HANDOFF_PORT_VIEWS=$(ECO_PORT)/views HANDOFF_PORT_SIGNOFF=$(ECO_SIGNOFF_PORT) \
 	HANDOFF_TOP_SIGNOFF=$(ECO_SIGNOFF_TOP)
 
-.PHONY: own-checks-eco handoff-eco
+.PHONY: own-checks-eco handoff-eco eco-boundary
 
 own-checks-eco:
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARS) \
@@ -176,6 +176,11 @@ own-checks-eco:
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff $(ECO_CHECK_VARS)
+
+# The ECO'd partition's view against flat timing, and the slack at the top's pins, for the
+# integration notes
+eco-boundary:
+	$(MAKE) --no-print-directory boundary-timing test-boundary-check pin-slack $(ECO_CHECK_VARS)
 
 # Scan chains
 # The ECO'd netlists must keep release 1.4's chains, flop by flop in the same order.

@@ -280,12 +280,14 @@ test-boundary-check: $(boundary_inputs) checks/boundary_compare.tcl
 # Worst slack at the top's ingress and AHB pins on the final layout, one corner a session, for
 # the integration notes. It reads the sign-off run's extracted parasitics.
 .PHONY: pin-slack
-pin-slack: checks/pin_slack.tcl $(TOP)/layout/6_final.odb
+PIN_TOP_LAYOUT ?= $(HANDOFF_TOP_LAYOUT)
+pin-slack: checks/pin_slack.tcl $(PIN_TOP_LAYOUT)/6_final.odb
+	mkdir -p $(HANDOFF)
 	for corner in slow fast; do \
-		PIN_CORNER=$$corner PIN_DB=$(TOP)/layout/6_final.odb PIN_SDC=$(call func_sdc,rockling_tcd) \
-		PIN_LIBS="$$(if [ $$corner = slow ]; then echo '$(flat_libs_slow) $(PORT)/views/tcd_port_slow.lib'; \
-			else echo '$(flat_libs_fast) $(PORT)/views/tcd_port_fast.lib'; fi)" \
+		PIN_CORNER=$$corner PIN_DB=$(PIN_TOP_LAYOUT)/6_final.odb PIN_SDC=$(call func_sdc,rockling_tcd) \
+		PIN_LIBS="$$(if [ $$corner = slow ]; then echo '$(flat_libs_slow) $(HANDOFF_PORT_VIEWS)/tcd_port_slow.lib'; \
+			else echo '$(flat_libs_fast) $(HANDOFF_PORT_VIEWS)/tcd_port_fast.lib'; fi)" \
 		PIN_SPEF=$(FLAT_TOP_PARASITICS)/$$(if [ $$corner = slow ]; then echo SS; else echo FF; fi).spef \
-		$(LAYOUT_BATCH) checks/pin_slack.tcl > build/pin_slack_$$corner.log 2>&1 || exit 1; \
-		sed -n '/^Pin slack/,/^ahb_outputs/p' build/pin_slack_$$corner.log | grep -v '^\[INFO'; \
+		$(LAYOUT_BATCH) checks/pin_slack.tcl > $(HANDOFF)/pin_slack_$$corner.log 2>&1 || exit 1; \
+		sed -n '/^Pin slack/,/^ahb_outputs/p' $(HANDOFF)/pin_slack_$$corner.log | grep -v '^\[INFO'; \
 	done

@@ -330,3 +330,28 @@ and the view stays within 1.3 ps of flat timing on the bus pins::
     func   slow    bus_returns   hold        53.0      51.7         +1.3
     func   fast    bus_inputs    hold        35.3      37.0         -1.7
     func   fast    bus_returns   hold        19.0      18.2         +0.8
+
+Release 1.5
+-----------
+
+``make handoff-eco`` builds the hand-off views of release 1.5 from the ECO'd layouts into
+``build/eco1/handoff/``, with the ECO configurations' sign-off runs as the source of the
+netlists and parasitics. On cand-8 (release 1.4's layouts of clean-7 with functional ECO
+1) it wrote all 22 views and the manifest with both verdicts PASS. The LEF and SDC files
+equal release 1.4's, and the GDS, Liberty, netlist and SPEF files of both levels differ.
+
+``make eco-boundary`` ran ``boundary-timing``, ``test-boundary-check`` and ``pin-slack`` on
+the same build with the ECO'd inputs. The boundary table ended ``BOUNDARY PASS`` with
+every bus row equal to release 1.4's above (at most 1.3 ps optimistic), both bad inputs
+failed as intended, and the pin slacks are release 1.4's to the tenth of a picosecond::
+
+    Pin slack, corner slow (ps)
+    ingress_inputs setup 19.0 hold 47.0
+    in_ready       setup 191.2 hold 152.0
+    ahb_inputs     setup 635.1 hold 57.0
+    ahb_outputs    setup 531.3 hold 151.0
+    Pin slack, corner fast (ps)
+    ingress_inputs setup 234.9 hold 5.8
+    in_ready       setup 309.1 hold 74.2
+    ahb_inputs     setup 840.7 hold 22.7
+    ahb_outputs    setup 771.4 hold 66.8
