@@ -39,6 +39,12 @@ as each level's own RTL is, and that netlist is the reference of the equivalence
    * - check-eco-start, check-eco-scan-order, check-eco-targets
      - the start's checksums, the scan chain order against release 1.4, and the ECO's
        targets
+   * - test-eco-bench
+     - the patched testbench on release 1.4's RTL, which must fail at its parity check
+       and at its ID read
+   * - eco-boundary, eco-pictures
+     - the partition's view against flat timing and the slack at the top's pins, and
+       pictures of the new cells
 
 ``make signoff`` runs all of these in order. ``make signoff-1.4`` signs off release
 1.4's layouts as they are.

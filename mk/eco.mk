@@ -262,3 +262,24 @@ build/pictures/eco1.done: $(ECO_PORT)/layout/final.gds $(ECO_TOP)/layout/final.g
 			--output $(@D)/$${level}_ || exit 1; \
 	done
 	touch $@
+
+# The patched testbench against release 1.4's RTL
+# It must fail at its parity check and at its ID read, since release 1.4 sends even parity
+# and all-zero idle words and reads ID 0x5443_4401.
+.PHONY: test-eco-bench
+
+eco_bench_files = models/fakeregfile_64x64.sv $(sort $(wildcard tb/cells/*.v)) $(TOP_SOURCES) \
+	$(addprefix $(ECO)/src/,tb/tcd_stimulus.sv tb/tcd_model.sv tb/tcd_tb.sv)
+
+test-eco-bench: $(ECO)/src/patched.done
+	mkdir -p $(ECO)/checks
+	$(call simulate_gates,tcd_tb,,$(eco_bench_files)) +test=workload > $(ECO)/checks/bench_on_14.log 2>&1; \
+	grep -m 2 'ERROR .*parity 0 even' $(ECO)/checks/bench_on_14.log; \
+	grep -m 1 'ERROR ID read' $(ECO)/checks/bench_on_14.log; \
+	if grep -qx 'BENCH FAIL' $(ECO)/checks/bench_on_14.log \
+		&& grep -q 'ERROR port [0-7] lane word .*parity 0 even over w\[35:0\], parity 1 even over w\[69:36\]' $(ECO)/checks/bench_on_14.log \
+		&& grep -q 'ERROR ID read .* gave 5443_4401, expected 5443_4402' $(ECO)/checks/bench_on_14.log; then \
+		echo "test-eco-bench: the patched testbench fails on release 1.4's RTL at parity and ID, as expected"; \
+	else \
+		echo "test-eco-bench: expected BENCH FAIL with parity and ID errors"; exit 1; \
+	fi
