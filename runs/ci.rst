@@ -170,3 +170,11 @@ After the release run clean-7 had ended, ``.ci/run`` ran again in a fresh clone 
 59493d5 with a new empty folder as HOME, beside a file copy of the run's build, and ended
 ``ci: 13 passed, 0 failed`` in 10 min 07 s (``/usr/bin/time``: 10:06.81 elapsed, 578%
 CPU).
+At release 1.5, CI gained three steps: the patch applied to a copy (``make eco-source``)
+and the sign-off command's lock, design and bench checks on both ECO configurations, each
+started in the threads of an RTL run that has ended. ``.ci/run`` ran in a fresh clone of
+commit 783ba4e, the release run's commit, with a new empty folder as HOME, while the
+release run clean-8 built release 1.4's layouts beside it (four threads), and ended ``ci:
+16 passed, 0 failed`` in 10 min 43 s (``/usr/bin/time``: 10:42.79 elapsed, 557% CPU). The
+partition's ECO bench run (design and bench in 61 s) ran beside the top's RTL run, and the
+top's (64 s) started once that had ended, so it added about a minute to the longest lane.
