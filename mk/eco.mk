@@ -194,9 +194,15 @@ scan_order = if cmp -s $(1)/checks/sim_6_final/scan_order.txt $(2)/checks/sim_6_
 		echo "FAIL $(notdir $(1)): the ECO'd chains differ from release 1.4's"; exit 1; \
 	fi
 
+# Release 1.4's chains are walked on its own final databases, whatever the ECO'd ones that
+# the caller names.
+ECO_START_SCAN_VARS = SIM_STAGE=6_final PORT_SIM_DB=$(PORT)/layout/6_final.odb \
+	TOP_SIM_DB=$(TOP)/layout/6_final.odb SIM_PORT=$(PORT)/checks/sim_6_final \
+	SIM_TOP=$(TOP)/checks/sim_6_final
+
 check-eco-scan-order:
 	$(MAKE) --no-print-directory $(PORT)/checks/sim_6_final/scan_order.txt \
-		$(TOP)/checks/sim_6_final/scan_order.txt SIM_STAGE=6_final
+		$(TOP)/checks/sim_6_final/scan_order.txt $(ECO_START_SCAN_VARS)
 	$(MAKE) --no-print-directory $(ECO_PORT)/checks/sim_6_final/scan_order.txt \
 		$(ECO_TOP)/checks/sim_6_final/scan_order.txt $(ECO_CHECK_VARS)
 	@status=0; \

@@ -11,7 +11,7 @@ LANE_TABLE_DOC = doc/lane_table.rst
 
 # Lanes without derates
 # These sessions only measure how much of the window OCV takes. Their verdicts are ignored.
-$(PORT)/reports/lane_skew_nominal.txt: $(lane_inputs) $(signoff_port)/parasitics/SS.spef \
+$(LANE_REPORTS)/lane_skew_nominal.txt: $(lane_inputs) $(signoff_port)/parasitics/SS.spef \
 		$(signoff_port)/parasitics/FF.spef
 	mkdir -p $(@D)
 	-$(call lane_skew,slow,$(slow_libs),SS,LANE_DERATES=off) > $(@D)/lane_skew_nominal_slow.log 2>&1
@@ -31,7 +31,7 @@ $(FLAT)/lane_skew_top_nominal.txt: $(FLAT)/lane_nominal_slow.log $(FLAT)/lane_no
 # Table
 # The document is written again on every call, from whatever reports the inputs give. The
 # writer refuses reports that lack a lane, a corner or a verdict.
-lane_reports = $(PORT)/reports/lane_skew.txt $(PORT)/reports/lane_skew_nominal.txt \
+lane_reports = $(LANE_REPORTS)/lane_skew.txt $(LANE_REPORTS)/lane_skew_nominal.txt \
 	$(FLAT)/lane_skew_top.txt $(FLAT)/lane_skew_top_nominal.txt
 
 # $(call lane_table,PORT REPORT,PORT REPORT WITHOUT DERATES,TOP REPORT,TOP REPORT WITHOUT DERATES)
