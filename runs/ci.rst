@@ -178,3 +178,7 @@ release run clean-8 built release 1.4's layouts beside it (four threads), and en
 16 passed, 0 failed`` in 10 min 43 s (``/usr/bin/time``: 10:42.79 elapsed, 557% CPU). The
 partition's ECO bench run (design and bench in 61 s) ran beside the top's RTL run, and the
 top's (64 s) started once that had ended, so it added about a minute to the longest lane.
+After that run, two make rules of the own checks changed (commit 0222718, the commit of the
+release run clean-9). ``.ci/run`` ran again in a fresh clone of 0222718 with a new empty
+folder as HOME, beside clean-9's four-thread build of release 1.4's layouts, and ended
+``ci: 16 passed, 0 failed`` in 10 min 35 s (``/usr/bin/time``: 10:34.97 elapsed, 561% CPU).
