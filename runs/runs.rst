@@ -671,3 +671,36 @@ standard-cell area of the level alone.
      - PASS (sign-off deck, both levels)
      - partition 27,198, 6,161.0; top 37,521, 5,550.7
      - `clean7 <clean7.rst>`_
+   * - cand-8
+     - 3bacbea to 64221eb, make eco-port eco-top and both ECO sign-off runs with --record on clean-7's build
+     - both, ECO
+     - functional ECO 1 on both levels' final databases, GDS, views, sign-off of both ECO configurations, own checks, hand-off views
+     - partition +28.8, top +14.2 (sign-off)
+     - 0
+     - partition +7.5, top +4.9 (sign-off)
+     - none left by the router's ECO session
+     - PASS (sign-off deck, both levels)
+     - partition 27,198, 6,161.0; top 37,521, 5,550.7
+     - `eco1 <eco1.rst>`_
+   * - clean-8
+     - 783ba4e, make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8 from an empty build folder
+     - both, ECO
+     - release 1.4 rebuilt and checked against its checksums, ECO of both levels, sign-off of both ECO configurations with the release bars (SIGNOFF PASS), hand-off views; four own checks failed on two make rules (lane-table, check-eco-scan-order), see clean9
+     - partition +28.8, top +14.2 (sign-off)
+     - 0
+     - partition +7.5, top +4.9 (sign-off)
+     - none left by the router's ECO session
+     - PASS (sign-off deck, both levels)
+     - partition 27,198, 6,161.0; top 37,521, 5,550.7
+     - `clean9 <clean9.rst>`_
+   * - clean-9
+     - 0222718, make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8 from an empty build folder (the release run of release 1.5)
+     - both, ECO
+     - release 1.4 rebuilt and checked against its checksums, ECO of both levels, sign-off of both ECO configurations with the release bars, own checks, hand-off views
+     - partition +28.8, top +14.2 (sign-off)
+     - 0
+     - partition +7.5, top +4.9 (sign-off)
+     - none left by the router's ECO session
+     - PASS (sign-off deck, both levels)
+     - partition 27,198, 6,161.0; top 37,521, 5,550.7
+     - `clean9 <clean9.rst>`_
