@@ -4,7 +4,9 @@ Known risks measured on the layouts of release 1.5
 The specification lists three known risks (Budgets, Known risks). We measured the first
 two on the layouts of release 1.5 as built in cand-8 (release 1.4's layouts of run clean-7
 with functional ECO 1), with the targets below pointed at that build (``RISKS_BUILD``).
-The release run clean-8 rebuilt both levels' ECO'd DEF files byte for byte.
+The release runs clean-8 and clean-9 rebuilt both levels' ECO'd DEF files byte for byte,
+and ``make risks`` on clean-9's build gave the same fill loop and routing figures, so
+``runs/route_usage.rst`` now names that run.
 The ECO replaced two gates in the partition and two at the top and rerouted only their
 nets, incrementally, so the global routing figures are those of release 1.4's top
 (clean-7), read from its own build (``RISKS_ROUTE_BUILD``). Neither layout has been
