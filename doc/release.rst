@@ -1,89 +1,101 @@
 =========================
-Rockling-TCD release 1.4
+Rockling-TCD release 1.5
 =========================
 
-Release 1.4 is the design of commit 11b7367, built and checked from an empty build
-folder by one ``make signoff SIGNOFF_ARGS=--release`` (run clean-7, ``runs/clean7.rst``),
-which applies the sign-off command's release bars to both levels. Both levels are signed
-off: the sign-off command ended SIGNOFF PASS on tcd_port and on rockling_tcd. Every own
-check passed except the check of the release's cell target, which stands open (see Open
-items).
+Release 1.5 is the design of commit 0222718, built and checked from an empty build
+folder by one ``make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8`` (run clean-9,
+``runs/clean9.rst``). The run rebuilt release 1.4's layouts, found them equal to their
+recorded checksums, applied functional ECO 1 to both levels and signed off the ECO'd
+layouts under the sign-off command's release bars: SIGNOFF PASS on tcd_port_eco1 and on
+rockling_tcd_eco1. Every own check passed except the cell target of release 1.4, which
+stays open (see Open items).
 
-Release 1.4 recovers area and power from release 1.3 with the function, the outlines and
-the margins kept (``runs/recovery.rst``). The record Cells and power by class and unit
-(``runs/breakdown.rst``) shows where both went before and after.
+Release 1.5 changes the function in two places, by ECO on release 1.4's routed layouts
+(``runs/eco1.rst``, ``eco/README.rst``):
 
-* The partition takes its bus inputs with a minimum input delay of 30 ps at its mean clock
-  arrival, in place of 0 ps. The figure is measured from the top's layout, where the bus
-  changes no earlier than 34.2 ps after a copy's mean clock arrival (constraints document,
-  Partition bus). The partition's hold cells went from 1,834 to 934 and its cells from
-  28,099 to 27,198.
-* Each port of the nine context SRAMs is clocked through a clock gate with the port's own
-  enable (``rtl/tcd_ctx_ram.sv``, the one RTL change since release 1.0). The macro's clock
-  pins drew their full power on every edge, enabled or not. ``make check-ctx-ram-gate``
-  proves the gated wrapper equivalent to the plain one at full size.
-* The top keeps its lane data out of hold repair, which had buffered lane bits against
-  hold misses that only the estimated wires showed. No lane bit carries a delay cell now,
-  and the lane window at the top's pins has 9.4 / 30.5SLOW ps of margin at the slow corner
-  (5.2 ps in release 1.3).
-* The ingress hold step's second pass can put a cell ahead of its first one, and the clock
-  tree check compares the common-path credit on paths that start at registers.
+* Odd lane parity. The XOR of w[35:0] and parity 0 is 1, and so is the XOR of w[69:36]
+  and parity 1, on every word that a running port sends. A running port with no block
+  to send sends the idle word (lanes 0 to 2 at 0, lane 3 at 0x30000). A port in reset
+  still sends zero with its lane clocks high.
+* ID revision 2. ID reads 0x5443_4402 (0x5443_4401 in release 1.4).
 
-.. list-table:: Release 1.4 against release 1.3
+The ECO replaced two gates in the partition (two AND2 gates before the parity registers
+by AOI21 gates that also take the flush net) and two at the top (the ID term of read data
+moved from bit 0 to bit 1). No other cell moved, the clock trees, pins, outlines and
+scan chains are release 1.4's, and every margin of release 1.4 is kept to the tenth of a
+picosecond.
+
+.. list-table:: Release 1.5 against release 1.4
    :header-rows: 1
 
    * - figure
-     - release 1.3 (clean-6)
      - release 1.4 (clean-7)
+     - release 1.5 (clean-9)
+   * - ID, lane parity, empty FIFO
+     - 0x5443_4401, even, all-zero word
+     - 0x5443_4402, odd, idle word
    * - routed cells, 8 x partition + top
-     - 263,168
+     - 255,105
      - 255,105
    * - power at the workload
-     - 119.7 mW
+     - 99.5 mW
      - 99.5 mW
    * - setup / hold, partition (sign-off)
-     - +27.1 / +7.8 ps
+     - +28.8 / +7.5 ps
      - +28.8 / +7.5 ps
    * - setup / hold, top (sign-off)
-     - +12.4 / +5.7 ps
+     - +14.2 / +4.9 ps
      - +14.2 / +4.9 ps
    * - core_clk skew with OCV and credit, slow
-     - 93.8 ps
+     - 89.5 ps
      - 89.5 ps
    * - lane margin at the partition's pins, slow / fast
-     - 12.6 / 30.6 ps
+     - 14.3 / 32.0 ps
      - 14.3 / 32.0 ps
    * - lane margin at the top's pins, slow / fast
-     - 5.2 / 28.4 ps
+     - 9.4 / 30.5 ps
      - 9.4 / 30.5 ps
 
 Run
 ===
 
-Clean-7 rebuilt both levels from the RTL. Its final DEFs are byte for byte those of run
-cand-7, the candidate build from which ``runs/signoff.csv`` was recorded before it.
+Clean-9 rebuilt release 1.4 from the RTL, then the ECO. Its ECO'd DEF files are byte for
+byte those of the candidate build cand-8, from which ``runs/signoff.csv`` was recorded
+before it. The release run before it, clean-8 at commit 783ba4e, gave the same sign-off
+verdicts, but four own checks failed there for want of files that the candidate build had
+held from release 1.4's own checks. Commit 0222718 mended the two make rules at fault.
 
-.. list-table:: Verdicts of run clean-7
+.. list-table:: Verdicts of run clean-9
    :header-rows: 1
    :widths: 30 70
 
    * - Check
      - Result
-   * - sign-off command, tcd_port, with ``--release``
-     - SIGNOFF PASS (setup +28.8 ps, hold +7.5 ps)
-   * - sign-off command, rockling_tcd, with ``--release``
-     - SIGNOFF PASS (setup +14.2 ps, hold +4.9 ps, power 99.5 mW)
-   * - project's own checks
-     - every check passes but ``check-recovery`` (cells), which is listed: the clock trees,
-       flat timing, the lane tables at both levels, scan shift, the four-state reset check,
-       floorplan rules, layout figures, the latency and the SRAM gate proof
+   * - release 1.4's start
+     - synthesized netlists and final DEF files equal to ``eco/start.sha256``
+   * - sign-off command, tcd_port_eco1, with ``--release``
+     - SIGNOFF PASS (setup +28.8 ps, hold +7.5 ps, [frozen] 2 cells added, 2 removed)
+   * - sign-off command, rockling_tcd_eco1, with ``--release``
+     - SIGNOFF PASS (setup +14.2 ps, hold +4.9 ps, power 99.5 mW, [frozen] 2 cells added,
+       2 removed)
+   * - project's own checks on the ECO'd layouts
+     - every check passes but ``check-recovery`` (cells), which is listed: the ECO's
+       targets, the scan chain order against release 1.4, the clock trees, flat timing,
+       the lane tables at both levels, scan shift, the four-state reset check, floorplan
+       rules, layout figures, the latency and the SRAM gate proof
    * - hand-off views
-     - all views built, the merged GDS and the pins of every view checked
+     - all views built from the ECO'd layouts, the merged GDS and the pins of every view
+       checked
+
+Release 1.4's configurations stay in ``signoff/`` and run with ``make signoff-1.4``.
+Release 1.4 itself is recorded in ``runs/clean7.rst`` and in the releases before it.
 
 Views
 =====
 
-``make handoff`` builds every view into ``build/handoff/`` (Hand-off views document).
+``make handoff-eco`` builds every view of release 1.5 from the ECO'd layouts into
+``build/eco1/handoff/`` (Hand-off views document), and ``make signoff`` runs it last.
+Every view of both levels differs from release 1.4's but the LEF files and the SDC.
 
 .. list-table::
    :header-rows: 1
@@ -103,9 +115,10 @@ Views
 Open items
 ==========
 
-``tb/pending`` lists two items, both outside the sign-off command's checks:
+``tb/pending`` lists two items, both outside the sign-off command's checks and both
+carried from release 1.4, which the ECO leaves as they were:
 
-* ``check-recovery``: the block has 255,105 routed cells against the release's target of
+* ``check-recovery``: the block has 255,105 routed cells against release 1.4's target of
   240,000. The bus budget took most of the 8,063 cells that came off. Three more ways
   were tried and each cost a margin (``runs/recovery.rst``): keeping no buffers from
   timing-driven placement at the partition (lane setup) and at the top (setup at global
@@ -120,6 +133,29 @@ OCV, 129.0 ps) were closed in release 1.1 and stay closed.
 
 Known weaknesses
 ================
+
+* The testbench passes at its default seed, the one that the sign-off command uses. At
+  seeds 2 to 7 some runs fail on release 1.4's RTL and testbench as on release 1.5's
+  (port_reset: "design matches no model" or "a port ran at 0.988 of full rate";
+  back_to_back: "no slip was taken at a fill of zero"; block_errors at seed 2 on its
+  coverage). These failures were seen with release 1.5's testbench work and have not
+  been analysed.
+* The lane word check accepts an all-zero word while a reset pin is low, because a flush
+  clears the lane register on the edge that can give the lane clock its last rise. It
+  does not count such words per reset, so an all-zero word in the two or three port
+  cycles between a reset pin falling and the flush is not caught. The check of one lane
+  clock rise per port cycle starts at the seventh port edge after a reset.
+* The new order checks of block_errors and port_reset were tried at seeds 1 to 4 and at
+  the default clock period only.
+* The aligner's fill loop, one of the specification's known risks, keeps 31.3 ps of setup
+  on its shift path and 28.0 ps on the write-back at the slow corner (114.6 and 71.5 ps in
+  release 1.3). The margins moved with release 1.4's new layout, not with the ECO
+  (``runs/risks.rst``).
+* The ECO stages name no cell, but they expect the netlist around the changed registers
+  to look as it does in release 1.4 (an AND2 behind an even count of inverters before
+  each parity register, an OA331 with the ID net at C1 in bit 0, an inverter of its own
+  before bit 1's response mux) and stop with an error otherwise. They serve release
+  1.4's databases, whose checksums they compare first, and no other.
 
 * The SRAM (fakeregfile_64x64) has only a typical timing view and no layout. Its timing
   carries twice the derate, the paths through it and the power and IR figures are
