@@ -46,5 +46,8 @@ as each level's own RTL is, and that netlist is the reference of the equivalence
      - the partition's view against flat timing and the slack at the top's pins, and
        pictures of the new cells
 
-``make signoff`` runs all of these in order. ``make signoff-1.4`` signs off release
-1.4's layouts as they are.
+``make signoff`` runs check-eco-start, both sign-off targets, own-checks-eco (with the
+scan order and target checks and their bad inputs) and handoff-eco in that order, and
+the targets before them as their inputs need. test-eco-bench, eco-boundary and
+eco-pictures run on their own. ``make signoff-1.4`` signs off release 1.4's layouts as
+they are.
