@@ -182,3 +182,7 @@ After that run, two make rules of the own checks changed (commit 0222718, the co
 release run clean-9). ``.ci/run`` ran again in a fresh clone of 0222718 with a new empty
 folder as HOME, beside clean-9's four-thread build of release 1.4's layouts, and ended
 ``ci: 16 passed, 0 failed`` in 10 min 35 s (``/usr/bin/time``: 10:34.97 elapsed, 561% CPU).
+After the release run clean-9 had ended, ``.ci/run`` ran in a fresh clone of commit b9700a8
+(release 1.5's records and documents on top of 0222718) with a new empty folder as HOME,
+the machine otherwise idle, and ended ``ci: 16 passed, 0 failed`` in 10 min 18 s
+(``/usr/bin/time``: 10:18.33 elapsed, 559% CPU).
