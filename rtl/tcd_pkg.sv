@@ -16,7 +16,7 @@ package tcd_pkg;
   // Register defaults
   localparam logic [6:0] LOCK_COUNT_DEFAULT = 7'd64;
   localparam logic [4:0] UNLOCK_COUNT_DEFAULT = 5'd16;
-  localparam logic [31:0] ID_VALUE = 32'h5443_4401;
+  localparam logic [31:0] ID_VALUE = 32'h5443_4402;
 
   // Sync headers and the error block
   localparam logic [1:0] SYNC_DATA = 2'b01;

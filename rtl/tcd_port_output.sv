@@ -18,6 +18,8 @@ module tcd_port_output (
   logic [2:0] trib;
   logic [71:0] word;
 
+  localparam logic [71:0] IDLE_WORD = {2'b11, 70'd0};
+
   // Slot sequence
   assign sending = !port_flush && !port_empty;
   assign read_free = sending && read_slot == 3'd7;
@@ -44,16 +46,20 @@ module tcd_port_output (
     trib <= read_trib;
   end
 
-  // Lane word with even parity
+  // Lane word with odd parity
   assign word[65:0] = block;
   assign word[68:66] = trib;
   assign word[69] = 1'b1;
-  assign word[70] = ^word[35:0];
-  assign word[71] = ^word[69:36];
+  assign word[70] = ~^word[35:0];
+  assign word[71] = ~^word[69:36];
 
+  // A running port with nothing to send gives the idle word, whose parity bits alone are set.
+  // The lanes stay at 0 during a reset, so that a port in reset still reads as stopped.
   always_ff @(posedge port_clk) begin
-    if (port_flush || !read_valid) begin
+    if (port_flush) begin
       lane_word <= '0;
+    end else if (!read_valid) begin
+      lane_word <= IDLE_WORD;
     end else begin
       lane_word <= word;
     end

@@ -117,17 +117,20 @@ package tcd_model;
     end
   endfunction
 
-  // Lane word of one 66-bit block
+  // Lane word of one 66-bit block, with odd parity
   function automatic bit [71:0] lane_word(bit [65:0] slot, bit [2:0] local_trib);
     bit [71:0] word;
     word = '0;
     word[65:0] = slot;
     word[68:66] = local_trib;
     word[69] = 1'b1;
-    word[70] = ^word[35:0];
-    word[71] = ^word[69:36];
+    word[70] = ~^word[35:0];
+    word[71] = ~^word[69:36];
     return word;
   endfunction
+
+  // Word of a running port with no block to send: valid 0 and only the parity bits set
+  localparam bit [71:0] IDLE_LANE_WORD = {2'b11, 70'd0};
 
   // One block as it must leave a port
   class lane_entry;
@@ -144,10 +147,12 @@ package tcd_model;
     order_t state[8];
     longint type_errors;
     bit order_seen[8][3][4];
+    longint carried_errors[8];
 
     function new();
       reset();
       foreach (order_seen[p, s, k]) order_seen[p][s][k] = 1'b0;
+      foreach (carried_errors[l]) carried_errors[l] = 0;
     endfunction
 
     // Order steps taken so far, by position, state and block class (96 in all)
@@ -170,13 +175,19 @@ package tcd_model;
     endfunction
 
     function void reset();
-      for (int l = 0; l < 8; l++) state[l] = ORDER_UNKNOWN;
+      flush();
       type_errors = 0;
+    endfunction
+
+    // A port or core reset flushes the partition, which leaves every order state at UNKNOWN
+    function void flush();
+      for (int l = 0; l < 8; l++) state[l] = ORDER_UNKNOWN;
     endfunction
 
     function lane_entry process(bit [512:0] block, bit [2:0] local_trib);
       lane_entry entry;
       int rows;
+      bit carried;
       entry = new();
       entry.local_trib = local_trib;
       if (!chain_rule(block, rows)) begin
@@ -186,12 +197,21 @@ package tcd_model;
         return entry;
       end
       rebuild(block, rows, entry.slots);
+
+      // Errors met while the state is still the one left by the previous block, which needs
+      // only data slots ahead of the error
+      carried = 1'b1;
       for (int p = 0; p < 8; p++) begin
-        order_seen[p][int'(state[local_trib])][int'(slot_kind(entry.slots[p]))] = 1'b1;
-        if (order_error(state[local_trib], slot_kind(entry.slots[p]))) begin
+        kind_t kind;
+        kind = slot_kind(entry.slots[p]);
+        order_seen[p][int'(state[local_trib])][int'(kind)] = 1'b1;
+        if (order_error(state[local_trib], kind)) begin
           entry.slots[p] = ERROR_SLOT;
           type_errors++;
+          if (carried) carried_errors[local_trib]++;
+          carried = 1'b0;
         end
+        if (kind != KIND_D) carried = 1'b0;
       end
       return entry;
     endfunction
@@ -315,6 +335,11 @@ package tcd_model;
     function void note_port_release(realtime now);
       port_in_reset = 1'b0;
       release_time = now;
+    endfunction
+
+    // A block accepted in this gap never reaches the partition's order check
+    function bit in_reset_gap(realtime now);
+      return port_in_reset || (resets_pending > 0 && now < up_time());
     endfunction
 
     // Blocks of a reset still queued when no later block arrived count as missing
@@ -588,6 +613,7 @@ package tcd_model;
             int port;
             port = int'(bind_port[t]);
             entry = ports[port].process(block, bind_local[t]);
+            if (checkers[port].in_reset_gap(now)) ports[port].flush();
             entry.trib = t;
             entry.accept_time = now;
             entry.word_index = index;

@@ -46,7 +46,8 @@ package tcd_stimulus;
     FAULT_D_OUTSIDE,
     FAULT_S_INSIDE,
     FAULT_C_INSIDE,
-    FAULT_T_OUTSIDE
+    FAULT_T_OUTSIDE,
+    FAULT_C_CARRIED
   } fault_t;
 
   // Order state that a decoder holds between 66-bit blocks
@@ -312,6 +313,14 @@ package tcd_stimulus;
 
     // Apply an order fault to one suitable position; returns 0 if the group has none
     function bit order_fault(fault_t fault, ref bit [65:0] group[8], input bit outside[8]);
+      // An idle block in place of the first data block of a group that the decoder enters
+      // inside a frame, so that only the order state left by the previous block makes it an error
+      if (fault == FAULT_C_CARRIED) begin
+        if (frame != FRAME_INSIDE || group[0][65:64] == 2'b10) return 1'b0;
+        group[0] = control_block(8'h1E);
+        return 1'b1;
+      end
+
       for (int p = 0; p < 8; p++) begin
         bit is_control;
         bit [7:0] block_type;
@@ -392,7 +401,7 @@ package tcd_stimulus;
         mixed_left--;
       end else begin
         client_group(group, outside, want_idle);
-        if (faults.size() != 0 && faults[0] inside {FAULT_D_OUTSIDE, FAULT_T_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE}) begin
+        if (faults.size() != 0 && faults[0] inside {FAULT_D_OUTSIDE, FAULT_T_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE, FAULT_C_CARRIED}) begin
           if (order_fault(faults[0], group, outside)) begin
             void'(faults.pop_front());
             faults_made++;

@@ -21,7 +21,7 @@ module tcd_tb;
   localparam bit [11:0] ADDR_LOCK_CFG = 12'h004;
   localparam bit [11:0] ADDR_STATUS = 12'h008;
   localparam bit [11:0] ADDR_TRIB_INIT = 12'h00C;
-  localparam bit [31:0] ID_EXPECTED = 32'h5443_4401;
+  localparam bit [31:0] ID_EXPECTED = 32'h5443_4402;
   localparam bit [31:0] LOCK_CFG_DEFAULT = 32'h0000_1040;
 
   function automatic bit [11:0] addr_bind(int t);
@@ -517,6 +517,19 @@ module tcd_tb;
     if (!error || aborted) check_fail($sformatf("access to %h with size %0d did not end with ERROR", address, size));
   endtask
 
+  // ID register
+  function automatic string id_text(bit [31:0] value);
+    return $sformatf("%h_%h", value[31:16], value[15:0]);
+  endfunction
+
+  task automatic check_id(input string occasion);
+    bit [31:0] data;
+    bit error;
+    reg_read(ADDR_ID, data, error);
+    if (error) check_fail($sformatf("ID read %s ended with ERROR", occasion));
+    else if (data != ID_EXPECTED) check_fail($sformatf("ID read %s gave %s, expected %s", occasion, id_text(data), id_text(ID_EXPECTED)));
+  endtask
+
   // Slot reads, bracketed by the words accepted around the access
   longint slot_reads = 0;
   realtime slot_latency_max = 0;
@@ -597,6 +610,7 @@ module tcd_tb;
   bit receive_enable = 1'b0;
   bit [17:0] lane_queue [8][4][$];
   realtime lane_change [8][4];
+  longint lane_rises [8][4];
   longint valid_words [8];
   longint idle_words [8];
   bit previous_valid [8];
@@ -612,6 +626,33 @@ module tcd_tb;
   int phase_latency_count [4];
 
   bit [71:0] recent_words [8][$];
+  longint reset_words [8];
+  longint lane_faults [8];
+
+  // Only the first lane fault of each port is reported, so that one wrong word format cannot
+  // hide the other failures of the run. finish_run gives the totals.
+  function automatic void lane_fault(int n, string message);
+    lane_faults[n]++;
+    if (lane_faults[n] == 1) check_fail(message);
+  endfunction
+
+  function automatic string lane_text(bit [71:0] word);
+    return $sformatf("%h %h %h %h", word[17:0], word[35:18], word[53:36], word[71:54]);
+  endfunction
+
+  // Both parity bits odd on every word, and the idle word whenever valid is low
+  function automatic void check_word_format(int n, bit [71:0] word);
+    string faults;
+    faults = "";
+    if (^{word[70], word[35:0]} != 1'b1) faults = {faults, ", parity 0 even over w[35:0]"};
+    if (^{word[71], word[69:36]} != 1'b1) faults = {faults, ", parity 1 even over w[69:36]"};
+    if (!word[69] && word != IDLE_LANE_WORD) faults = {faults, $sformatf(", valid low but not the idle word (lanes 0..3 %s)", lane_text(IDLE_LANE_WORD))};
+    if (faults != "") lane_fault(n, $sformatf("port %0d lane word %h (lanes 0..3 %s)%s", n, word, lane_text(word), faults));
+  endfunction
+
+  function automatic bit reset_pin_low(int n);
+    return port_rst_n[n] === 1'b0 || core_rst_n === 1'b0;
+  endfunction
 
   function automatic void lane_word_received(int n, bit [71:0] word);
     bit idle_start;
@@ -619,14 +660,20 @@ module tcd_tb;
     if (recent_words[n].size() > 24) void'(recent_words[n].pop_front());
     idle_start = !previous_valid[n];
     previous_valid[n] = word[69];
+
+    // The flush clears the lane word on the edge that may also give the lane clock its last
+    // rise, so one zero word can arrive once a reset pin is low
+    if (word == '0 && reset_pin_low(n)) begin
+      reset_words[n]++;
+      return;
+    end
+
+    check_word_format(n, word);
     if (!word[69]) begin
       idle_words[n]++;
-      if (word != '0) check_fail($sformatf("port %0d lane word %h has valid low but is not zero", n, word));
       return;
     end
     valid_words[n]++;
-    if ((^word[35:0]) != word[70]) check_fail($sformatf("port %0d lane word %h: parity bit 70 wrong", n, word));
-    if ((^word[69:36]) != word[71]) check_fail($sformatf("port %0d lane word %h: parity bit 71 wrong", n, word));
     for (int h = 0; h < HYPOTHESES; h++) begin
       bit first_slot;
       realtime latency;
@@ -662,6 +709,8 @@ module tcd_tb;
     for (genvar l = 0; l < 4; l++) begin : lane
       always @(lane_data[n][l]) lane_change[n][l] = $realtime;
 
+      always @(posedge lane_clk[n][l]) lane_rises[n][l]++;
+
       always @(posedge lane_clk[n][l]) begin
         if (receive_enable) begin
           if ($isunknown(lane_data[n][l])) begin
@@ -687,6 +736,37 @@ module tcd_tb;
             check_fail($sformatf("port %0d lane %0d not idle in port reset", n, l));
           end
         end
+      end
+    end
+
+    // Lanes idle during a core reset too, which flushes the port side as well
+    int core_reset_cycles = 0;
+    always @(posedge port_clk[n]) begin
+      if (core_rst_n === 1'b0) core_reset_cycles++;
+      else core_reset_cycles = 0;
+      if (receive_enable && core_reset_cycles > 6) begin
+        for (int l = 0; l < 4; l++) begin
+          if (lane_clk[n][l] !== 1'b1 || lane_data[n][l] !== '0) begin
+            lane_fault(n, $sformatf("port %0d lane %0d carries %h with its clock at %b in core reset, expected 0 with the clock high",
+                                    n, l, lane_data[n][l], lane_clk[n][l]));
+          end
+        end
+      end
+    end
+
+    // A running port sends a word in every port cycle, so each lane clock rises once per cycle
+    // from the sixth edge after both reset pins are high
+    int run_cycles = 0;
+    longint rises_before [4];
+    always @(posedge port_clk[n]) begin
+      if (port_rst_n[n] === 1'b1 && core_rst_n === 1'b1) run_cycles++;
+      else run_cycles = 0;
+      for (int l = 0; l < 4; l++) begin
+        if (receive_enable && run_cycles > 6 && lane_rises[n][l] != rises_before[l] + 1) begin
+          lane_fault(n, $sformatf("port %0d lane %0d clock rose %0d times in a port cycle of a running port",
+                                  n, l, lane_rises[n][l] - rises_before[l]));
+        end
+        rises_before[l] = lane_rises[n][l];
       end
     end
   end
@@ -909,7 +989,10 @@ module tcd_tb;
   // Reset pulses
   task automatic assert_port_reset(input int p);
     port_rst_n[p] = 1'b0;
-    for (int h = 0; h < HYPOTHESES; h++) models[h].checkers[p].note_port_reset();
+    for (int h = 0; h < HYPOTHESES; h++) begin
+      models[h].checkers[p].note_port_reset();
+      models[h].ports[p].flush();
+    end
   endtask
 
   task automatic release_port_reset(input int p);
@@ -1064,7 +1147,7 @@ module tcd_tb;
     release_core_reset();
     receive_enable = 1'b1;
     wait_init(1'b0);
-    expect_read(ADDR_ID, ID_EXPECTED, '1);
+    check_id("after bring-up");
     expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
   endtask
 
@@ -1426,6 +1509,38 @@ module tcd_tb;
       if (!reference().tribs[tribs[i]].lock) check_fail($sformatf("tributary %0d lost lock under blocks of mixed class", tribs[i]));
     end
 
+    // Order errors that only the state left by the previous block can show, on every local
+    // number of every port. Each round moves the tributaries up two local numbers and sends
+    // order faults until the model has seen such an error on both numbers of each port. Two
+    // faults go out first, because the first block on a new local number starts from UNKNOWN
+    // and can leave it there.
+    for (int round = 0; round < 4; round++) begin
+      if (round != 0) begin
+        foreach (tribs[i]) bind_trib(tribs[i], tribs[i] % 8, tribs[i] / 8 + 2 * round);
+      end
+      for (int attempt = 0; attempt < 6; attempt++) begin
+        bit pending;
+        pending = 1'b0;
+        foreach (tribs[i]) begin
+          if (reference().ports[tribs[i] % 8].carried_errors[tribs[i] / 8 + 2 * round] == 0) begin
+            repeat (attempt == 0 ? 2 : 1) sources[tribs[i]].faults.push_back(FAULT_C_CARRIED);
+            pending = 1'b1;
+          end
+        end
+        if (!pending) break;
+        auto_mode = 1'b1;
+        wait_faults_sent(tribs, 2000.0);
+        #100.0;
+        stop_traffic();
+        wait_drained(2000.0);
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      for (int l = 0; l < 8; l++) begin
+        if (reference().ports[p].carried_errors[l] == 0) check_fail($sformatf("port %0d local %0d met no order error carried from its previous block", p, l));
+      end
+    end
+
     // Lock loss at the unlock count, then relock, on two tributaries with a clean window
     configure(3, 3);
     for (int t = 16; t < 18; t++) begin
@@ -1575,7 +1690,34 @@ module tcd_tb;
       read_drop(p, drops);
       if (drops != 0) check_fail($sformatf("DROP[%0d] counted %0d with the port up", p, drops));
     end
-    final_counters('{0, 5, 11});
+
+    // Order state after a port reset. Tributary 22 stops inside a frame at port 6, local 2,
+    // and its first block after the reset begins with an idle block where a data block was.
+    // That block is legal only from the UNKNOWN state that the reset leaves. The source makes
+    // a block one word before the aligner completes it, so the fault is in place once the
+    // last word ahead of the reset has been offered.
+    start_source(22, TRAFFIC_FRAMES, 0, 0);
+    bind_trib(22, 6, 2);
+    auto_tribs = '{22};
+    auto_mode = 1'b1;
+    wait_locked('{22}, 1000.0);
+    stop_traffic();
+    sources[22].faults.push_back(FAULT_C_CARRIED);
+    for (int k = 0; k < 64 && sources[22].faults.size() != 0; k++) begin
+      offer_words(22, 1);
+      wait_offers_done(1000.0);
+    end
+    wait_drained(2000.0);
+    if (reference().ports[6].state[2] != ORDER_INSIDE) check_fail("tributary 22 was not inside a frame at port 6 before the reset");
+    pulse_port_reset(6, RESET_LENGTH);
+    repeat (2 * PORT_UP_EDGES) @(posedge core_clk);
+    offer_words(22, 2);
+    wait_recovered(6, 1000.0);
+    wait_offers_done(1000.0);
+    wait_drained(2000.0);
+    read_drop(6, drops);
+    close_port_reset(6, drops);
+    final_counters('{0, 5, 11, 22});
   endtask
 
   // Core reset in mid-traffic, at several points of a transfer
@@ -1621,7 +1763,7 @@ module tcd_tb;
     #200.0;
     for (int round = 0; round < 6; round++) begin
       bit [31:0] lock_before;
-      for (int k = 0; k <= round; k++) expect_read(ADDR_ID, ID_EXPECTED, '1);
+      for (int k = 0; k <= round; k++) check_id($sformatf("before core reset %0d", round));
       lock_before = reference().lock_cfg();
       if (round == 0) begin
         // Every binding entry set, with no traffic on the new ones, so that the reset must clear each
@@ -1700,8 +1842,8 @@ module tcd_tb;
       // First cycle after the reset
       ahb_transfer(1'b0, ADDR_ID, '0, 3'b010, data, error, aborted, cycles);
       if (error || aborted || data != ID_EXPECTED) begin
-        check_fail($sformatf("ID read in the first cycle after an hclk reset %0d cycles into an access gave %h, ERROR %0d, after %0d cycles",
-                             offset, data, error, cycles));
+        check_fail($sformatf("ID read in the first cycle after an hclk reset %0d cycles into an access gave %s, ERROR %0d, after %0d cycles, expected %s",
+                             offset, id_text(data), error, cycles, id_text(ID_EXPECTED)));
       end
 
       // The write in flight took effect in full or not at all
@@ -1840,7 +1982,7 @@ module tcd_tb;
     expect_error(1'b0, ADDR_ID, 3'b001);
     expect_error(1'b1, ADDR_LOCK_CFG, 3'b000);
     reg_write(ADDR_ID, 32'hFFFF_FFFF);
-    expect_read(ADDR_ID, ID_EXPECTED, '1);
+    check_id("after a write to it");
     expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
 
     configure(4, 16);
@@ -2018,6 +2160,22 @@ module tcd_tb;
     end
   endtask
 
+  // Every port must have sent idle words, or the idle check never ran on it
+  function automatic void lane_summary();
+    longint idle_total;
+    longint reset_total;
+    idle_total = 0;
+    reset_total = 0;
+    for (int p = 0; p < 8; p++) begin
+      idle_total += idle_words[p];
+      reset_total += reset_words[p];
+      if (idle_words[p] == 0) check_fail($sformatf("port %0d sent no idle word", p));
+      if (lane_faults[p] > 1) check_fail($sformatf("port %0d had %0d lane faults in all, the first reported above", p, lane_faults[p]));
+    end
+    $display("LANES %0d lane words checked for odd parity (%0d valid, %0d idle), %0d zero words as a reset began",
+             valid_total() + idle_total, valid_total(), idle_total, reset_total);
+  endfunction
+
   // Summary and verdict
   task automatic finish_run();
     if (finished) return;
@@ -2030,6 +2188,7 @@ module tcd_tb;
       if (paced_latency_max > 24.0) check_fail($sformatf("a block took %0.3f ns from ingress to an idle port's lanes", paced_latency_max));
     end
     partition_summary();
+    lane_summary();
     for (int h = 0; h < HYPOTHESES; h++) begin
       if (models[h].alive()) $display("MODEL %s: matches", models[h].name);
       else $display("MODEL %s: %s", models[h].name, models[h].first_failure());
@@ -2103,6 +2262,8 @@ module tcd_tb;
       valid_words[p] = 0;
       idle_words[p] = 0;
       previous_valid[p] = 1'b0;
+      reset_words[p] = 0;
+      lane_faults[p] = 0;
       for (int l = 0; l < 4; l++) lane_change[p][l] = 0;
     end
     for (int s = 0; s <= 8; s++) spacing_seen[s] = 0;
