@@ -84,6 +84,7 @@ module tcd_ctrl
   // AHB side
   tcd_ctrl_ahb u_ahb (
     .hclk(hclk),
+    .hrst_n(hrst_n),
     .hclk_reset_n(hclk_reset_n),
     .core_reset_hclk_n(core_reset_hclk_n),
     .ahb_hsel(ahb_hsel),

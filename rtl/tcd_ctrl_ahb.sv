@@ -8,6 +8,7 @@
 // reset is parked with wait states and starts as soon as that reset ends.
 module tcd_ctrl_ahb (
   input  logic        hclk,
+  input  logic        hrst_n,
   input  logic        hclk_reset_n,
   input  logic        core_reset_hclk_n,
   input  logic        ahb_hsel,
@@ -95,7 +96,7 @@ module tcd_ctrl_ahb (
     capture <= start;
     waiting <= (capture | waiting) & core_reachable & ~answered;
     error_first <= reject | abort | (answered & response_error);
-    error_last <= error_first;
+    error_last <= error_first & hclk_reset_n;
   end
 
   // Request toggle
@@ -131,7 +132,11 @@ module tcd_ctrl_ahb (
     end
   end
 
-  assign ahb_hreadyout = ~(capture | waiting | parked_open | error_first);
-  assign ahb_hresp = error_first | error_last;
+  // Reset values
+  // While the pin is low the bus sees HREADYOUT high and OKAY at once, whatever the flops hold: at
+  // power-up they are random until our reset reaches them, and a response or a parked transfer
+  // begun before the pin fell would otherwise run on into the reset.
+  assign ahb_hreadyout = ~(capture | waiting | parked_open | error_first) | ~hrst_n;
+  assign ahb_hresp = (error_first | error_last) & hrst_n;
 
 endmodule

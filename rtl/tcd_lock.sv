@@ -118,11 +118,17 @@ module tcd_lock (
   logic [4:0][63:11]       past_lock;
 
   logic [63:0][7:0]        zero_run;
+  logic [63:0][4:0]        unconfirmed;
 
   logic [63:11]            current_bits;
   control_word_t           current;
   control_word_t           updated;
   logic [7:0]              zero_count;
+  logic [4:0]              unconfirmed_count;
+  logic [4:0]              unconfirmed_next;
+  logic [4:0]              charge;
+  logic [5:0]              fail_sum;
+  logic                    confirm;
   logic                    stale;
   logic                    processed;
   logic                    order_error;
@@ -236,6 +242,7 @@ module tcd_lock (
 
   assign current = control_word_t'({current_bits, r5_fill});
   assign zero_count = zero_run[r5_trib];
+  assign unconfirmed_count = unconfirmed[r5_trib];
 
   // Sync test
   assign stale = r5_fill[10] != current.lock_epoch;
@@ -265,7 +272,13 @@ module tcd_lock (
   assign lock_threshold = (lock_count == 7'd0) ? 7'd1 : lock_count;
   assign unlock_threshold = (unlock_count == 5'd0) ? 5'd1 : unlock_count;
   assign run_next = {1'b0, current.pass_run} + 7'd1;
-  assign fail_next = (&current.fail_count) ? current.fail_count : current.fail_count + 5'd1;
+  // A failure is charged one block, plus the blocks that passed since an earlier failure that no
+  // block has confirmed.
+  assign charge = (unconfirmed_count == 5'd0) ? 5'd1 : unconfirmed_count;
+  assign fail_sum = {1'b0, current.fail_count} + {1'b0, charge};
+  assign fail_next = fail_sum[5] ? 5'd31 : fail_sum[4:0];
+  // A passing block with F = 1 that starts in a known order state confirms the boundary.
+  assign confirm = r5_flag & (current.order_state != ORDER_UNKNOWN);
   assign errors_next = (&current.block_errors) ? current.block_errors : current.block_errors + 24'd1;
   assign losses_next = (&current.lock_losses) ? current.lock_losses : current.lock_losses + 8'd1;
 
@@ -275,6 +288,7 @@ module tcd_lock (
   always_comb begin
     updated = current;
     request_slip = 1'b0;
+    unconfirmed_next = '0;
     if (r5_valid && !r5_word) begin
       if (r5_op == SLOT_INIT) begin
         updated = '0;
@@ -302,6 +316,9 @@ module tcd_lock (
         if (!pass) begin
           updated.fail_count = fail_next;
           updated.block_errors = errors_next;
+          unconfirmed_next = 5'd1;
+        end else if (unconfirmed_count != 5'd0 && !confirm) begin
+          unconfirmed_next = (&unconfirmed_count) ? unconfirmed_count : unconfirmed_count + 5'd1;
         end
         if (!pass && fail_next >= unlock_threshold) begin
           updated.lock = 1'b0;
@@ -309,6 +326,7 @@ module tcd_lock (
           updated.pass_run = '0;
           updated.window = '0;
           updated.fail_count = '0;
+          unconfirmed_next = '0;
         end else if (current.window == 6'd63) begin
           updated.window = '0;
           updated.fail_count = '0;
@@ -356,6 +374,17 @@ module tcd_lock (
       end else if (zero_count != 8'hFF) begin
         zero_run[r5_trib] <= zero_count + 8'd1;
       end
+    end
+  end
+
+  // Unconfirmed count
+  // 0 while the boundary is confirmed, else one plus the blocks that passed since the last
+  // failure, saturating at 31. Like the zero run, the init sweep clears every entry.
+  always_ff @(posedge clk) begin
+    if (slot_init) begin
+      unconfirmed[r5_trib] <= '0;
+    end else if (processed) begin
+      unconfirmed[r5_trib] <= unconfirmed_next;
     end
   end
 
