@@ -158,6 +158,8 @@ set_false_path -to [get_ports scan_out[*]]
 # Reset pins
 # The core and hclk reset pins are asynchronous. They reach the reset synchronizers, and
 # through the test bypass the synchronous resets, so they are bounded and have no hold check.
+# hrst_n also forces ahb_hreadyout and ahb_hresp to their reset values, and with their output
+# delay of 1000 ps that path keeps 1000 ps of the bound.
 set reset_pins [get_ports {core_rst_n hrst_n}]
 set_max_delay 2000 -ignore_clock_latency -from $reset_pins
 # Asynchronous reset pins have no hold check

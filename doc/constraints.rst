@@ -301,9 +301,13 @@ crossings keep a bound. Each bound follows from the structure that receives the 
      - held response (read data, error) into u_ctrl.u_ahb
      - 2000 ps
      - captured two hclk cycles after the toggle at the earliest
-   * - both
-     - reset pins, and the partitions' reset inputs at the top
-     - 1000 ps
+   * - partition
+     - reset pins
+     - 1000 ps in both modes
+     - asynchronous assertion, see below
+   * - top
+     - reset pins, and the partitions' reset inputs
+     - 2000 ps functional, 2500 ps shift
      - asynchronous assertion, see below
 
 A Gray pointer may step once per cycle of its clock, and the receiving flops sample
@@ -325,12 +329,16 @@ request and response follow the same reasoning with the core and hclk periods, s
 each is launched no later than its toggle and captured on the edge after the second
 synchronizer stage changes.
 
-The reset pins are asserted asynchronously and reach only the reset synchronizers in the
-functional mode. In shift they also reach the synchronous resets through the test
-bypass. A bound of 1000 ps, about one core cycle, keeps the domains of a level within a
-few cycles of each other at assertion and is small next to the specification's minimum
-reset length of 32 ns. At the top the partitions' core_rst_n and port_rst_n pins carry
-the same bound, and each partition bounds the rest of the way to its synchronizers.
+The reset pins are asserted asynchronously and reach the reset synchronizers in the
+functional mode, and at the top hrst_n also forces ahb_hreadyout and ahb_hresp to their
+reset values. In shift the pins also reach the synchronous resets through the test
+bypass. The partition bounds its reset paths to 1000 ps, about one core cycle, in both
+modes. The top's functional bound is 2000 ps: a reset path through a partition has
+1000 ps at each level, since the partition's view counts its own side into the pin, and
+the path from hrst_n to ahb_hreadyout keeps 1000 ps after that output's delay of
+1000 ps. In shift the top's bound is the tester's quarter period, 2500 ps, as for the
+scan inputs. Each bound keeps the domains of a level within a few cycles of each other
+at assertion and is small next to the specification's minimum reset length of 32 ns.
 
 The exceptions name the D pins of the receiving flops rather than the flops. After scan
 insertion the same flops take a scan path from their neighbour in the chain, on one clock,

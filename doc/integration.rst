@@ -346,7 +346,9 @@ released in any order.
   transfer with ERROR until the sweep has ended, about 75 core cycles later.
 * The fabric can start its first transfer in the first hclk cycle after hrst_n rises.
   The block holds it with wait states until its AHB slave has left reset, so that
-  access ends about 22 ns (eleven hclk cycles) after the rise.
+  access ends about 22 ns (eleven hclk cycles) after the rise. If a slot access was
+  waiting for its slot when hrst_n fell, the first transfer waits until that slot has
+  entered R0, at most 1,040 core cycles after the abandoned request.
 * A port reset alone restarts one port while the other seven run on. An hclk reset
   alone leaves the traffic and the configuration as they were.
 

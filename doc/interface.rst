@@ -427,6 +427,9 @@ as eight words for slots 0 to 7 in order. When the FIFO is empty the port sends 
 word, which has valid 0, every data and tributary bit 0 and both parity bits 1, so lanes
 0 to 2 carry 0 and lane 3 carries 0x30000. Lanes stuck at 0 therefore never look like an
 idle port. Error blocks have the value ``{10, 0x1E, eight copies of 7'h1E}``.
+A block that finds its port's FIFO empty leaves on the lanes from the fourth port_clk
+edge after its FIFO write at core edge 11 (one edge later when the pointer's
+synchronizer resolves late).
 
 As an example, a data block with payload 0x0123456789ABCDEF for local tributary 5 gives
 w = 0x35_0123_4567_89AB_CDEF. Lane 0 carries 0x3CDEF, lane 1 0x1E26A, lane 2 0x23456
@@ -465,14 +468,15 @@ served like NONSEQ ones, and IDLE and BUSY transfers get a zero-wait OKAY.
 * Writes to RO and RC registers are ignored and get OKAY. Reserved bits read as 0 and
   writes to them are ignored.
 * ahb_hrdata is valid in the last cycle of an OKAY read.
-* While hrst_n is low, ahb_hreadyout is high and ahb_hresp is 0. The slave leaves its
-  own reset at the fifth hclk edge after hrst_n rises. A transfer sampled at one of the
+* While hrst_n is low, ahb_hreadyout is high and ahb_hresp is 0, from the moment it
+  falls, whatever the slave was doing. The slave leaves its own reset at the fifth hclk
+  edge after hrst_n rises. A transfer sampled at one of the
   first four edges is held with wait states until then and is served normally after it.
   For example, an ID read sampled at the second edge ends at the eleventh, three cycles
   later than the same read outside reset.
-* A transfer sampled while hrst_n is still low, which AHB-Lite does not allow, is held
-  the same way for five cycles. If the slave is still in reset after them, the transfer
-  ends with OKAY and has no effect.
+* A transfer sampled while hrst_n is still low, which AHB-Lite does not allow, sees
+  ahb_hreadyout high. Its outcome is not defined: sampled in the last cycles before
+  hrst_n rises, it may be held with wait states after the rise and served.
 
 Register map
 ~~~~~~~~~~~~
@@ -567,7 +571,8 @@ unmapped.
      - unlock_count
      - RW
      - 16
-     - failures in a 64-block window to unlock, 1 to 31, 0 acts as 1
+     - charged failures in a 64-block window to unlock (Specification, Block lock), 1
+       to 31, 0 acts as 1
    * - STATUS
      - [0]
      - init_done
@@ -639,7 +644,7 @@ unmapped.
      - pass_run
      - RO
      - 0
-     - passing blocks in a row, saturating at 63
+     - passing blocks in a row while unlocked, saturating at 63, held while locked
    * - TRIB_STAT[t]
      - [25:16]
      - fill
@@ -703,7 +708,10 @@ Where the order is free, either outcome is correct and the testbench must accept
        context. Words accepted during the access fall on either side. A slip requested
        before the slot never reaches a word behind it.
    * - Two words, or a word and a slot, of one tributary
-     - Processed as if one at a time in arrival order, at any spacing.
+     - Processed as if one at a time in arrival order, at any spacing, except that a
+       word leaving R0 one to three cycles after a word that requests a slip is cut at
+       the old boundary and its block is ignored (Specification, Slip request and
+       epochs).
    * - A word waiting for a credit and a maintenance slot
      - The slot takes the cycle, and the word keeps its place.
    * - Port reset and dispatch to that port
@@ -715,7 +723,8 @@ Where the order is free, either outcome is correct and the testbench must accept
        affected.
    * - port_up rise and traffic to that port
      - The top loads FIFO_DEPTH credits on the first cycle it sees port_up high. Words
-       that enter R0 from then on reserve credits and their blocks are sent.
+       that enter R0 from then on reserve credits and their blocks are sent. A word in
+       R0 in that first cycle waits one cycle for the load.
    * - Credit reservation, credit return and credit pulse in one cycle
      - All three apply to the count.
    * - Core reset and an AHB access
@@ -764,12 +773,13 @@ outside this specification. In test_mode the pins drive the domains' resets dire
      - 32 ns
      - partition N core_clk and port_clk
      - FIFO N flushed on both sides, port_up N low, lanes of port N at zero with the
-       clocks high, the top dropping and counting port N's blocks
+       clocks high, the top dropping and counting port N's blocks, the partition's
+       order states at UNKNOWN
    * - hrst_n
      - 32 ns
      - top hclk, core side of the handshake
-     - ahb_hreadyout high and ahb_hresp 0, handshake cleared on both sides, traffic
-       and configuration unchanged
+     - ahb_hreadyout high and ahb_hresp 0 from the fall, handshake cleared on both
+       sides, traffic and configuration unchanged
 
 After each reset ends the block comes back as follows.
 
@@ -783,7 +793,9 @@ After each reset ends the block comes back as follows.
   port_up N rises once the partition sees both sides out of reset, its FIFO is empty
   and 16 core cycles have passed, and the next blocks for port N are sent.
 * hrst_n. A transfer that starts in the first cycle after the reset ends is served
-  normally, and the registers read back the configuration in use.
+  normally, and the registers read back the configuration in use. If a slot access was
+  waiting for its slot when hrst_n fell, the transfer waits until that slot has entered
+  R0, at most 1,040 core cycles after the abandoned request.
 
 Resets of several domains together, in any order and overlap, give the combined effect
 of each alone. A reset that asserts in any cycle of a transfer between clocks (a FIFO
