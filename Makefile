@@ -165,4 +165,3 @@ include mk/lane_table.mk
 include mk/handoff.mk
 include mk/ctx_ram_gate.mk
 include mk/recovery.mk
-include mk/eco.mk

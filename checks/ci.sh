@@ -32,19 +32,12 @@ step top_synthesis make synth-top build/tcd_port/views_placed/tcd_port_fast.lib 
 step figures make test-figures-check FIGURES_PORT_DEF=build/tcd_port/layout/3_place.def \
   FIGURES_PORT_LEF=build/tcd_port/views_placed/tcd_port.lef THREADS=$threads
 
-# Early sign-off of both levels, in the partition bench's threads once it has ended, beside
-# the specification and testbench of functional ECO 1 on its patched RTL at each level
+# Early sign-off of both levels, in the partition bench's threads once it has ended
 finish port_bench
-step eco_source make eco-source
-start eco_port_bench signoff run -j $threads signoff/tcd_port_eco1.toml --only lock,design,bench \
-  --out build/ci/signoff_port_eco
 step port_early signoff run -j $threads signoff/tcd_port.toml --early build/tcd_port/layout/3_place.def \
   --out build/ci/signoff_port_early
 step top_early signoff run -j $threads signoff/rockling_tcd.toml --early build/rockling_tcd/synth/rockling_tcd.v \
   -D port_views=build/tcd_port/views_placed --out build/ci/signoff_top_early
 
 finish top_bench
-start eco_top_bench signoff run -j $threads signoff/rockling_tcd_eco1.toml --only lock,design,bench \
-  --out build/ci/signoff_top_eco
-finish eco_port_bench eco_top_bench
 summary

@@ -1,5 +1,6 @@
 # Functional ECO 1 (release 1.5): odd lane parity and ID revision 2, made on release 1.4's
-# routed databases
+# routed databases. The Makefile no longer includes this file, since the RTL now holds the
+# change, and its stages run at the release 1.5 commit that the README names.
 
 .PHONY: eco-source
 

@@ -1,39 +1,32 @@
 # Whole sign-off of both levels, the project's own checks that the command does not make, and
 # the hand-off views. Every step runs even when an earlier one fails, and the summary names the
-# failures. make signoff signs off release 1.5: it builds release 1.4's layouts, checks them
-# against their recorded checksums, applies functional ECO 1 to both levels and signs off the
-# ECO'd layouts (mk/eco.mk). make signoff-1.4 signs off release 1.4's layouts as they are.
+# failures.
 
-.PHONY: signoff signoff-1.4 signoff-port signoff-top own-checks
+.PHONY: signoff signoff-port signoff-top own-checks
 
-SIGNOFF_STEPS = check-eco-start signoff-port-eco signoff-top-eco own-checks-eco handoff-eco
-SIGNOFF_STEPS_14 = signoff-port signoff-top own-checks handoff
+SIGNOFF_STEPS = signoff-port signoff-top own-checks handoff
 
-# $(call signoff_steps,STEPS)
-signoff_steps = failed=""; \
-	for step in $(1); do \
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
 		echo "=== $$step"; \
 		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-signoff:
-	@$(call signoff_steps,$(SIGNOFF_STEPS))
-
-signoff-1.4:
-	@$(call signoff_steps,$(SIGNOFF_STEPS_14))
-
 # SIGNOFF_ARGS = --release applies the release bars, under which no item may be open
 SIGNOFF_ARGS ?=
+# The command's own thread count, apart from the layout stages' THREADS
+SIGNOFF_THREADS ?= $(THREADS)
 
 signoff-port: final-port
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/tcd_port.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/tcd_port.toml
 
 # The top's run reads the partition's views and its sign-off verdict, so the partition's
 # run comes first.
 signoff-top: final-top $(PORT)/views/6_final.done
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/rockling_tcd.toml
+	signoff run -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) signoff/rockling_tcd.toml
 
 # Own checks on the final layouts
 OWN_CHECKS = check-floorplan-port check-floorplan-top \
