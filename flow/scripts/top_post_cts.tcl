@@ -413,7 +413,8 @@ foreach bterm [$block getBTerms] {
   lassign [$driver getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block $name]
+  # A net named like its buffer breaks the Verilog netlist, which reads them in one scope
+  set port_net [odb::dbNet_create $block ${name}_out]
   $bterm disconnect
   $bterm connect $port_net
   [$buffer findITerm Y] connect $port_net
