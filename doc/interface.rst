@@ -436,9 +436,8 @@ w = 0x35_0123_4567_89AB_CDEF. Lane 0 carries 0x3CDEF, lane 1 0x1E26A, lane 2 0x2
 and lane 3 0x0D404.
 
 Release 1.4 and earlier sent even parity (XOR of the covered bits and the parity bit
-0), and an all-zero word when the FIFO was empty. Release 1.5 made the change by a
-functional ECO on release 1.4's layouts. In the example above, release 1.4 put 0x3D404
-on lane 3.
+0), and an all-zero word when the FIFO was empty. In the example above, release 1.4 put
+0x3D404 on lane 3.
 
 Lane data is launched on the rising edge of port_clk. The lane clock falls at the
 launch and rises half a period (640 ps) later. At the partition pins the rising edge of
