@@ -127,8 +127,8 @@ set_output_delay {*}$hclk_side -min 0 [get_ports {scan_out[16]}]
 # Reset pins
 # The core and hclk reset pins are asynchronous. They reach the reset synchronizers, and
 # through the test bypass the synchronous resets, so they are bounded and have no hold check.
-# The bound is the tester's quarter period, as for the scan inputs. The 1000 ps of the
-# functional budget left nothing for hrst_n to ahb_hreadyout, whose output delay is 1000 ps.
+# The bound is the tester's quarter period, as for the scan inputs, and leaves the path from
+# hrst_n to ahb_hreadyout and ahb_hresp 1500 ps after their output delay of 1000 ps.
 set reset_pins [get_ports {core_rst_n hrst_n}]
 set_max_delay 2500 -ignore_clock_latency -from $reset_pins
 # Asynchronous reset pins have no hold check

@@ -349,6 +349,11 @@ released in any order.
   access ends about 22 ns (eleven hclk cycles) after the rise. If a slot access was
   waiting for its slot when hrst_n fell, the first transfer waits until that slot has
   entered R0, at most 1,040 core cycles after the abandoned request.
+* While hrst_n is low, ahb_hreadyout is high and ahb_hresp is 0 through gates from the
+  pin, so the top's timing views carry an arc from hrst_n to both outputs. They change
+  at the fall of hrst_n, and at its rise only after a transfer sampled while it was
+  low. The top bounds the path to 2000 ps including the outputs' 1000 ps budget, and the
+  chip may time it the same way or take the rise as a false path.
 * A port reset alone restarts one port while the other seven run on. An hclk reset
   alone leaves the traffic and the configuration as they were.
 

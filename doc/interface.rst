@@ -142,14 +142,14 @@ number (0 to 3). A clock of "none" means a static or asynchronous pin.
      - out
      - 1
      - hclk
-     - launched on rising
+     - launched on rising, forced high while hrst_n is low
      - west
      - transfer complete
    * - ahb_hresp
      - out
      - 1
      - hclk
-     - launched on rising
+     - launched on rising, forced low while hrst_n is low
      - west
      - 1 for ERROR
    * - port_clkN
@@ -473,6 +473,8 @@ served like NONSEQ ones, and IDLE and BUSY transfers get a zero-wait OKAY.
   first four edges is held with wait states until then and is served normally after it.
   For example, an ID read sampled at the second edge ends at the eleventh, three cycles
   later than the same read outside reset.
+* A transfer in its data phase when hrst_n falls ends at once, and its response and
+  read data are not defined.
 * A transfer sampled while hrst_n is still low, which AHB-Lite does not allow, sees
   ahb_hreadyout high. Its outcome is not defined: sampled in the last cycles before
   hrst_n rises, it may be held with wait states after the rise and served.

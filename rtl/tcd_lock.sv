@@ -277,7 +277,8 @@ module tcd_lock (
   assign charge = (unconfirmed_count == 5'd0) ? 5'd1 : unconfirmed_count;
   assign fail_sum = {1'b0, current.fail_count} + {1'b0, charge};
   assign fail_next = fail_sum[5] ? 5'd31 : fail_sum[4:0];
-  // A passing block with F = 1 that starts in a known order state confirms the boundary.
+  // A passing block with F = 1 that starts in a known order state confirms the boundary. Lock is
+  // taken only on such a block, since at a wrong offset a block from UNKNOWN passes by chance.
   assign confirm = r5_flag & (current.order_state != ORDER_UNKNOWN);
   assign errors_next = (&current.block_errors) ? current.block_errors : current.block_errors + 24'd1;
   assign losses_next = (&current.lock_losses) ? current.lock_losses : current.lock_losses + 8'd1;
@@ -301,7 +302,7 @@ module tcd_lock (
       if (!current.lock) begin
         if (pass) begin
           updated.pass_run = run_next[6] ? 6'd63 : run_next[5:0];
-          if (run_next >= lock_threshold && r5_flag) begin
+          if (run_next >= lock_threshold && confirm) begin
             updated.lock = 1'b1;
             updated.window = '0;
             updated.fail_count = '0;
