@@ -76,7 +76,8 @@ def order_step(state, position):
 
 
 class Tributary:
-    """Lock state of one tributary; charge=False is the rule of release 1.5."""
+    """Lock state of one tributary; charge=False gives release 1.5's rules, which neither
+    charge failures nor need a confirming block for lock."""
 
     def __init__(self, lock_count, unlock_count, charge):
         self.lock_count = max(lock_count, 1)
@@ -130,7 +131,8 @@ class Tributary:
             if passed:
                 run = self.pass_run + 1
                 self.pass_run = min(run, 63)
-                if run >= self.lock_count and flag:
+                confirms = flag and (start_order != "UNKNOWN" or not self.charge)
+                if run >= self.lock_count and confirms:
                     self.lock = True
                     self.window = self.fail_count = self.unconfirmed = 0
                 return False

@@ -1,5 +1,5 @@
-Lock rule after a slip (behavioural model, run lock-model-1)
-=============================================================
+Lock rule after a slip (behavioural model, runs lock-model-1 and lock-model-2)
+===============================================================================
 
 A tributary that stays locked after its stream gains or loses bits upstream sends every
 block from a wrong boundary. With release 1.5's rule a lightly loaded client kept its lock
@@ -10,8 +10,9 @@ in a 64-block window and never reached UNLOCK_COUNT = 31, and every F = 1 block 
 the zero run, so that rule never fired either.
 
 The lock unit now charges a failure with the blocks that passed since an earlier failure
-that no block has confirmed (Specification, Block lock). A confirming block has F = 1,
-passes and starts in a known order state, which at a wrong offset happens only by chance.
+that no block has confirmed, and takes lock only on a confirming block (Specification,
+Block lock). A confirming block has F = 1, passes and starts in a known order state, which
+at a wrong offset happens only by chance.
 
 ``model/lock_slip.py`` steps one tributary through the Specification's sync test and lock
 rules, block by block, with a slip taken on the tributary's next block and no pipeline. Its
@@ -20,8 +21,14 @@ between), busy (0 to 16 data blocks, 1 to 4 idle), long (100 to 1200 data blocks
 idle), sparse (0 to 8 data blocks, 500 to 2000 idle) and idle-only, with random payloads.
 Each run locks on the true boundary, inserts 1 to 500 random bits before block 400 and runs
 6,000 blocks more. The figures below are from ``python3 model/lock_slip.py --rule plain``
-and ``--rule charge`` (16 runs a case) and ``--errors`` (8 runs a case), from the commit that adds this
-record, run lock-model-1.
+(release 1.5's rules) and ``--rule charge`` (16 runs a case) and ``--errors`` (8 runs a
+case), run lock-model-2, at the commit that brings this paragraph. Run lock-model-1, one
+commit earlier, had the charge but still took lock on any passing block with F = 1. Its
+unlock figures were the same, but a review of the rule found that it locked on wrong
+offsets during the search, 3 or 4 times in 16 light runs and 22 times in 16 sparse runs at
+LOCK_COUNT 64. A wrong lock that left the order state INSIDE then passed blocks with F = 0
+without a failure, and one sparse run sent 420 blocks from the wrong boundary before it
+unlocked. Lock now needs a confirming block.
 
 .. list-table:: Runs of 16 that unlocked within 6,000 blocks of the slip, and the slowest
    :header-rows: 1
@@ -56,11 +63,12 @@ record, run lock-model-1.
      - 16 (256)
 
 Over all 30 cases (the five clients at (64, 31), (64, 16), (64, 1), (8, 31), (1, 31) and
-(1, 1)) every run unlocked with the charge, within 256 blocks. The search after the loss is
-the same as before: with LOCK_COUNT 64 the light client relocked on the new boundary in 14
-of 16 runs within 3,383 blocks, and 2 took longer than the 6,000 blocks of the run. With
-LOCK_COUNT 8 or 1 the search also locks on wrong offsets on the way (195 and 568 times over
-16 light runs), which the charge then unlocks again.
+(1, 1)) every run unlocked with the charge, within 256 blocks. With LOCK_COUNT 64 the light
+client relocked on the new boundary in 14 of 16 runs within 3,383 blocks, and 2 took longer
+than the 6,000 blocks of the run. Wrong locks on the way are rare: at LOCK_COUNT 64 one in
+16 light runs and one in 16 sparse runs, and at LOCK_CFG (1, 1) seven (light), 14 (busy),
+17 (long), one (sparse) and none (idle-only) in 16 runs, where release 1.5's rules gave
+589, 703, 628, 2,929 and 30,496. The charge then unlocks them again.
 
 Bit errors on the true boundary
 -------------------------------
