@@ -206,3 +206,68 @@ ER rows give what that review found.
      - The rerouted nets, the lane table and the clock skew are compared with release
        1.4 before a layout is adopted.
      - ECO record and make check-eco-targets
+
+Lock charge and AHB reset outputs
+---------------------------------
+
+The change of release 1.6 (the charged failures and the confirming block of Block lock,
+and the AHB outputs forced while hrst_n is low) was reviewed in the same way, from the
+requirements and the changed Specification and Interface, with the RTL at hand and the
+lock rule's behavioural model (``runs/lock_rule.rst``). The LR rows give what it found.
+
+.. list-table:: Review of the lock charge and AHB reset outputs
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - LR-1
+     - During the search a block with F = 1 that passes from UNKNOWN brought lock on a
+       wrong offset. In a sparse client with LOCK_CFG (64, 16) and 102 bits inserted,
+       the wrong lock left the order state INSIDE, blocks with F = 0 then passed with
+       no failure and no charge, and 420 blocks left from the wrong boundary before the
+       tributary unlocked.
+     - medium
+     - Lock is taken only on a confirming block. In the model wrong locks at
+       LOCK_COUNT 64 fell from 3 or 4 (light) and 22 (sparse) in 16 runs to one each.
+     - run lock-model-2, and the testbench's slip runs against the reference model
+   * - LR-2
+     - The Specification said that failures with a block with F = 1 between them are
+       charged one each. A failure that leaves the order state UNKNOWN is confirmed
+       only by the second passing block with F = 1, so an idle-only client with header
+       errors in blocks 0 and 2 of every 8 is charged 24 in a window, not 16, and
+       unlocks at UNLOCK_COUNT 17 to 24 where release 1.5 did not.
+     - medium
+     - The text now gives the second block and this case. The charge stays, since a
+       wrong offset and these errors look alike between control blocks.
+     - Specification, Loss of lock; run lock-model-2's error table
+   * - LR-3
+     - The Interface gave ahb_hreadyout and ahb_hresp as launched on rising hclk only,
+       while the top's timing views now carry an arc from hrst_n to both.
+     - low
+     - The port table and the integration notes name the arc and its bound.
+     - Interface port table, integration notes
+   * - LR-4
+     - At the fall of hrst_n a transfer in its data phase ends at once, with read data
+       or an ERROR cycle that the slave had not finished, and the two outputs' gates are
+       not matched.
+     - low
+     - The Interface states that the response and data of such a transfer are not
+       defined. AMBA asks for HREADYOUT high during reset, so the outputs stay forced.
+     - Interface, AHB-Lite
+   * - LR-5
+     - The shift SDC's comment gave the functional reset bound as 1000 ps, which is the
+       partition's; the top's is 2000 ps.
+     - low
+     - Comment corrected.
+     - constraints review in this table
+
+The same review found the following sound: the bound after a slip (checked at every
+failure of 192 model runs and at all 512 wrong offsets of an idle-only client, worst
+unlock 255 blocks), the RTL against the Specification (confirmation, charge, saturation,
+stale blocks, init and counter-read slots, the unconfirmed flops written in R5 order
+without a bypass), the AHB outputs at power-up and at the rise of hrst_n (no
+transition with nothing parked), and the reset bounds of the new path in both modes.
