@@ -263,7 +263,7 @@ lock rule's behavioural model (``runs/lock_rule.rst``). The LR rows give what it
        partition's; the top's is 2000 ps.
      - low
      - Comment corrected.
-     - constraints review in this table
+     - constraints/rockling_tcd.shift.sdc
 
 The same review found the following sound: the bound after a slip (checked at every
 failure of 192 model runs and at all 512 wrong offsets of an idle-only client, worst
