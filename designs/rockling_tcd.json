@@ -149,11 +149,11 @@
       "+test=block_errors",
       "+test=port_reset",
       "+test=core_reset",
-      "+test=hclk_reset",
+      "+test=ahb_reset +verilator+rand+reset+1",
       "+test=reset_all",
       "+test=ahb_traffic",
       "+test=credit_stall",
-      "+test=idle_lock"
+      "+test=slip_lock"
     ]
   },
   "spec": "doc/spec.rst",

@@ -384,6 +384,14 @@ package tcd_model;
     int pass_run;
     int window;
     int fail_count;
+    int unconfirmed;
+    bit unconfirmed_held;
+    longint charged_fails;
+    longint heavy_charges;
+    longint saturated_charges;
+    longint long_gaps;
+    longint confirms;
+    longint inside_data_passes;
     longint errors;
     longint losses;
     longint errors_base;
@@ -393,6 +401,17 @@ package tcd_model;
     longint head;
     longint last_start;
     int true_offset;
+    longint move_at;
+    int moved_offset;
+    longint slip_at;
+    longint blocks_after_slip;
+    longint unlock_after_slip;
+    longint relock_after_slip;
+    longint wrong_dispatches;
+    longint wrong_at_unlock;
+    longint false_locks;
+    longint locked_at;
+    longint lost_at;
     longint blocks;
     longint stale_blocks;
     longint slips;
@@ -416,6 +435,14 @@ package tcd_model;
       pass_run = 0;
       window = 0;
       fail_count = 0;
+      unconfirmed = 0;
+      unconfirmed_held = 1'b0;
+      charged_fails = 0;
+      heavy_charges = 0;
+      saturated_charges = 0;
+      long_gaps = 0;
+      confirms = 0;
+      inside_data_passes = 0;
       errors = 0;
       losses = 0;
       errors_base = 0;
@@ -425,6 +452,17 @@ package tcd_model;
       head = 0;
       last_start = -1;
       true_offset = -1;
+      move_at = -1;
+      moved_offset = -1;
+      slip_at = -1;
+      blocks_after_slip = 0;
+      unlock_after_slip = -1;
+      relock_after_slip = -1;
+      wrong_dispatches = 0;
+      wrong_at_unlock = 0;
+      false_locks = 0;
+      locked_at = -1;
+      lost_at = -1;
       blocks = 0;
       stale_blocks = 0;
       slips = 0;
@@ -536,6 +574,16 @@ package tcd_model;
       tribs[t].true_offset = offset;
     endfunction
 
+    // Bits inserted upstream at stream bit position: blocks that start there or later have the new offset
+    function void move_true_offset(int t, int offset, longint position);
+      tribs[t].move_at = position;
+      tribs[t].moved_offset = offset;
+      tribs[t].slip_at = position;
+      tribs[t].blocks_after_slip = 0;
+      tribs[t].unlock_after_slip = -1;
+      tribs[t].relock_after_slip = -1;
+    endfunction
+
     function snapshot_t snapshot(int t, longint index);
       snapshot_t entry;
       entry.index = index;
@@ -601,6 +649,10 @@ package tcd_model;
         block = combined[total - 1 -: 513];
         current.last_start = current.head;
         current.head += 513;
+        if (current.move_at >= 0 && current.last_start >= current.move_at) begin
+          current.true_offset = current.moved_offset;
+          current.move_at = -1;
+        end
         current.fill = total - 513;
         current.residue = combined;
         current.blocks++;
@@ -612,6 +664,7 @@ package tcd_model;
             lane_entry entry;
             int port;
             port = int'(bind_port[t]);
+            if (!current.aligned()) current.wrong_dispatches++;
             entry = ports[port].process(block, bind_local[t]);
             if (checkers[port].in_reset_gap(now)) ports[port].flush();
             entry.trib = t;
@@ -632,12 +685,14 @@ package tcd_model;
     // Sync test and lock state machine of one block that is not stale
     function void lock_unit(int t, longint cycle, bit [512:0] block);
       trib_context current;
+      order_t order_before;
       bit chain_pass;
       bit order_fail;
       bit zero_pass;
       bit pass;
       int rows;
       current = tribs[t];
+      order_before = current.order_state;
       chain_pass = chain_rule(block, rows);
       order_fail = 1'b0;
       if (chain_pass) begin
@@ -657,15 +712,21 @@ package tcd_model;
       if (block[512]) current.zero_run = 0;
       else if (current.zero_run < 255) current.zero_run++;
       pass = chain_pass && !order_fail && zero_pass;
+      if (current.slip_at >= 0 && current.last_start >= current.slip_at) current.blocks_after_slip++;
       if (!current.lock) begin
         if (pass) begin
           int run;
           run = current.pass_run + 1;
           current.pass_run = (run > 63) ? 63 : run;
-          if (run >= effective_lock_count() && block[512]) begin
+          if (run >= effective_lock_count() && block[512] && order_before != ORDER_UNKNOWN) begin
             current.lock = 1'b1;
             current.window = 0;
             current.fail_count = 0;
+            current.unconfirmed = 0;
+            current.unconfirmed_held = 1'b0;
+            current.locked_at = current.blocks;
+            if (!current.aligned()) current.false_locks++;
+            else if (current.unlock_after_slip >= 0 && current.relock_after_slip < 0) current.relock_after_slip = current.blocks_after_slip;
           end
         end else begin
           current.pass_run = 0;
@@ -675,16 +736,42 @@ package tcd_model;
           current.order_state = ORDER_UNKNOWN;
         end
       end else begin
+        // Charge of a failure and the unconfirmed count. The counts below tell a run which
+        // parts of the rule its blocks reached.
         if (!pass) begin
-          if (current.fail_count < 31) current.fail_count++;
+          int charge;
+          charge = (current.unconfirmed == 0) ? 1 : current.unconfirmed;
+          if (current.fail_count + charge > 31) current.saturated_charges++;
+          current.fail_count = (current.fail_count + charge > 31) ? 31 : current.fail_count + charge;
           current.errors++;
+          current.charged_fails++;
+          if (charge > 1) current.heavy_charges++;
+          if (current.unconfirmed_held) current.long_gaps++;
+          current.unconfirmed = 1;
+          current.unconfirmed_held = 1'b0;
+        end else if (block[512] && order_before != ORDER_UNKNOWN) begin
+          if (current.unconfirmed != 0) current.confirms++;
+          current.unconfirmed = 0;
+          current.unconfirmed_held = 1'b0;
+        end else if (current.unconfirmed != 0) begin
+          if (!block[512] && order_before != ORDER_UNKNOWN) current.inside_data_passes++;
+          if (current.unconfirmed == 31) current.unconfirmed_held = 1'b1;
+          else current.unconfirmed++;
         end
+
         if (!pass && current.fail_count >= effective_unlock_count()) begin
           current.lock = 1'b0;
+          current.lost_at = current.blocks;
           current.losses++;
           current.pass_run = 0;
           current.window = 0;
           current.fail_count = 0;
+          current.unconfirmed = 0;
+          current.unconfirmed_held = 1'b0;
+          if (current.slip_at >= 0 && current.unlock_after_slip < 0) begin
+            current.unlock_after_slip = current.blocks_after_slip;
+            current.wrong_at_unlock = current.wrong_dispatches;
+          end
         end else if (current.window == 63) begin
           current.window = 0;
           current.fail_count = 0;
@@ -770,10 +857,10 @@ package tcd_model;
     function string describe(int t);
       trib_context current;
       current = tribs[t];
-      return $sformatf("tributary %0d: %0d words, %0d blocks (%0d stale), %0d slips, fill %0d, lock %0d, pass_run %0d, fail_count %0d, window %0d, aligned %0d, bound %0d to port %0d local %0d",
+      return $sformatf("tributary %0d: %0d words, %0d blocks (%0d stale), %0d slips, fill %0d, lock %0d, pass_run %0d, fail_count %0d, window %0d, unconfirmed %0d, aligned %0d, bound %0d to port %0d local %0d",
                        t, current.words, current.blocks, current.stale_blocks, current.slips, current.fill, current.lock,
-                       current.pass_run, current.fail_count, current.window, current.aligned(), bind_enable[t],
-                       bind_port[t], bind_local[t]);
+                       current.pass_run, current.fail_count, current.window, current.unconfirmed, current.aligned(),
+                       bind_enable[t], bind_port[t], bind_local[t]);
     endfunction
 
     function bit locked_true(int t);

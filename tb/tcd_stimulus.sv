@@ -34,7 +34,8 @@ package tcd_stimulus;
   typedef enum int {
     TRAFFIC_FRAMES,
     TRAFFIC_CONTAINED,
-    TRAFFIC_IDLE
+    TRAFFIC_IDLE,
+    TRAFFIC_LIGHT
   } traffic_t;
 
   typedef enum int {
@@ -47,7 +48,8 @@ package tcd_stimulus;
     FAULT_S_INSIDE,
     FAULT_C_INSIDE,
     FAULT_T_OUTSIDE,
-    FAULT_C_CARRIED
+    FAULT_C_CARRIED,
+    FAULT_ALL_CONTROL
   } fault_t;
 
   // Order state that a decoder holds between 66-bit blocks
@@ -119,11 +121,22 @@ package tcd_stimulus;
     int count;
     int skip;
     fault_t faults[$];
+    int fault_spacing;
+    longint last_fault_block;
     int mixed_left;
     int mixed_uses[8][3][4];
     frame_state_t frame;
     int true_offset;
     bit dense_ones;
+    int longest_frame;
+    fault_t planned[longint];
+    int planned_classes[longint];
+    int insert_at_block;
+    int insert_count;
+    longint moved_at;
+    longint restart_from;
+    longint restart_until;
+    longint restart_at;
     longint blocks_made;
     longint words_made;
     longint faults_made;
@@ -138,6 +151,15 @@ package tcd_stimulus;
       count = 0;
       skip = skip_bits;
       dense_ones = 1'b0;
+      longest_frame = 40;
+      fault_spacing = 0;
+      last_fault_block = 0;
+      insert_at_block = -1;
+      insert_count = 0;
+      moved_at = -1;
+      restart_from = -1;
+      restart_until = -1;
+      restart_at = -1;
       mixed_left = 0;
       foreach (mixed_uses[p, state, kind]) mixed_uses[p][state][kind] = 0;
       frame = FRAME_UNKNOWN;
@@ -190,16 +212,29 @@ package tcd_stimulus;
       return types[rng.below(8)];
     endfunction
 
+    // A lightly loaded client sends frames of at most eight data blocks, with 8 to 40 idle blocks
+    // of zero payload between them
+    function int frame_length();
+      if (traffic == TRAFFIC_LIGHT) return rng.below(9);
+      return rng.below(longest_frame + 1);
+    endfunction
+
+    function int idle_length();
+      if (traffic == TRAFFIC_LIGHT) return 8 + rng.below(33);
+      return rng.below(4);
+    endfunction
+
     // Next client block of a stream in which frames may span 513-bit blocks
     function bit [65:0] frame_block(output bit was_outside);
       was_outside = !in_frame;
       if (!in_frame) begin
         if (idle_left > 0) begin
           idle_left--;
+          if (traffic == TRAFFIC_LIGHT) return {2'b10, 8'h1E, 56'd0};
           return control_block(idle_type());
         end
         in_frame = 1'b1;
-        data_left = rng.below(41);
+        data_left = frame_length();
         return control_block(start_type());
       end
       if (data_left > 0) begin
@@ -207,7 +242,7 @@ package tcd_stimulus;
         return data_block();
       end
       in_frame = 1'b0;
-      idle_left = rng.below(4);
+      idle_left = idle_length();
       return control_block(terminate_type());
     endfunction
 
@@ -265,14 +300,19 @@ package tcd_stimulus;
           end
         end
         mixed_uses[p][state][best]++;
-        case (best)
-          0: group[p] = data_block();
-          1: group[p] = control_block(start_type());
-          2: group[p] = control_block(terminate_type());
-          default: group[p] = control_block(idle_type());
-        endcase
+        group[p] = class_block(best);
         state = frame_next(state, best);
       end
+    endfunction
+
+    // A client block of order class kind (0 data, 1 start, 2 terminate, 3 other control)
+    function bit [65:0] class_block(int kind);
+      case (kind)
+        0: return data_block();
+        1: return control_block(start_type());
+        2: return control_block(terminate_type());
+        default: return control_block(idle_type());
+      endcase
     endfunction
 
     function int least_use(int p, frame_state_t state);
@@ -381,6 +421,11 @@ package tcd_stimulus;
           block[507:504] = 4'h0;
           return 1'b1;
         end
+        FAULT_ALL_CONTROL: begin
+          block[512] = 1'b1;
+          for (int r = 0; r < 8; r++) block[511 - 64 * r] = 1'b1;
+          return 1'b1;
+        end
         default: return 1'b0;
       endcase
     endfunction
@@ -392,8 +437,10 @@ package tcd_stimulus;
       bit want_idle;
       bit mixed;
       bit chain_broken;
+      bit fault_ready;
       int rows;
-      want_idle = (faults.size() != 0 && faults[0] == FAULT_NO_LAST);
+      fault_ready = faults.size() != 0 && blocks_made >= last_fault_block + longint'(fault_spacing);
+      want_idle = (fault_ready && faults[0] == FAULT_NO_LAST);
       mixed = (mixed_left > 0 && blocks_made % 8 < 2);
       chain_broken = 1'b0;
       if (mixed) begin
@@ -401,10 +448,38 @@ package tcd_stimulus;
         mixed_left--;
       end else begin
         client_group(group, outside, want_idle);
-        if (faults.size() != 0 && faults[0] inside {FAULT_D_OUTSIDE, FAULT_T_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE, FAULT_C_CARRIED}) begin
+
+        // A frame cut short by an idle block and a new frame of 40 data blocks, in the first block
+        // of the range that the decoder enters inside a frame. The block fails on the order rule
+        // and leaves the order state INSIDE, and a chain fault follows three blocks later, so the
+        // two blocks between have F = 0 and start inside the frame.
+        if (blocks_made >= restart_from && blocks_made <= restart_until && frame == FRAME_INSIDE) begin
+          group[0] = data_block();
+          group[1] = control_block(8'h1E);
+          group[2] = control_block(start_type());
+          for (int p = 3; p < 8; p++) group[p] = data_block();
+          in_frame = 1'b1;
+          data_left = 40;
+          planned[blocks_made + 3] = FAULT_ALL_CONTROL;
+          restart_at = blocks_made;
+          restart_from = -1;
+          restart_until = -1;
+          faults_made++;
+        end
+
+        // Chosen classes at a chosen block, two bits a position with position 0 lowest. The client
+        // goes on outside a frame.
+        if (planned_classes.exists(blocks_made)) begin
+          for (int p = 0; p < 8; p++) group[p] = class_block((planned_classes[blocks_made] >> (2 * p)) & 3);
+          in_frame = 1'b0;
+          idle_left = idle_length();
+          planned_classes.delete(blocks_made);
+        end
+        if (fault_ready && faults[0] inside {FAULT_D_OUTSIDE, FAULT_T_OUTSIDE, FAULT_S_INSIDE, FAULT_C_INSIDE, FAULT_C_CARRIED}) begin
           if (order_fault(faults[0], group, outside)) begin
             void'(faults.pop_front());
             faults_made++;
+            last_fault_block = blocks_made;
           end
         end
       end
@@ -413,12 +488,23 @@ package tcd_stimulus;
       for (int p = 0; p < 8; p++) begin
         if (group[p][65:64] == 2'b10) rows++;
       end
-      if (!mixed && faults.size() != 0 && faults[0] inside {FAULT_DUP_POS, FAULT_FALL_POS, FAULT_NO_LAST, FAULT_ZERO_TYPE}) begin
+      fault_ready = faults.size() != 0 && blocks_made >= last_fault_block + longint'(fault_spacing);
+      if (!mixed && fault_ready && faults[0] inside {FAULT_DUP_POS, FAULT_FALL_POS, FAULT_NO_LAST, FAULT_ZERO_TYPE}) begin
         if (chain_fault(faults[0], block, rows)) begin
           void'(faults.pop_front());
           faults_made++;
+          last_fault_block = blocks_made;
           chain_broken = 1'b1;
         end
+      end
+
+      // Bit errors at chosen blocks of the stream
+      if (planned.exists(blocks_made)) begin
+        if (chain_fault(planned[blocks_made], block, rows)) begin
+          faults_made++;
+          chain_broken = 1'b1;
+        end
+        planned.delete(blocks_made);
       end
 
       // Follow the decoder's order state, and carry on from it after a mixed block
@@ -429,8 +515,8 @@ package tcd_stimulus;
       end
       if (mixed) begin
         in_frame = (frame == FRAME_INSIDE);
-        data_left = rng.below(41);
-        idle_left = rng.below(4);
+        data_left = frame_length();
+        idle_left = idle_length();
       end
       blocks_made++;
       return block;
@@ -449,6 +535,13 @@ package tcd_stimulus;
       bit [511:0] word;
       while (count < 512) begin
         bit [512:0] block;
+
+        // Upstream slip before a chosen block
+        if (blocks_made == longint'(insert_at_block)) begin
+          moved_at = words_made * 512 + longint'(count);
+          insert_bits(insert_count);
+          insert_at_block = -1;
+        end
         block = next_block();
         if (skip > 0) begin
           for (int i = 512; i >= 0; i--) begin

@@ -333,6 +333,10 @@ module tcd_tb;
 
   function automatic void make_offer(int t);
     offer_data = sources[t].next_word();
+    if (sources[t].moved_at >= 0) begin
+      for (int h = 0; h < HYPOTHESES; h++) models[h].move_true_offset(t, sources[t].true_offset, sources[t].moved_at);
+      sources[t].moved_at = -1;
+    end
     offer_trib = t;
     offer_valid = 1'b1;
     if (word_budget[t] > 0) word_budget[t]--;
@@ -425,7 +429,6 @@ module tcd_tb;
   task automatic ahb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
                               input bit [2:0] size, output bit [31:0] read_data, output bit error,
                               output bit aborted, output int cycles);
-    bit error_first;
     read_data = '0;
     error = 1'b0;
     aborted = 1'b0;
@@ -435,6 +438,18 @@ module tcd_tb;
       aborted = 1'b1;
       return;
     end
+    ahb_transfer_now(write, address, write_data, size, read_data, error, aborted, cycles);
+  endtask
+
+  // Drives the address phase at once, so that the next hclk edge samples it
+  task automatic ahb_transfer_now(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                                  input bit [2:0] size, output bit [31:0] read_data, output bit error,
+                                  output bit aborted, output int cycles);
+    bit error_first;
+    read_data = '0;
+    error = 1'b0;
+    aborted = 1'b0;
+    cycles = 0;
     ahb_hsel <= 1'b1;
     ahb_haddr <= address;
     ahb_htrans <= 2'b10;
@@ -479,6 +494,79 @@ module tcd_tb;
     end
     if (cycles > ahb_latency_max) ahb_latency_max = cycles;
   endtask
+
+  // The master is reset with the slave, so it leaves the bus idle while hrst_n is low
+  always @(negedge hrst_n) ahb_idle();
+
+  // AHB outputs while hrst_n is low, 10 ps after the fall, each hclk edge and each change
+  longint reset_output_checks = 0;
+  longint reset_output_faults = 0;
+  longint hclk_edges = 0;
+
+  always @(posedge hclk) hclk_edges++;
+
+  initial begin : reset_outputs
+    forever begin
+      realtime fall_time;
+      longint fall_edges;
+      longint faults;
+      wait (hrst_n === 1'b0);
+      fall_time = $realtime;
+      fall_edges = hclk_edges;
+      faults = 0;
+      #0.01;
+      while (hrst_n === 1'b0) begin
+        reset_output_checks++;
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          faults++;
+          reset_output_faults++;
+          if (faults == 1) begin
+            check_fail($sformatf("ahb_hreadyout %b and ahb_hresp %b with hrst_n low, %0.3f ns after its fall (hclk edge %0d after it)",
+                                 ahb_hreadyout, ahb_hresp, $realtime - fall_time, hclk_edges - fall_edges));
+          end
+        end
+        @(hrst_n or ahb_hreadyout or ahb_hresp or posedge hclk);
+        #0.01;
+      end
+      if (faults > 1) $display("%0.3f ns the AHB outputs were wrong at %0d samples of that hrst_n pulse", $realtime, faults);
+    end
+  end
+
+  // AHB-Lite protocol at the slave while hrst_n is high
+  // The bus is sampled 5 ps before each rising hclk edge, off the 10 ps grid of the testbench's own
+  // events, because at the edge itself one of the simulators shows some values from after it.
+  localparam realtime BEFORE_EDGE = HCLK_PERIOD - 0.005;
+  bit protocol_armed = 1'b0;
+  bit protocol_data_phase = 1'b0;
+  bit protocol_error_first = 1'b0;
+  longint protocol_edges = 0;
+
+  always @(posedge hclk) begin
+    #(BEFORE_EDGE);
+    if (hrst_n !== 1'b1) begin
+      protocol_armed = 1'b1;
+      protocol_data_phase = 1'b0;
+      protocol_error_first = 1'b0;
+    end else if (protocol_armed) begin
+      protocol_edges++;
+      if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+        check_fail($sformatf("ahb_hreadyout %b and ahb_hresp %b with hrst_n high", ahb_hreadyout, ahb_hresp));
+      end else if (!protocol_data_phase) begin
+        if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0) begin
+          check_fail($sformatf("ahb_hreadyout %b and ahb_hresp %b with no transfer in its data phase", ahb_hreadyout, ahb_hresp));
+        end
+      end else if (ahb_hreadyout === 1'b1) begin
+        if (ahb_hresp === 1'b1 && !protocol_error_first) check_fail("ERROR response without its first cycle");
+        if (ahb_hresp !== 1'b1 && protocol_error_first) check_fail("first ERROR cycle followed by OKAY");
+        protocol_data_phase = 1'b0;
+        protocol_error_first = 1'b0;
+      end else begin
+        if (protocol_error_first) check_fail("first ERROR cycle followed by a wait state");
+        protocol_error_first = (ahb_hresp === 1'b1);
+      end
+      if (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hreadyout === 1'b1) protocol_data_phase = 1'b1;
+    end
+  end
 
   task automatic reg_read(input bit [11:0] address, output bit [31:0] data, output bit error);
     bit aborted;
@@ -1466,8 +1554,15 @@ module tcd_tb;
     bring_up(40.0);
     configure(3, 16);
     pace_credits = 1'b1;
+
+    // Frames of at most six data blocks put a control block in every block, and a fault at most
+    // every fourth block leaves blocks between faults that confirm the boundary. Each failure is
+    // then charged one block, so the tributaries stay locked below the unlock count. Long frames
+    // would charge failures with the all-data blocks between them.
     for (int t = 0; t < 16; t++) begin
       start_source(t, TRAFFIC_FRAMES, 0, 0);
+      sources[t].longest_frame = 6;
+      sources[t].fault_spacing = 4;
       bind_trib(t, t % 8, t / 8);
       auto_tribs.push_back(t);
       tribs.push_back(t);
@@ -1486,6 +1581,7 @@ module tcd_tb;
     final_counters(tribs);
     foreach (tribs[i]) begin
       if (sources[tribs[i]].faults.size() != 0) check_fail($sformatf("faults of tributary %0d were not all sent", tribs[i]));
+      if (reference().tribs[tribs[i]].losses != 0) check_fail($sformatf("tributary %0d lost lock under faults below the unlock count", tribs[i]));
     end
 
     // Blocks of mixed class on every port, two in every eight, so that each slot position meets
@@ -1541,10 +1637,15 @@ module tcd_tb;
       end
     end
 
+    // Order steps from UNKNOWN at every slot, on every port
+    unknown_starts(tribs[0:7]);
+
     // Lock loss at the unlock count, then relock, on two tributaries with a clean window
     configure(3, 3);
     for (int t = 16; t < 18; t++) begin
       start_source(t, TRAFFIC_FRAMES, 0, 0);
+      sources[t].longest_frame = 6;
+      sources[t].fault_spacing = 4;
       bind_trib(t, t % 8, 2);
       tribs.push_back(t);
     end
@@ -1562,6 +1663,7 @@ module tcd_tb;
     wait_drained(2000.0);
     final_counters(tribs);
     if (reference().tribs[16].losses == 0 || reference().tribs[17].losses == 0) check_fail("the unlock count did not unlock");
+    if (reference().tribs[16].slips != 0 || reference().tribs[17].slips != 0) check_fail("a fault after the unlock count moved the boundary");
 
     // Failure window on a tributary that is not bound
     window_trib = 48;
@@ -1590,6 +1692,67 @@ module tcd_tb;
     check_trib_stat(window_trib);
     check_trib_cnt(window_trib);
     expect_read(ADDR_TRIB_INIT, 32'd0, '1);
+  endtask
+
+  function automatic int class_pattern(string text);
+    int pattern;
+    pattern = 0;
+    for (int p = 0; p < 8; p++) begin
+      case (text[p])
+        "D": pattern |= 0 << (2 * p);
+        "S": pattern |= 1 << (2 * p);
+        "T": pattern |= 2 << (2 * p);
+        default: pattern |= 3 << (2 * p);
+      endcase
+    end
+    return pattern;
+  endfunction
+
+  // A chain fault first leaves the order state UNKNOWN. The head patterns show the state after
+  // their start block at slot 4. The tail patterns carry the state after the step under test to
+  // the end of the block, and the block after them tells the states apart: idles are an error
+  // only INSIDE a frame, data blocks only OUTSIDE.
+  task automatic unknown_starts(input int tribs[$]);
+    string head_patterns[4] = '{"SDDDCCCC", "DSDDCCCC", "DDSDCCCC", "DDDSCCCC"};
+    string tail_patterns[20] = '{"DDDDSDDD", "DDDDDSDD", "DDDDDDSD", "DDDDDDDS", "CCCCDSDD", "CCCCDDSD", "CCCCDDDS",
+                                 "DDDSCSDD", "DDDSCDSD", "DDDSCDDS",
+                                 "DDDDCTTT", "DDDDDCTT", "DDDDDDCT", "DDDDDDDC", "CCCCDCTT", "CCCCDDCT", "CCCCDDDC",
+                                 "DDDSCCTT", "DDDSCDCT", "DDDSCDDC"};
+    longint last_block [64];
+    longint losses_before [64];
+    realtime deadline;
+    foreach (tribs[i]) begin
+      int t;
+      longint block;
+      t = tribs[i];
+      losses_before[t] = reference().tribs[t].losses;
+      block = sources[t].blocks_made + 4;
+      foreach (head_patterns[k]) begin
+        sources[t].planned[block] = FAULT_ALL_CONTROL;
+        sources[t].planned_classes[block + 1] = class_pattern(head_patterns[k]);
+        block += 12;
+      end
+      foreach (tail_patterns[k]) begin
+        sources[t].planned[block] = FAULT_ALL_CONTROL;
+        sources[t].planned_classes[block + 1] = class_pattern(tail_patterns[k]);
+        sources[t].planned_classes[block + 2] = class_pattern(k < 10 ? "CCCCCCCC" : "DDDDDDDD");
+        block += 12;
+      end
+      last_block[t] = block;
+    end
+    auto_tribs = tribs;
+    auto_mode = 1'b1;
+    deadline = $realtime + 5000.0;
+    foreach (tribs[i]) begin
+      while (sources[tribs[i]].blocks_made < last_block[tribs[i]] && $realtime < deadline) #20.0;
+    end
+    stop_traffic();
+    wait_drained(2000.0);
+    foreach (tribs[i]) begin
+      if (reference().tribs[tribs[i]].losses != losses_before[tribs[i]] || !reference().tribs[tribs[i]].lock) begin
+        check_fail($sformatf("tributary %0d lost lock among the start blocks from UNKNOWN", tribs[i]));
+      end
+    end
   endtask
 
   // Port resets in mid-traffic
@@ -1809,13 +1972,17 @@ module tcd_tb;
 
   // hclk reset in mid-traffic, in each cycle of an access
   task automatic run_hclk_reset();
+    bring_up(40.0);
+    hclk_reset_cases();
+  endtask
+
+  task automatic hclk_reset_cases();
     int tribs[$];
     bit [31:0] data;
     bit error;
     bit aborted;
     int cycles;
     bit [31:0] lock_before;
-    bring_up(40.0);
     for (int t = 0; t < 8; t++) tribs.push_back(t);
     restart_traffic(tribs);
     #100.0;
@@ -2127,9 +2294,13 @@ module tcd_tb;
 
   // Idle-only clients starting inside the zero bits of idle rows
   task automatic run_idle_lock();
+    bring_up(40.0);
+    idle_lock_cases();
+  endtask
+
+  task automatic idle_lock_cases();
     int starts[4] = '{20, 200, 420, 500};
     int tribs[$];
-    bring_up(40.0);
     configure(4, 4);
     pace_credits = 1'b1;
     watch_credit_waits = 1'b1;
@@ -2158,6 +2329,448 @@ module tcd_tb;
                tribs[i], starts[i], reference().tribs[tribs[i]].words, reference().tribs[tribs[i]].slips,
                reference().tribs[tribs[i]].stale_blocks);
     end
+  endtask
+
+  // Upstream slip on a lightly loaded link
+  localparam int SLIP_BLOCK = 400;
+  longint wrong_at_relock [64];
+
+  // Blocks from the slip to the unlock. The Specification (Block lock, Loss of lock) gives 256 + 64
+  // for an idle-only client: at a wrong offset its all-data run fails from the 256th block on, and
+  // from there it unlocks within one window. A light client at a wrong offset also has blocks with
+  // F = 1, which mostly fail, so we hold it to the same bound.
+  localparam int UNLOCK_BOUND = 256 + 64;
+
+  function automatic bit all_unlocked_after_slip(int tribs[$]);
+    foreach (tribs[i]) begin
+      if (reference().tribs[tribs[i]].unlock_after_slip < 0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Light clients locked on their true boundary, each with 1 to most_bits bits inserted before
+  // block slip_block of its stream
+  task automatic slip_and_relock(input int tribs[$], input int slip_block, input int most_bits, input realtime timeout);
+    realtime deadline;
+    auto_tribs.delete();
+    foreach (tribs[i]) begin
+      int t;
+      t = tribs[i];
+      start_source(t, TRAFFIC_LIGHT, 0, 0);
+      sources[t].insert_at_block = slip_block;
+      sources[t].insert_count = 1 + rng.below(most_bits);
+      bind_trib(t, t % 8, t / 8);
+      auto_tribs.push_back(t);
+    end
+    auto_mode = 1'b1;
+    wait_locked(tribs, timeout);
+    foreach (tribs[i]) check_trib_stat(tribs[i]);
+
+    deadline = $realtime + timeout;
+    while (!all_unlocked_after_slip(tribs) && $realtime < deadline) #10.0;
+    foreach (tribs[i]) begin
+      int t;
+      longint blocks;
+      t = tribs[i];
+      blocks = reference().tribs[t].unlock_after_slip;
+      if (blocks < 0) begin
+        check_fail($sformatf("tributary %0d still locked %0d blocks after %0d bits were inserted: %s",
+                             t, reference().tribs[t].blocks_after_slip, sources[t].insert_count, reference().describe(t)));
+      end else if (blocks > UNLOCK_BOUND) begin
+        check_fail($sformatf("tributary %0d unlocked %0d blocks after %0d bits were inserted, over the bound of %0d",
+                             t, blocks, sources[t].insert_count, UNLOCK_BOUND));
+      end
+      check_trib_stat(t);
+      check_trib_cnt(t);
+    end
+
+    // A tributary that has found its new boundary sends 40 more words and stops. The search
+    // takes about ten blocks for each bit inserted, and a locked port drains one block in eleven
+    // core cycles, so its blocks would hold in_ready low and slow the others' search threefold.
+    deadline = $realtime + timeout;
+    while (!all_locked(tribs) && $realtime < deadline) begin
+      #10.0;
+      foreach (tribs[i]) begin
+        if (all_locked('{tribs[i]}) && word_budget[tribs[i]] < 0) begin
+          wrong_at_relock[tribs[i]] = reference().tribs[tribs[i]].wrong_dispatches;
+          word_budget[tribs[i]] = 40;
+        end
+      end
+    end
+    wait_locked(tribs, 10.0);
+    foreach (tribs[i]) begin
+      trib_context current;
+      current = reference().tribs[tribs[i]];
+      $display("tributary %0d: %0d bits inserted before block %0d, unlocked at block %0d of the slip (bound %0d), locked again at block %0d after %0d slips",
+               tribs[i], sources[tribs[i]].insert_count, slip_block, current.unlock_after_slip, UNLOCK_BOUND,
+               current.relock_after_slip, current.slips);
+      $display("  charges: %0d failures, %0d charged more than one block, %0d with the failure count saturated, %0d after 31 unconfirmed blocks; %0d confirmations",
+               current.charged_fails, current.heavy_charges, current.saturated_charges, current.long_gaps, current.confirms);
+    end
+  endtask
+
+  task automatic check_relocked(input int tribs[$]);
+    foreach (tribs[i]) begin
+      trib_context current;
+      current = reference().tribs[tribs[i]];
+      if (!current.lock || !current.aligned()) check_fail($sformatf("tributary %0d left its true boundary: %s", tribs[i], reference().describe(tribs[i])));
+      if (current.wrong_dispatches != wrong_at_relock[tribs[i]]) begin
+        check_fail($sformatf("tributary %0d dispatched %0d blocks from a wrong boundary after it locked on the true one",
+                             tribs[i], current.wrong_dispatches - wrong_at_relock[tribs[i]]));
+      end
+      if (current.false_locks != 0) begin
+        $display("tributary %0d locked %0d times on a wrong boundary during the search and sent %0d blocks from it, as the model does",
+                 tribs[i], current.false_locks, current.wrong_dispatches - current.wrong_at_unlock);
+      end
+    end
+  endtask
+
+  task automatic restart_core();
+    auto_tribs.delete();
+    assert_core_reset();
+    #(RESET_LENGTH);
+    release_core_reset();
+    wait_init(1'b1);
+    expect_read(ADDR_LOCK_CFG, LOCK_CFG_DEFAULT, '1);
+  endtask
+
+  // Bit errors on the true boundary of light clients, at chosen blocks of each window. The block
+  // after a chain failure starts in order state UNKNOWN and confirms nothing, and the next block
+  // with F = 1 confirms. A failure every fourth block is therefore charged one block, and
+  // UNLOCK_COUNT - 1 of them in each window keep the lock. A failure every second block is charged
+  // two after the first, so the tributary unlocks at failure UNLOCK_COUNT / 2 + 1 of a fresh window.
+  localparam int SPARSE_WINDOWS = 3;
+
+  task automatic boundary_errors(input int tribs[$]);
+    int unlock;
+    int dense;
+    longint last_fault [64];
+    realtime deadline;
+    auto_tribs.delete();
+    foreach (tribs[i]) begin
+      start_source(tribs[i], TRAFFIC_LIGHT, 0, 0);
+      bind_trib(tribs[i], tribs[i] % 8, tribs[i] / 8);
+      auto_tribs.push_back(tribs[i]);
+    end
+    auto_mode = 1'b1;
+    wait_locked(tribs, 3000.0);
+    unlock = reference().effective_unlock_count();
+    dense = unlock / 2 + 1;
+    if (unlock > 16) check_fail("boundary errors need UNLOCK_COUNT 16 or less to fit a window");
+
+    // Source block s is block s + 1 of the tributary, since its stream started on the boundary
+    // and never slipped. Window k after the lock holds blocks locked_at + 64k + 1 to + 64.
+    foreach (tribs[i]) begin
+      int t;
+      longint first;
+      t = tribs[i];
+      if (reference().tribs[t].slips != 0) check_fail($sformatf("tributary %0d slipped before its boundary errors", t));
+      first = reference().tribs[t].locked_at;
+      while (first <= sources[t].blocks_made + 2) first += 64;
+      for (int w = 0; w < SPARSE_WINDOWS; w++) begin
+        for (int k = 0; k < unlock - 1; k++) sources[t].planned[first + 64 * w + 1 + 4 * k] = FAULT_ALL_CONTROL;
+      end
+      for (int k = 0; k < dense; k++) sources[t].planned[first + 64 * SPARSE_WINDOWS + 1 + 2 * k] = FAULT_ALL_CONTROL;
+      last_fault[t] = first + 64 * SPARSE_WINDOWS + 1 + 2 * (dense - 1);
+    end
+
+    // Sparse failures keep the lock
+    deadline = $realtime + 20000.0;
+    foreach (tribs[i]) begin
+      while (reference().tribs[tribs[i]].blocks < last_fault[tribs[i]] - 2 * dense && $realtime < deadline) #10.0;
+      if (reference().tribs[tribs[i]].losses != 0) begin
+        check_fail($sformatf("tributary %0d unlocked under %0d failures a window: %s", tribs[i], unlock - 1, reference().describe(tribs[i])));
+      end
+      check_trib_stat(tribs[i]);
+    end
+
+    // Dense failures unlock at the last of them
+    foreach (tribs[i]) begin
+      trib_context current;
+      current = reference().tribs[tribs[i]];
+      while (current.blocks < last_fault[tribs[i]] + 2 && $realtime < deadline) #10.0;
+      if (current.losses != 1 || current.lost_at != last_fault[tribs[i]] + 1) begin
+        check_fail($sformatf("tributary %0d lost lock %0d times, the last at block %0d, expected once at block %0d",
+                             tribs[i], current.losses, current.lost_at, last_fault[tribs[i]] + 1));
+      end
+      $display("tributary %0d: %0d failures on its true boundary, %0d charged more than one block, %0d confirmations; unlocked at failure %0d of a window",
+               tribs[i], current.charged_fails, current.heavy_charges, current.confirms, dense);
+      check_trib_cnt(tribs[i]);
+    end
+    wait_locked(tribs, 3000.0);
+  endtask
+
+  // Two failures inside one long frame, with no block with F = 1 between them. The first is an
+  // order error that leaves the order state INSIDE, the second a chain fault three blocks later.
+  // With UNLOCK_COUNT 4 the first is charged one block and the second three, and the tributary
+  // unlocks at the second, although the two all-data blocks between them pass.
+  task automatic long_frame_errors(input int t);
+    trib_context current;
+    longint first;
+    realtime deadline;
+    configure(64, 4);
+    start_source(t, TRAFFIC_FRAMES, 0, 0);
+    bind_trib(t, t % 8, t / 8);
+    auto_tribs = '{t};
+    auto_mode = 1'b1;
+    wait_locked('{t}, 3000.0);
+    current = reference().tribs[t];
+
+    // Both failures inside one window
+    first = current.locked_at;
+    while (first <= sources[t].blocks_made + 2) first += 64;
+    sources[t].restart_from = first + 1;
+    sources[t].restart_until = first + 40;
+    deadline = $realtime + 5000.0;
+    while ((sources[t].restart_at < 0 || current.blocks < sources[t].restart_at + 6) && $realtime < deadline) #10.0;
+    if (sources[t].restart_at < 0) begin
+      check_fail($sformatf("tributary %0d never entered a block inside a frame", t));
+    end else if (current.losses != 1 || current.lost_at != sources[t].restart_at + 4 || current.inside_data_passes != 2) begin
+      check_fail($sformatf("tributary %0d: %0d lock losses, the last at block %0d, %0d all-data blocks passed inside the frame; expected one loss at block %0d after two",
+                           t, current.losses, current.lost_at, current.inside_data_passes, sources[t].restart_at + 4));
+    end
+    check_trib_cnt(t);
+    wait_locked('{t}, 3000.0);
+  endtask
+
+  // Lock block of a light client that starts on its boundary, from a copy of its stream
+  function automatic longint trial_lock_block(longint unsigned seed);
+    tcd_ref_model trial;
+    client_source stream;
+    int gap;
+    gap = reference().slip_gap;
+    trial = new("trial", gap);
+    trial.lock_count = reference().lock_count;
+    trial.unlock_count = reference().unlock_count;
+    stream = new(seed, TRAFFIC_LIGHT, 0, 0);
+    trial.set_true_offset(0, stream.true_offset);
+    for (longint cycle = 0; cycle < 200 && !trial.tribs[0].lock; cycle++) trial.accept_word(cycle, cycle, 0, 0, stream.next_word());
+    return trial.tribs[0].locked_at;
+  endfunction
+
+  // Every tributary's unconfirmed count, with UNLOCK_COUNT 3. Two failures four blocks apart in
+  // the first window after the lock are charged one block each and keep the lock. Two failures
+  // two blocks apart in the next window are charged one and two, and unlock at the second.
+  task automatic every_entry_errors();
+    int tribs[$];
+    longint locked_at [64];
+    realtime deadline;
+    configure(3, 3);
+    auto_tribs.delete();
+    for (int t = 0; t < 64; t++) begin
+      longint unsigned seed;
+      longint first;
+      seed = rng.next64() ^ longint'(t);
+      first = trial_lock_block(seed);
+      locked_at[t] = first;
+      start_seeded_source(t, TRAFFIC_LIGHT, 0, 0, seed);
+
+      // Source block s is block s + 1 of the tributary, as in boundary_errors
+      sources[t].planned[first + 1] = FAULT_ALL_CONTROL;
+      sources[t].planned[first + 5] = FAULT_ALL_CONTROL;
+      sources[t].planned[first + 65] = FAULT_ALL_CONTROL;
+      sources[t].planned[first + 67] = FAULT_ALL_CONTROL;
+      word_budget[t] = int'(first) + 80;
+      bind_trib(t, t % 8, t / 8);
+      auto_tribs.push_back(t);
+      tribs.push_back(t);
+    end
+    auto_mode = 1'b1;
+    deadline = $realtime + 20000.0;
+    foreach (tribs[i]) begin
+      while (word_budget[tribs[i]] != 0 && $realtime < deadline) #20.0;
+    end
+    stop_traffic();
+    foreach (tribs[i]) begin
+      trib_context current;
+      current = reference().tribs[tribs[i]];
+      if (current.slips != 0 || current.losses != 1 || current.lost_at != locked_at[tribs[i]] + 68) begin
+        check_fail($sformatf("tributary %0d: %0d slips, %0d lock losses, the last at block %0d, expected one at block %0d after the lock at %0d",
+                             tribs[i], current.slips, current.losses, current.lost_at, locked_at[tribs[i]] + 68, locked_at[tribs[i]]));
+      end
+    end
+  endtask
+
+  task automatic run_slip_lock();
+    int tribs[$];
+    longint charges;
+    longint saturated;
+    longint long_gaps;
+    bring_up(40.0);
+    reg_write(ADDR_LOCK_CFG, 32'h0000_1F40);
+    tribs = '{0, 9, 18, 27};
+    slip_and_relock(tribs, SLIP_BLOCK, 500, 40000.0);
+    stop_traffic();
+    check_relocked(tribs);
+    wait_drained(3000.0);
+    final_counters(tribs);
+    charges = 0;
+    saturated = 0;
+    long_gaps = 0;
+    foreach (tribs[i]) begin
+      charges += reference().tribs[tribs[i]].heavy_charges;
+      saturated += reference().tribs[tribs[i]].saturated_charges;
+      long_gaps += reference().tribs[tribs[i]].long_gaps;
+    end
+    if (charges == 0 || saturated == 0 || long_gaps == 0) begin
+      check_fail($sformatf("the slips gave %0d failures charged more than one block, %0d that saturated the failure count and %0d after more than 31 unconfirmed blocks, where each needs one",
+                           charges, saturated, long_gaps));
+    end
+
+    // LOCK_CFG at its reset value. The slip comes earlier in the stream and is at most 64 bits,
+    // which keeps the search short.
+    restart_core();
+    tribs = '{36, 45};
+    slip_and_relock(tribs, 100, 64, 20000.0);
+    stop_traffic();
+    check_relocked(tribs);
+    wait_drained(3000.0);
+    final_counters(tribs);
+
+    // Bit errors on the true boundary
+    tribs = '{54, 63};
+    boundary_errors(tribs);
+    #300.0;
+    stop_traffic();
+    wait_drained(3000.0);
+    final_counters(tribs);
+    long_frame_errors(47);
+    #300.0;
+    stop_traffic();
+    wait_drained(3000.0);
+    final_counters('{47});
+    restart_core();
+    every_entry_errors();
+    wait_drained(3000.0);
+    final_counters('{5, 35, 62});
+
+    // Lock search of idle-only clients. It shares this run because the sign-off command takes at
+    // most twelve runs.
+    restart_core();
+    idle_lock_cases();
+  endtask
+
+  // AHB outputs during hrst_n
+  function automatic realtime reset_low_time();
+    return RESET_LENGTH + 0.01 * real'(rng.below(1001));
+  endfunction
+
+  // Returns on the hclk edge that samples the next transfer
+  task automatic wait_sampled();
+    bit sampled;
+    @(posedge hclk);
+    do begin
+      #(BEFORE_EDGE);
+      sampled = (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hready === 1'b1);
+      @(posedge hclk);
+    end while (!sampled);
+  endtask
+
+  task automatic pulse_hclk_reset(input realtime low);
+    hrst_n = 1'b0;
+    #(low);
+    hrst_n = 1'b1;
+  endtask
+
+  // hrst_n falls 3.6 cycles after the edge that samples an ID read. Outside reset the read ends on
+  // the sixth edge after that one, so the slave is inserting wait states.
+  task automatic reset_in_read_wait();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    fork
+      begin
+        ahb_transfer(1'b0, ADDR_ID, '0, 3'b010, data, error, aborted, cycles);
+        if (!aborted) check_fail($sformatf("ID read ended after %0d cycles, before the hrst_n fall that should have met it", cycles));
+      end
+      begin
+        wait_sampled();
+        #(3.6 * HCLK_PERIOD);
+        pulse_hclk_reset(reset_low_time());
+      end
+    join
+    check_id("after an hclk reset in the wait states of an ID read");
+  endtask
+
+  // An ERROR response (a halfword read) in its first or second cycle when hrst_n falls
+  task automatic reset_in_error(input int cycle);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    fork
+      begin
+        ahb_transfer(1'b0, ADDR_ID, '0, 3'b001, data, error, aborted, cycles);
+        if (!aborted) check_fail("ERROR response ended before the hrst_n fall that should have met it");
+      end
+      begin
+        wait_sampled();
+        #((real'(cycle) + 0.5) * HCLK_PERIOD);
+        pulse_hclk_reset(reset_low_time());
+      end
+    join
+    expect_error(1'b0, ADDR_ID, 3'b001);
+  endtask
+
+  // A LOCK_CFG read sampled at the first edge after hrst_n rises is held until the slave leaves
+  // its reset. hrst_n falls again gap cycles after that edge. After the final rise the same read
+  // must be served with the configuration in use.
+  task automatic reset_in_parked_read(input int gap);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int cycles;
+    @(posedge hclk);
+    #(0.1 + 0.01 * real'(rng.below(180)));
+    pulse_hclk_reset(reset_low_time());
+    fork
+      begin
+        ahb_transfer_now(1'b0, ADDR_LOCK_CFG, '0, 3'b010, data, error, aborted, cycles);
+        if (!aborted) check_fail($sformatf("LOCK_CFG read held after an hclk reset ended before the next reset %0d cycles on", gap));
+      end
+      begin
+        @(posedge hclk);
+        #(real'(gap) * HCLK_PERIOD + 0.1 + 0.01 * real'(rng.below(180)));
+        pulse_hclk_reset(reset_low_time());
+      end
+    join
+    ahb_transfer_now(1'b0, ADDR_LOCK_CFG, '0, 3'b010, data, error, aborted, cycles);
+    if (error || aborted || data != reference().lock_cfg()) begin
+      check_fail($sformatf("LOCK_CFG read sampled at the first edge after a second hclk reset (%0d cycles apart) gave %h, ERROR %0d, aborted %0d, expected %h",
+                           gap, data, error, aborted, reference().lock_cfg()));
+    end else if (cycles < 5) begin
+      check_fail($sformatf("LOCK_CFG read sampled at the first edge after an hclk reset ended after %0d cycles, before the slave left its reset", cycles));
+    end
+    check_id($sformatf("after two hclk resets %0d cycles apart", gap));
+  endtask
+
+  // Every reset pin falls together with the clocks running, before the first hclk and core_clk
+  // edges, so that every flop of the slave still holds the start state that the simulator gave it
+  // (random where the run asks for it)
+  task automatic power_up();
+    realtime fall;
+    realtime low;
+    fall = 0.05 + 0.01 * real'(rng.below(20));
+    low = reset_low_time();
+    #(fall);
+    core_rst_n = 1'b0;
+    hrst_n = 1'b0;
+    for (int p = 0; p < 8; p++) port_rst_n[p] = 1'b0;
+    bring_up(fall + low);
+  endtask
+
+  task automatic run_ahb_reset();
+    power_up();
+    configure(5, 9);
+    for (int k = 0; k < 3; k++) reset_in_read_wait();
+    for (int cycle = 0; cycle < 2; cycle++) reset_in_error(cycle);
+    for (int gap = 1; gap <= 4; gap++) reset_in_parked_read(gap);
+    $display("AHB outputs checked at %0d samples with hrst_n low, %0d wrong; protocol checked on %0d hclk edges",
+             reset_output_checks, reset_output_faults, protocol_edges);
+
+    // hclk resets in each cycle of an access, here for the same limit of twelve runs
+    hclk_reset_cases();
   endtask
 
   // Every port must have sent idle words, or the idle check never ran on it
@@ -2267,6 +2880,13 @@ module tcd_tb;
       for (int l = 0; l < 4; l++) lane_change[p][l] = 0;
     end
     for (int s = 0; s <= 8; s++) spacing_seen[s] = 0;
+
+    // Power-up of the AHB reset run: the reset pins start high and fall together later
+    if (test_name == "ahb_reset") begin
+      core_rst_n = 1'b1;
+      hrst_n = 1'b1;
+      for (int p = 0; p < 8; p++) port_rst_n[p] = 1'b1;
+    end
     $display("RUN %s, seed %0d, core_clk period %0.3f ns", test_name, read_seed(), read_period());
     case (test_name)
       "workload": begin
@@ -2286,7 +2906,7 @@ module tcd_tb;
         run_spacing();
       end
       "block_errors": begin
-        watchdog_limit = 12000.0;
+        watchdog_limit = 16000.0;
         run_block_errors();
       end
       "port_reset": begin
@@ -2316,6 +2936,14 @@ module tcd_tb;
       "idle_lock": begin
         watchdog_limit = 15000.0;
         run_idle_lock();
+      end
+      "slip_lock": begin
+        watchdog_limit = 120000.0;
+        run_slip_lock();
+      end
+      "ahb_reset": begin
+        watchdog_limit = 12000.0;
+        run_ahb_reset();
       end
       default: check_fail($sformatf("unknown run %s", test_name));
     endcase
