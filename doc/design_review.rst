@@ -72,7 +72,7 @@ it. Test names are the testbench runs of the specification's verification plan.
      - high
      - The configuration exists once, in the core domain. Either reset clears both
        sides of the handshake, and an access during a core reset gets ERROR.
-     - +test=hclk_reset, +test=core_reset
+     - +test=ahb_reset (its hclk_reset cases), +test=core_reset
    * - DR-8
      - A word waiting for a credit with the skid buffer full left R0 no free cycle,
        so an AHB read never issued. Forcing a bubble every 17 cycles cut the aligner
@@ -121,8 +121,9 @@ it. Test names are the testbench runs of the specification's verification plan.
        boundary.
      - high
      - The order rule is carried across blocks, an F = 0 block fails after 255 in a
-       row, and lock is taken only on a block with F = 1.
-     - +test=idle_lock
+       row, and lock is taken only on a block with F = 1 (from release 1.6 a
+       confirming block).
+     - +test=slip_lock (its idle_lock cases)
    * - SR-2
      - The asynchronously asserted output of the reset synchronizer drove the
        synchronous resets directly. In a domain that keeps running, flops could enter
