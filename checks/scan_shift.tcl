@@ -29,6 +29,12 @@ proc signal_inputs {inst} {
   return $inputs
 }
 
+# Inverting cells with one input
+# Repair also uses the kit's clock inverters (CKINVDC) on data paths.
+proc inverting {master} {
+  return [regexp {^(CK)?INV} $master]
+}
+
 # Clock root of a clock pin, as {port inversions}
 # The trace passes clock gates at their clock pin and buffers or inverters at their one input.
 proc clock_root {iterm} {
@@ -52,7 +58,7 @@ proc clock_root {iterm} {
     if {[llength $inputs] != 1} {
       break
     }
-    if {[string match INV* $master]} {
+    if {[inverting $master]} {
       incr inversions
     }
     set net [[lindex $inputs 0] getNet]
@@ -155,7 +161,7 @@ proc walk_chain {block index} {
       if {[llength $inputs] != 1} {
         return [dict replace $walk status "stops at [$inst getName] ($master)"]
       }
-      if {[string match INV* $master]} {
+      if {[inverting $master]} {
         dict incr walk inverters
         dict set walk parity [expr {![dict get $walk parity]}]
       }
