@@ -128,3 +128,37 @@ then sends a first block that is legal only from the reset state.
 
 The survivors left are release 1.4's: 14, 17, 23 and 18 at the top, 96 and 106 at the
 partition, with the reasons given above.
+
+Release 1.6
+-----------
+
+The new lock rule and the AHB outputs change the top's RTL, and the partition's RTL now
+holds release 1.5's ECO. On the candidate build cand-10 (commit 6235bdb),
+``signoff run ... --only design,bench,coverage,mutants,gatesim -j 6`` passed at both
+levels. With the testbench as it was before slip_lock and ahb_reset, the top's draw first
+left 24 of 30. Two tests then killed the two new survivors: a phase of slip_lock that
+runs every tributary at UNLOCK_COUNT 3 (one tributary's unconfirmed-count bit), and a
+phase of block_errors with order steps from UNKNOWN at every slot of every port (the
+order step of port 7's check). Hand mutants of each new RTL line were also tried in the
+simulator: every one is killed but the reset clear of error_last and the clears of the
+unconfirmed count on unlock and by the init slot, which no test within the
+specification can see (release note, Known weaknesses). None of them is in the draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 85% of 30)
+     - control logic (bar 70% of 20)
+     - mutant check
+   * - tcd_port
+     - 30 of 30
+     - 18 of 20
+     - 524 s
+   * - rockling_tcd
+     - 26 of 30 (86.7%)
+     - 20 of 20
+     - 634 s
+
+The survivors are release 1.4's: 14, 17, 18 and 23 at the top, 96 and 106 at the
+partition, with the reasons given above.
