@@ -45,6 +45,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL = $(DESIGN_DIR)/../scripts/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/../scripts/top_post_cts.tcl
+# A partition's core_clk pin gets clock buffers while it arrives more than this before the
+# latest partition pin (ps, top_post_cts.tcl)
+export PARTITION_CLOCK_STEP = 8
 # The SRAMs are clocked with their registers. Their read address comes from the credit check
 # at the end of a long path, while their other inputs need 50 ps of hold, which buffers buy.
 export SRAM_CLOCK_ADVANCE = 0

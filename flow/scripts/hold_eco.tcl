@@ -101,9 +101,10 @@ if {$inserted > 0} {
   if {![dict exists $result violations] || [dict get $result violations] != 0} {
     error "hold ECO: routing left violations: $result"
   }
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 }
+# The session took the fillers out, so they go back even when no cell was inserted
+filler_placement $::env(FILL_CELLS)
+global_connect
 
 # The result on parasitics extracted again
 extract_and_read 6_1_hold_eco_after

@@ -354,6 +354,112 @@ foreach source [lsort -unique $sram_sources] {
   puts [format "SRAM clocks: %s from %s to %s, %d registers at %.1f ps, %.1f ps before the SRAMs" \
     [get_full_name $buffer] $original $master [llength $registers] $after $before]
 }
+
+# Partition clock pins
+# The tree builder left the eight partitions' core_clk pins up to 45 ps apart on the routed
+# layout of cand-10 (the east pair latest), and each partition adds the same tree below its
+# pin, so that spread went straight into the chip's skew (105 ps with OCV against 100 ps).
+# A pin that arrives more than PARTITION_CLOCK_STEP (ps) before the latest gets a clock buffer
+# just outside the partition in front of it (about 35 ps on global routes), kept where the pin
+# then arrives no later than the latest, and its driver then takes the size that lands it
+# nearest the latest. The latest pin stays where it is, since delaying every partition moved
+# them all past the top's own registers (134 ps of OCV skew in a trial).
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tcd_port"} {
+    lappend partition_pins [$inst findITerm core_clk]
+  }
+}
+proc partition_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/core_clk] arrival_max_rise]
+}
+
+# A place beside the pin, outside the partition on the pin's nearest edge
+proc beside_partition_pin {iterm master} {
+  lassign [pin_center $iterm] x y
+  set outline [[$iterm getInst] getBBox]
+  set gap [expr {2 * [$master getWidth]}]
+  set distances [list [expr {$x - [$outline xMin]}] [expr {[$outline xMax] - $x}] \
+    [expr {$y - [$outline yMin]}] [expr {[$outline yMax] - $y}]]
+  switch [lsearch -exact $distances [tcl::mathfunc::min {*}$distances]] {
+    0 {return [list [expr {[$outline xMin] - $gap}] $y]}
+    1 {return [list [expr {[$outline xMax] + $gap}] $y]}
+    2 {return [list $x [expr {[$outline yMin] - $gap}]]}
+    default {return [list $x [expr {[$outline yMax] + $gap}]]}
+  }
+}
+
+set step $::env(PARTITION_CLOCK_STEP)
+estimate_parasitics -global_routing
+set latest_partition 0.0
+foreach iterm $partition_pins {
+  set latest_partition [expr {max($latest_partition, [partition_arrival $iterm])}]
+}
+set partition_buffers 0
+foreach iterm $partition_pins {
+  set name [[$iterm getInst] getName]
+  set start [partition_arrival $iterm]
+  if {$latest_partition - $start <= $step} {
+    continue
+  }
+
+  # A buffer beside the pin, kept only where it leaves the pin no later than the latest
+  set source [$iterm getNet]
+  global_route -start_incremental
+  set buffer [odb::dbInst_create $block $tap_master clkbuf_${name}_$partition_buffers]
+  $buffer setLocation {*}[beside_partition_pin $iterm $tap_master]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block clknet_${name}_$partition_buffers]
+  $net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $net
+  [$buffer findITerm Y] connect $net
+  [$buffer findITerm A] connect $source
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {[partition_arrival $iterm] > $latest_partition + $step} {
+    global_route -start_incremental
+    $iterm disconnect
+    $iterm connect $source
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  } else {
+    incr partition_buffers
+  }
+
+  # The size of the pin's driver, where the pin is its only load, that lands nearest the latest
+  set driver [net_driver [$iterm getNet]]
+  set loads 0
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$driver ne "" && $loads == 1} {
+    set cell [get_cells [[$driver getInst] getName]]
+    set best ""
+    foreach master $::env(CTS_BUF_LIST) {
+      replace_cell $cell $master
+      estimate_parasitics -global_routing
+      set arrival [partition_arrival $iterm]
+      if {$arrival > $latest_partition + $step} {
+        continue
+      }
+      set error [expr {abs($latest_partition - $arrival)}]
+      if {$best eq "" || $error < [lindex $best 1]} {
+        set best [list $master $error]
+      }
+    }
+    if {$best ne ""} {
+      replace_cell $cell [lindex $best 0]
+      estimate_parasitics -global_routing
+    }
+  }
+  puts [format "Partition clocks: %s from %.1f to %.1f ps, latest %.1f ps" $name $start \
+    [partition_arrival $iterm] $latest_partition]
+}
 global_connect
 detailed_placement
 
