@@ -186,3 +186,10 @@ After the release run clean-9 had ended, ``.ci/run`` ran in a fresh clone of com
 (release 1.5's records and documents on top of 0222718) with a new empty folder as HOME,
 the machine otherwise idle, and ended ``ci: 16 passed, 0 failed`` in 10 min 18 s
 (``/usr/bin/time``: 10:18.33 elapsed, 559% CPU).
+At release 1.6 the three ECO steps left CI with functional ECO 1 itself, and the benches
+gained the runs slip_lock and ahb_reset. ``.ci/run`` ran in a fresh clone of commit 4134b0b,
+the release run's commit, with a new empty folder as HOME, while the release run clean-11
+built the partition and signed it off beside it (four and then eight threads), and ended
+``ci: 13 passed, 0 failed`` in 12 min 30 s (``/usr/bin/time``: 12:30.29 elapsed, 526% CPU).
+The top's RTL run of the sign-off command, whose bench now simulates about 42 us more in
+slip_lock, was the longest lane.

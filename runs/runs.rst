@@ -704,3 +704,25 @@ standard-cell area of the level alone.
      - PASS (sign-off deck, both levels)
      - partition 27,198, 6,161.0; top 37,521, 5,550.7
      - `clean9 <clean9.rst>`_
+   * - cand-10
+     - 5742f8d to 4134b0b, make final-port views-port-final final-top in a clone, the top laid out again at 3604a78, 684da12 and twice more with the partition clock balancing; sign-off checks with --only and --record
+     - both
+     - GDS, sign-off layout, timing, power and function checks of both levels, LVS of the top, own checks, flat clock tree
+     - partition +24.6, top +9.1 (sign-off)
+     - 0
+     - partition +5.2, top +5.3, then +0.2 with every partition delayed, then +5.2 (sign-off)
+     - none left by the router
+     - top LVS failed on wells without fillers, then PASS
+     - partition 27,941, 6,207.4; top 38,329, 5,771.4 (first layout), 38,285 (last)
+     - `clean11 <clean11.rst>`_
+   * - clean-10
+     - 601c55d, make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8 from an empty build folder, stopped in the top's sign-off run
+     - both
+     - SIGNOFF PASS tcd_port; the top's LVS failed (n-wells without taps, no fillers after the hold ECO); the own clock-tree check of cand-10's same layout failed at 105.3 ps
+     - partition +24.6, top +9.1 (sign-off)
+     - 0
+     - partition +5.2, top +5.3 (sign-off)
+     - none left by the router
+     - top LVS FAIL
+     - partition 27,941, 6,207.4; top 38,329, 5,771.4
+     - `clean11 <clean11.rst>`_
