@@ -191,5 +191,5 @@ gained the runs slip_lock and ahb_reset. ``.ci/run`` ran in a fresh clone of com
 the release run's commit, with a new empty folder as HOME, while the release run clean-11
 built the partition and signed it off beside it (four and then eight threads), and ended
 ``ci: 13 passed, 0 failed`` in 12 min 30 s (``/usr/bin/time``: 12:30.29 elapsed, 526% CPU).
-The top's RTL run of the sign-off command, whose bench now simulates about 42 us more in
-slip_lock, was the longest lane.
+The top's RTL run of the sign-off command, whose bench now holds slip_lock (42.6 us of
+simulated time, the longest run), was the longest lane.
