@@ -9,12 +9,8 @@ both levels into ``build/handoff/``, with one folder per level and a ``manifest.
 that gives the SHA-256 of each file, the layouts and sign-off runs it came from and
 the verdict of each sign-off run. The views are built whatever that verdict is.
 
-From release 1.5 the views come from the ECO'd layouts: ``make handoff-eco`` builds the
-same files into ``build/eco1/handoff/``, from ``build/eco1`` and the ECO configurations'
-sign-off runs, and ``make signoff`` runs it as its last step, after the sign-off runs and
-the project's own checks. ``make handoff`` still builds release 1.4's views. The folders
-below are named for ``build/handoff/``; those of release 1.5 are the same under
-``build/eco1/handoff/``.
+``make signoff`` runs ``make handoff`` as its last step, after the sign-off runs and the
+project's own checks.
 
 Views of the top
 ================

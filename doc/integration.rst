@@ -208,29 +208,26 @@ reported and not judged; the insertion column gives the range over its 77 regist
      - none
 
 The ingress and AHB budgets of the Interface document count from the mean clock arrival
-at the block's port registers, which is 454.7 ps for core_clk and 132.0 ps for hclk at
-the slow corner, and 282.0 ps and 77.4 ps at the fast corner (run clean-7, sign-off clock
+at the block's port registers, which is 462.4 ps for core_clk and 147.8 ps for hclk at
+the slow corner, and 279.4 ps and 88.7 ps at the fast corner (run clean-11, sign-off clock
 check). The chip balances its own tree to these arrivals. Any skew that it leaves between
 its flops and the block's registers comes out of the slack that the block keeps at its
 pins. A block clock that arrives late costs hold slack at the inputs and setup slack at
 the outputs, and an early one costs the reverse.
 
-The table is from the released layout (run clean-7). Every figure comes from ``make
-pin-slack`` (``checks/pin_slack.tcl``), which times the final database with the sign-off
-run's extracted parasitics, the functional constraints and the partition's views, one
-corner a session, except where the sign-off command reads a lower figure. It reads the
-block's worst hold at the fast corner as +4.9 ps (from R0 into R1), so it times every
-ingress input at +4.9 ps or more, while ``make pin-slack`` reads the worst ingress input
-at +5.8 ps, and it reads the worst ingress setup at the slow corner as +17.8 ps (in_trib[0]
-into R0), where ``make pin-slack`` reads +19.0 ps. The table keeps the lower figures. The
-late and early bounds are the smaller of the two slacks that each direction costs: a late
-block clock takes hold slack at the inputs and setup slack at the outputs, an early one
-setup slack at the inputs and hold slack at the outputs. The ingress hold comes from the
-delay cells ahead of each input's fork and the hold ECO on the routed top
-(runs/top_route.rst). Ingress setup at the slow corner fell from +78.1 ps in release 1.3
-to +17.8 ps, because hold repair on global routes put a 77 ps delay cell on in_trib[0].
+The table is from the released layout of run clean-11, measured on the candidate build
+cand-10, whose layouts clean-11 reproduced byte for byte. Every figure comes from
+``checks/pin_slack.tcl`` (``make pin-slack``), which times the final database with the
+sign-off run's extracted parasitics, the functional constraints and the partition's views,
+one corner a session, except where the sign-off command reads a lower figure. It reads the
+block's worst hold at the fast corner as +5.2 ps, so the table times every ingress input
+at that, while ``checks/pin_slack.tcl`` reads the worst ingress input at +12.4 ps. The late
+and early bounds are the smaller of the two slacks that each direction costs: a late block
+clock takes hold slack at the inputs and setup slack at the outputs, an early one setup
+slack at the inputs and hold slack at the outputs. The ingress hold comes from the delay
+cells ahead of each input's fork and the hold ECO on the routed top.
 
-.. list-table:: Slack at the pins and the skew that the chip may add (ps, run clean-7)
+.. list-table:: Slack at the pins and the skew that the chip may add (ps, release 1.6)
    :header-rows: 1
 
    * - Clock
@@ -241,26 +238,26 @@ to +17.8 ps, because hold repair on global routes put a 77 ps delay cell on in_t
      - Block clock early by at most
    * - core_clk
      - in_data, in_trib, in_valid
-     - +17.8
-     - +4.9
-     - 4.9
-     - 17.8
+     - +102.7
+     - +5.2
+     - 5.2
+     - 74.5
    * - core_clk
      - in_ready
-     - +191.2
-     - +74.2
+     - +153.3
+     - +74.5
      -
      -
    * - hclk
      - AHB inputs
-     - +635.1
-     - +22.7
-     - 22.7
-     - 66.8
+     - +485.4
+     - +85.2
+     - 85.2
+     - 146.2
    * - hclk
      - AHB outputs
-     - +531.3
-     - +66.8
+     - +346.9
+     - +146.2
      -
      -
 
@@ -269,8 +266,8 @@ against other clocks matters to them, and the chip may add any. What does matter
 duty cycle of port_clkN at its pin. Each lane clock rises on the falling edge of
 port_clkN and its data leaves on the rising edge, so a duty cycle away from 50% moves
 every lane clock against its data by the same amount. The lane table of the release run
-clean-7 leaves 9.4 ps for it at the slow corner at the top's pins (see Lane skew below),
-which at the 1.28 ns port period is a duty cycle within about 50 ± 0.7%. The timing
+clean-11 leaves 4.6 ps for it at the slow corner at the top's pins (see Lane skew
+below). The timing
 assumes a 50% duty cycle at the pin.
 
 Budgets between the levels
@@ -416,33 +413,34 @@ both rows, with pieces in every channel (``runs/top_route.rst``).
 Power
 -----
 
-The block's power at the workload is 99.5 mW at the typical corner (run clean-7,
-sign-off power check), against 119.7 mW in release 1.3 (run clean-6). Release 1.4 clocks
+The block's power at the workload is 101.2 mW at the typical corner (release 1.6, the
+sign-off power check on cand-10's last layouts, which run clean-11 reproduced), against
+99.5 mW in releases 1.4 and 1.5 and 119.7 mW in release 1.3 (run clean-6). Release 1.4 clocks
 each SRAM port through a clock gate with the port's own enable, because each macro's clock
 pins drew their full power on every core_clk edge while its ports are enabled in 67% of
 the workload's cycles. The record Cells and power by class and unit gives the split of
 both releases by class and unit.
 
-.. list-table:: Power of run clean-7 (mW, typical corner)
+.. list-table:: Power of release 1.6 (mW, typical corner)
    :header-rows: 1
 
    * - Part
      - Power
      - Source
    * - top's own cells
-     - 29.55
+     - 30.94
      - activity of the workload run
    * - nine SRAMs, from their Liberty view
-     - 36.29
+     - 36.40
      - the view's internal power and leakage at that activity
    * - nine SRAMs, stated
      - 13.50
      - 1.5 mW a macro, the specification's figure, added to the above
    * - eight partitions
-     - 20.12
-     - 2.515 mW each, from the partition's own sign-off run on the same workload
+     - 20.37
+     - 2.546 mW each, from the partition's own sign-off run on the same workload
    * - total
-     - 99.46
+     - 101.20
      -
 
 The activity comes from the testbench's sustained workload run (``+test=workload``,
@@ -454,7 +452,7 @@ macros at the top, so each counts with the power of its own sign-off run. The 1.
 each SRAM stands under ``[power]`` in the top's limits file
 (``signoff/rockling_tcd.limits.toml``), and the command adds it to what the macro's
 Liberty view gives. Each SRAM therefore counts with about 5.5 mW, against the 1.5 mW
-that the specification gives it, and the nine together with 49.8 mW.
+that the specification gives it, and the nine together with 49.9 mW.
 
 Free M6 tracks
 --------------
@@ -632,6 +630,30 @@ it came from.
      - top, partition
      - ``make lane-table-doc``, from the lane scripts over a run's extracted timing, with
        and without the derates
+
+Release 1.6
+-----------
+
+Release 1.6 changes the function in two places and is a new layout of both levels from
+the RTL.
+
+* Block lock. A locked tributary whose stream slips upstream now loses lock within the
+  Specification's bound (Block lock, Loss of lock) and searches on to the new boundary.
+  Failures with no confirming block between them are charged the blocks between them,
+  and lock is taken only on a confirming block. A tributary on its true boundary keeps
+  its tolerance of bit errors that are separated by control blocks; in a stream of long
+  frames two errors inside one or two frames can now unlock it. Software sees the change
+  only in TRIB_STAT, TRIB_CNT and the lock-loss count, and LOCK_CFG keeps its fields.
+* AHB reset outputs. While hrst_n is low, ahb_hreadyout is high and ahb_hresp is 0 from
+  the fall of the pin, through gates from the pin. The top's timing views carry the new
+  arc from hrst_n to both outputs (Reset sequencing above).
+
+Pins, their order, the outlines, the register map, the ID (0x5443_4402) and the SDC's
+timing values are unchanged, so software cannot tell release 1.6 from release 1.5 by
+its ID. Both levels were laid out anew, so every view of both levels must be replaced:
+GDS, LEF, Liberty, netlist and SPEF. Every mask changes. The top's partition clock pins
+now have clock buffers in front of some of them, which the top's netlist and views
+include.
 
 Release 1.5
 -----------

@@ -726,3 +726,14 @@ standard-cell area of the level alone.
      - top LVS FAIL
      - partition 27,941, 6,207.4; top 38,329, 5,771.4
      - `clean11 <clean11.rst>`_
+   * - clean-11
+     - 4134b0b, make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8 from an empty build folder (the release run of release 1.6)
+     - both
+     - GDS, sign-off of both levels with the release bars (SIGNOFF PASS), own checks (check-recovery missed, listed), hand-off views
+     - partition +24.6, top +9.1 (sign-off)
+     - 0
+     - partition +5.2, top +5.2 (sign-off)
+     - none left by the router
+     - PASS (sign-off deck, both levels)
+     - partition 27,941, 6,207.4; top 38,285, 5,756.1
+     - `clean11 <clean11.rst>`_
