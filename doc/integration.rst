@@ -648,9 +648,10 @@ the RTL.
   the fall of the pin, through gates from the pin. The top's timing views carry the new
   arc from hrst_n to both outputs (Reset sequencing above).
 
-Pins, their order, the outlines, the register map, the ID (0x5443_4402) and the SDC's
-timing values are unchanged, so software cannot tell release 1.6 from release 1.5 by
-its ID. Both levels were laid out anew, so every view of both levels must be replaced:
+The ports, the outlines, the register map, the ID (0x5443_4402) and the SDC's timing
+values are unchanged, so software cannot tell release 1.6 from release 1.5 by its ID. The
+pins are placed by the same scripts as in release 1.5, but their places were not compared
+with release 1.5's layouts, which this release did not rebuild. Both levels were laid out anew, so every view of both levels must be replaced:
 GDS, LEF, Liberty, netlist and SPEF. Every mask changes. The top's partition clock pins
 now have clock buffers in front of some of them, which the top's netlist and views
 include.

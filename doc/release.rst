@@ -30,7 +30,8 @@ from the RTL, which now holds release 1.5's ECO as well:
 
 The lane parity, idle word and ID of release 1.5 are unchanged, and ID still reads
 0x5443_4402, so software cannot tell release 1.6 from release 1.5 by its ID. Registers,
-pins, outlines and the SDC's timing values are unchanged; the functional SDC has a new
+ports, outlines and the SDC's timing values are unchanged, and the pins are placed by the
+same scripts (not compared with release 1.5's layouts); the functional SDC has a new
 path from hrst_n to ahb_hreadyout and ahb_hresp under the existing reset bound (see the
 integration notes).
 
