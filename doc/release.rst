@@ -5,8 +5,8 @@ Rockling-TCD release 1.6
 Release 1.6 is the design of commit 4134b0b, built and checked from an empty build
 folder by one ``make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8`` (run clean-11,
 ``runs/clean11.rst``). The run built both levels from the RTL to GDS and signed them off
-under the sign-off command's release bars: SIGNOFF PASS on tcd_port (28 passed) and on rockling_tcd (30
-passed). Every own check passed but ``check-recovery``, release 1.4's targets, which miss
+under the sign-off command's release bars: SIGNOFF PASS on tcd_port (28 passed) and on
+rockling_tcd (30 passed). Every own check passed but ``check-recovery``, release 1.4's targets, which miss
 the cell count and five margins that they hold within 2 ps of release 1.3's (see Open
 items).
 
@@ -67,8 +67,8 @@ Run
 ===
 
 Clean-11 built both levels from the RTL. Its final DEF files are byte for byte those of
-the candidate build cand-10's last layouts, on which the own checks and the lock rule's
-review were first run (``runs/clean11.rst``). The release run before it, clean-10 at
+the candidate build cand-10's last layouts, on which the own checks were first run
+(``runs/clean11.rst``). The release run before it, clean-10 at
 commit 601c55d, signed off the partition and was stopped when the top failed LVS (the hold
 ECO had left the top without fillers) and the same layout failed the own clock-tree check
 (105.3 ps of OCV skew). Commit 4134b0b mended both.
@@ -78,7 +78,7 @@ Views
 
 ``make handoff`` builds every view of release 1.6 from the final layouts into
 ``build/handoff/`` (Hand-off views document), and ``make signoff`` runs it last. Every
-view of both levels differs from release 1.5's, since both levels were laid out anew.
+view of both levels was built anew from the new layouts.
 
 .. list-table::
    :header-rows: 1
