@@ -193,3 +193,7 @@ built the partition and signed it off beside it (four and then eight threads), a
 ``ci: 13 passed, 0 failed`` in 12 min 30 s (``/usr/bin/time``: 12:30.29 elapsed, 526% CPU).
 The top's RTL run of the sign-off command, whose bench now holds slip_lock (42.6 us of
 simulated time, the longest run), was the longest lane.
+After the release run clean-11 had ended, ``.ci/run`` ran in a fresh clone of commit 6fb08be
+(release 1.6's records and documents on top of 4134b0b) with a new empty folder as HOME,
+the machine otherwise idle, and ended ``ci: 13 passed, 0 failed`` in 11 min 16 s
+(``/usr/bin/time``: 11:16.45 elapsed, 554% CPU).
