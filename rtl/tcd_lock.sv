@@ -273,7 +273,7 @@ module tcd_lock (
   assign unlock_threshold = (unlock_count == 5'd0) ? 5'd1 : unlock_count;
   assign run_next = {1'b0, current.pass_run} + 7'd1;
   // A failure is charged one block, plus the blocks that passed since an earlier failure that no
-  // block has confirmed.
+  // block has confirmed, as long as that failure is at most 31 blocks back.
   assign charge = (unconfirmed_count == 5'd0) ? 5'd1 : unconfirmed_count;
   assign fail_sum = {1'b0, current.fail_count} + {1'b0, charge};
   assign fail_next = fail_sum[5] ? 5'd31 : fail_sum[4:0];
@@ -319,7 +319,8 @@ module tcd_lock (
           updated.block_errors = errors_next;
           unconfirmed_next = 5'd1;
         end else if (unconfirmed_count != 5'd0 && !confirm) begin
-          unconfirmed_next = (&unconfirmed_count) ? unconfirmed_count : unconfirmed_count + 5'd1;
+          // From 31 the count wraps to 0, so a failure 32 or more blocks later is charged one
+          unconfirmed_next = unconfirmed_count + 5'd1;
         end
         if (!pass && fail_next >= unlock_threshold) begin
           updated.lock = 1'b0;
@@ -379,8 +380,9 @@ module tcd_lock (
   end
 
   // Unconfirmed count
-  // 0 while the boundary is confirmed, else one plus the blocks that passed since the last
-  // failure, saturating at 31. Like the zero run, the init sweep clears every entry.
+  // 0 while the boundary is confirmed or the last failure is 32 or more blocks back, else the
+  // distance in blocks from the last failure. Like the zero run, the init sweep clears every
+  // entry.
   always_ff @(posedge clk) begin
     if (slot_init) begin
       unconfirmed[r5_trib] <= '0;
