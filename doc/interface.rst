@@ -572,8 +572,10 @@ unmapped.
      - unlock_count
      - RW
      - 16
-     - charged failures in a 64-block window to unlock (Specification, Block lock), 1
-       to 31, 0 acts as 1
+     - charged failures in a 64-block window to unlock, 1 to 31, 0 acts as 1. A failure
+       less than 64 blocks after an unconfirmed one is charged the distance, up to 31,
+       any other 1, so failures 64 or more blocks apart never unlock at 2 or more
+       (Specification, Block lock and Loss of lock)
    * - STATUS
      - [0]
      - init_done

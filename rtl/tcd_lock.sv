@@ -118,14 +118,14 @@ module tcd_lock (
   logic [4:0][63:11]       past_lock;
 
   logic [63:0][7:0]        zero_run;
-  logic [63:0][4:0]        unconfirmed;
+  logic [63:0][5:0]        unconfirmed;
 
   logic [63:11]            current_bits;
   control_word_t           current;
   control_word_t           updated;
   logic [7:0]              zero_count;
-  logic [4:0]              unconfirmed_count;
-  logic [4:0]              unconfirmed_next;
+  logic [5:0]              unconfirmed_count;
+  logic [5:0]              unconfirmed_next;
   logic [4:0]              charge;
   logic [5:0]              fail_sum;
   logic                    confirm;
@@ -273,8 +273,9 @@ module tcd_lock (
   assign unlock_threshold = (unlock_count == 5'd0) ? 5'd1 : unlock_count;
   assign run_next = {1'b0, current.pass_run} + 7'd1;
   // A failure is charged one block, plus the blocks that passed since an earlier failure that no
-  // block has confirmed, as long as that failure is at most 31 blocks back.
-  assign charge = (unconfirmed_count == 5'd0) ? 5'd1 : unconfirmed_count;
+  // block has confirmed, up to 31, as long as that failure is less than 64 blocks back.
+  assign charge = (unconfirmed_count == 6'd0) ? 5'd1 :
+                  unconfirmed_count[5] ? 5'd31 : unconfirmed_count[4:0];
   assign fail_sum = {1'b0, current.fail_count} + {1'b0, charge};
   assign fail_next = fail_sum[5] ? 5'd31 : fail_sum[4:0];
   // A passing block with F = 1 that starts in a known order state confirms the boundary. Lock is
@@ -317,10 +318,10 @@ module tcd_lock (
         if (!pass) begin
           updated.fail_count = fail_next;
           updated.block_errors = errors_next;
-          unconfirmed_next = 5'd1;
-        end else if (unconfirmed_count != 5'd0 && !confirm) begin
-          // From 31 the count wraps to 0, so a failure 32 or more blocks later is charged one
-          unconfirmed_next = unconfirmed_count + 5'd1;
+          unconfirmed_next = 6'd1;
+        end else if (unconfirmed_count != 6'd0 && !confirm) begin
+          // From 63 the count wraps to 0, so a failure 64 or more blocks later is charged one
+          unconfirmed_next = unconfirmed_count + 6'd1;
         end
         if (!pass && fail_next >= unlock_threshold) begin
           updated.lock = 1'b0;
@@ -380,7 +381,7 @@ module tcd_lock (
   end
 
   // Unconfirmed count
-  // 0 while the boundary is confirmed or the last failure is 32 or more blocks back, else the
+  // 0 while the boundary is confirmed or the last failure is 64 or more blocks back, else the
   // distance in blocks from the last failure. Like the zero run, the init sweep clears every
   // entry.
   always_ff @(posedge clk) begin
