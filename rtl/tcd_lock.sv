@@ -119,6 +119,7 @@ module tcd_lock (
 
   logic [63:0][7:0]        zero_run;
   logic [63:0][5:0]        unconfirmed;
+  logic [63:0]             clustered;
 
   logic [63:11]            current_bits;
   control_word_t           current;
@@ -126,6 +127,8 @@ module tcd_lock (
   logic [7:0]              zero_count;
   logic [5:0]              unconfirmed_count;
   logic [5:0]              unconfirmed_next;
+  logic                    clustered_now;
+  logic                    clustered_next;
   logic [4:0]              charge;
   logic [5:0]              fail_sum;
   logic                    confirm;
@@ -243,6 +246,7 @@ module tcd_lock (
   assign current = control_word_t'({current_bits, r5_fill});
   assign zero_count = zero_run[r5_trib];
   assign unconfirmed_count = unconfirmed[r5_trib];
+  assign clustered_now = clustered[r5_trib];
 
   // Sync test
   assign stale = r5_fill[10] != current.lock_epoch;
@@ -272,8 +276,8 @@ module tcd_lock (
   assign lock_threshold = (lock_count == 7'd0) ? 7'd1 : lock_count;
   assign unlock_threshold = (unlock_count == 5'd0) ? 5'd1 : unlock_count;
   assign run_next = {1'b0, current.pass_run} + 7'd1;
-  // A failure is charged one block, plus the blocks that passed since an earlier failure that no
-  // block has confirmed, up to 31, as long as that failure is less than 64 blocks back.
+  // A failure is charged one block, plus the blocks that passed since the previous failure if no
+  // block has confirmed the boundary since, up to 31.
   assign charge = (unconfirmed_count == 6'd0) ? 5'd1 :
                   unconfirmed_count[5] ? 5'd31 : unconfirmed_count[4:0];
   assign fail_sum = {1'b0, current.fail_count} + {1'b0, charge};
@@ -291,6 +295,7 @@ module tcd_lock (
     updated = current;
     request_slip = 1'b0;
     unconfirmed_next = '0;
+    clustered_next = 1'b0;
     if (r5_valid && !r5_word) begin
       if (r5_op == SLOT_INIT) begin
         updated = '0;
@@ -319,9 +324,15 @@ module tcd_lock (
           updated.fail_count = fail_next;
           updated.block_errors = errors_next;
           unconfirmed_next = 6'd1;
+          // A failure right after another is not a cluster, since one bit error can fail two
+          // blocks in a row
+          clustered_next = clustered_now | (|unconfirmed_count[5:1]);
         end else if (unconfirmed_count != 6'd0 && !confirm) begin
-          // From 63 the count wraps to 0, so a failure 64 or more blocks later is charged one
-          unconfirmed_next = unconfirmed_count + 6'd1;
+          // Unless the failures have clustered, the count wraps from 63 to 0, so a failure 64
+          // or more blocks later is charged one
+          unconfirmed_next = (clustered_now && &unconfirmed_count) ? unconfirmed_count
+                                                                  : unconfirmed_count + 6'd1;
+          clustered_next = clustered_now;
         end
         if (!pass && fail_next >= unlock_threshold) begin
           updated.lock = 1'b0;
@@ -330,6 +341,7 @@ module tcd_lock (
           updated.window = '0;
           updated.fail_count = '0;
           unconfirmed_next = '0;
+          clustered_next = 1'b0;
         end else if (current.window == 6'd63) begin
           updated.window = '0;
           updated.fail_count = '0;
@@ -380,15 +392,17 @@ module tcd_lock (
     end
   end
 
-  // Unconfirmed count
-  // 0 while the boundary is confirmed or the last failure is 64 or more blocks back, else the
-  // distance in blocks from the last failure. Like the zero run, the init sweep clears every
-  // entry.
+  // Unconfirmed count and cluster flag
+  // The count is 0 while the boundary is confirmed or the last failure is 64 or more blocks back
+  // with no cluster, else the distance in blocks from the last failure, up to 63. Like the zero
+  // run, the init sweep clears every entry.
   always_ff @(posedge clk) begin
     if (slot_init) begin
       unconfirmed[r5_trib] <= '0;
+      clustered[r5_trib] <= 1'b0;
     end else if (processed) begin
       unconfirmed[r5_trib] <= unconfirmed_next;
+      clustered[r5_trib] <= clustered_next;
     end
   end
 
