@@ -1,5 +1,5 @@
-Lock rule after a slip (behavioural model, runs lock-model-1 and lock-model-2)
-===============================================================================
+Lock rule after a slip and under bit errors (behavioural model, runs lock-model-1 to 3)
+========================================================================================
 
 A tributary that stays locked after its stream gains or loses bits upstream sends every
 block from a wrong boundary. With release 1.5's rule a lightly loaded client kept its lock
@@ -122,3 +122,140 @@ release, listed in its notes.
 What was not run: the model has no pipeline, so the slip lands on the next block and no
 block is stale; the testbench checks the RTL against its own reference model. Relock times
 are the search's and were not a target.
+
+Isolated bit errors (run lock-model-3, release 1.7)
+---------------------------------------------------
+
+Release 1.6's rule held the unconfirmed count at 31, so a failure 31 or more blocks after
+an unconfirmed one was charged 31 and unlocked the tributary at any UNLOCK_COUNT. In a
+stream of long frames the boundary is confirmed again only at the second frame end after
+an error, 125 to 300 blocks later, so isolated bit errors about 100 blocks apart unlocked
+every tributary at the second error, where release 1.5's window count kept it locked. The
+wait for a confirming block after the unlock then let the next error request a slip off
+the true boundary.
+
+Isolated errors and a wrong offset differ in their spacing. At a wrong offset the light
+and busy clients mostly fail a few blocks apart, and isolated errors fail far apart. We
+tried three ways of forgetting an unconfirmed failure:
+
+* wrap32: the 5-bit count wraps from 31 to 0. Isolated errors keep the lock, but a light
+  client at a wrong offset kept its lock for up to 485 blocks after a slip at LOCK_CFG
+  (64, 31), because its failures there are often 32 to 63 blocks apart.
+* wrap64: a 6-bit count wraps from 63 to 0 and the charge is at most 31. A failure less
+  than 64 blocks after an unconfirmed one is charged as in release 1.6, any other 1. In
+  16 runs a case it matched release 1.6 after a slip for light, busy and long clients,
+  but over 600 light runs 26 unlocked later than under release 1.6, the slowest at 408
+  blocks. Those clients failed a few times close together and then 64 or more blocks
+  apart.
+* charge (release 1.7): wrap64 with a cluster flag. A failure 2 to 63 blocks after an
+  unconfirmed one sets it, and while it is set the count stays at 63, so every later
+  failure is charged as in release 1.6 until a confirming block clears it
+  (Specification, Block lock and Loss of lock). A failure right after another leaves
+  it clear, since one bit error can fail two blocks in a row.
+
+The model takes ``--rule plain`` (release 1.5), ``saturate`` (release 1.6), ``wrap32``,
+``wrap64`` and ``charge`` (release 1.7). ``--isolated`` locks on the true boundary of a
+client with frames of 1,000 to 1,200 or 1,800 to 2,000 data blocks and one to four
+control blocks between them, and from block 700 sets F = 1 in an all-data block every so
+many blocks, for 3,000 blocks. Errors of kind one go only into blocks whose first row has
+code 0, so that each fails its own block alone; kind any takes any all-data block, which
+may then fail the next block as well or instead. ``--tail`` runs the same slips under
+saturate, wrap64 and charge and compares them run by run. The figures below are from
+``python3 model/lock_slip.py --rule R`` (16 runs a case, 6,000 blocks), ``--errors`` (8
+runs), ``--isolated`` (16 runs) and ``--tail --runs 600 --blocks 1500``, run
+lock-model-3, at the commit that brings this section.
+
+.. list-table:: Runs of 16 that lost lock, isolated F errors in long frames (both frame
+   lengths alike)
+   :header-rows: 1
+
+   * - errors
+     - UNLOCK_COUNT
+     - release 1.5
+     - release 1.6
+     - wrap32
+     - wrap64
+     - release 1.7
+   * - kind one, every 90 to 110, 64 or 64 to 80 blocks
+     - 2, 3, 16, 31
+     - 0
+     - 16
+     - 0
+     - 0
+     - 0
+   * - kind any, every 65 to 80 or 90 to 110 blocks
+     - 3, 16, 31
+     - 0
+     - 16
+     - 0
+     - 0
+     - 0
+   * - kind any, every 65 to 80 or 90 to 110 blocks
+     - 2
+     - 3 to 7
+     - 16
+     - 3 to 7
+     - 3 to 7
+     - 3 to 7
+   * - kind any, every 64 blocks
+     - 3, 16, 31
+     - 0
+     - 16
+     - 0
+     - 12 to 14
+     - 12 to 14
+   * - kind one, every 32 to 40 blocks
+     - 3, 16, 31
+     - 0
+     - 16
+     - 0
+     - 16
+     - 16
+
+.. list-table:: Unlock after a slip at LOCK_COUNT 64 (``--tail``, 600 runs a case)
+   :header-rows: 1
+
+   * - client, UNLOCK_COUNT
+     - release 1.6: slowest
+     - wrap64: slowest, past 320, later than release 1.6
+     - release 1.7: slowest, past 320, later than release 1.6
+   * - light, 31
+     - 135
+     - 408, 1, 26
+     - 257, 0, 17
+   * - light, 16
+     - 133
+     - 232, 0, 21
+     - 176, 0, 17
+   * - busy, 31
+     - 85
+     - 85, 0, 0
+     - 85, 0, 0
+   * - long, 31
+     - 65
+     - 65, 0, 0
+     - 65, 0, 0
+   * - idle-only, 31
+     - 286
+     - 286, 0, 576
+     - 286, 0, 576
+
+In the 16-run slip table over all 30 cases every run of release 1.7's rule unlocked (480
+of 480), with the same wrong locks on the way as release 1.6's (91 in all) and the same
+slowest unlock for light (96 blocks), busy (40) and long (66) clients at LOCK_CFG (64, 31).
+The idle-only client unlocks later than under release 1.6 in most runs but never past 286
+blocks, inside the Specification's 256 + 64. The sparse client (frames of 0 to 8 data
+blocks with 500 to 2,000 idle blocks between them) fails at a wrong offset about once a
+frame, 62 to 250 blocks apart, like isolated errors, and is back to release 1.5's 1,324
+blocks (256 under release 1.6). With errors 2 to 16 blocks apart (``--errors``) light,
+busy and long clients lose lock in as many runs as under release 1.6 (the table of
+lock-model-2 above); with errors every 64 blocks at UNLOCK_COUNT 2 the long client lost
+lock in 5 of 8 runs, as under release 1.5 (8 under release 1.6).
+
+What the rule costs against release 1.5: in long frames, errors 2 to 63 blocks apart
+with no confirming block between them are charged their distance, so errors 32 to 40
+blocks apart unlocked 16 of 16 runs at any UNLOCK_COUNT, and single bit errors exactly 64
+blocks apart that fail the next block instead of their own give failures 63 apart (12 to
+14 of 16). Against release 1.6 the light client's slowest unlock after a slip rose from
+135 to 257 blocks over 600 runs. What was not run: as before, the model has no pipeline;
+errors of kinds other than a flipped F were not run at spacings of 64 blocks or more.
