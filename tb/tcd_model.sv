@@ -385,10 +385,14 @@ package tcd_model;
     int window;
     int fail_count;
     int unconfirmed;
+    bit clustered;
+    bit unconfirmed_wrapped;
     bit unconfirmed_held;
     longint charged_fails;
     longint heavy_charges;
     longint saturated_charges;
+    longint capped_charges;
+    longint held_charges;
     longint long_gaps;
     longint confirms;
     longint inside_data_passes;
@@ -436,10 +440,14 @@ package tcd_model;
       window = 0;
       fail_count = 0;
       unconfirmed = 0;
+      clustered = 1'b0;
+      unconfirmed_wrapped = 1'b0;
       unconfirmed_held = 1'b0;
       charged_fails = 0;
       heavy_charges = 0;
       saturated_charges = 0;
+      capped_charges = 0;
+      held_charges = 0;
       long_gaps = 0;
       confirms = 0;
       inside_data_passes = 0;
@@ -723,6 +731,8 @@ package tcd_model;
             current.window = 0;
             current.fail_count = 0;
             current.unconfirmed = 0;
+            current.clustered = 1'b0;
+            current.unconfirmed_wrapped = 1'b0;
             current.unconfirmed_held = 1'b0;
             current.locked_at = current.blocks;
             if (!current.aligned()) current.false_locks++;
@@ -736,27 +746,45 @@ package tcd_model;
           current.order_state = ORDER_UNKNOWN;
         end
       end else begin
-        // Charge of a failure and the unconfirmed count. The counts below tell a run which
-        // parts of the rule its blocks reached.
+        // Charge of a failure, the unconfirmed count and the cluster flag. The counts below tell
+        // a run which parts of the rule its blocks reached. A failure 32 to 63 blocks after an
+        // unconfirmed one is charged 31 and counts as capped. From 63 the count stays put once
+        // the failures have clustered, and a failure 64 or more blocks later is charged 31 and
+        // counts as held. Otherwise the count wraps to 0, and such a failure is charged 1 and
+        // counts as a long gap.
         if (!pass) begin
           int charge;
-          charge = (current.unconfirmed == 0) ? 1 : current.unconfirmed;
+          charge = (current.unconfirmed == 0) ? 1 : (current.unconfirmed > 31) ? 31 : current.unconfirmed;
+          if (current.unconfirmed > 31 && !current.unconfirmed_held) current.capped_charges++;
           if (current.fail_count + charge > 31) current.saturated_charges++;
           current.fail_count = (current.fail_count + charge > 31) ? 31 : current.fail_count + charge;
           current.errors++;
           current.charged_fails++;
           if (charge > 1) current.heavy_charges++;
-          if (current.unconfirmed_held) current.long_gaps++;
+          if (current.unconfirmed_held) current.held_charges++;
+          if (current.unconfirmed_wrapped) current.long_gaps++;
+
+          // A failure right after another is no cluster, since one bit error can fail two blocks
+          if (current.unconfirmed >= 2) current.clustered = 1'b1;
           current.unconfirmed = 1;
+          current.unconfirmed_wrapped = 1'b0;
           current.unconfirmed_held = 1'b0;
         end else if (block[512] && order_before != ORDER_UNKNOWN) begin
           if (current.unconfirmed != 0) current.confirms++;
           current.unconfirmed = 0;
+          current.clustered = 1'b0;
+          current.unconfirmed_wrapped = 1'b0;
           current.unconfirmed_held = 1'b0;
         end else if (current.unconfirmed != 0) begin
           if (!block[512] && order_before != ORDER_UNKNOWN) current.inside_data_passes++;
-          if (current.unconfirmed == 31) current.unconfirmed_held = 1'b1;
-          else current.unconfirmed++;
+          if (current.unconfirmed < 63) begin
+            current.unconfirmed++;
+          end else if (current.clustered) begin
+            current.unconfirmed_held = 1'b1;
+          end else begin
+            current.unconfirmed = 0;
+            current.unconfirmed_wrapped = 1'b1;
+          end
         end
 
         if (!pass && current.fail_count >= effective_unlock_count()) begin
@@ -767,6 +795,8 @@ package tcd_model;
           current.window = 0;
           current.fail_count = 0;
           current.unconfirmed = 0;
+          current.clustered = 1'b0;
+          current.unconfirmed_wrapped = 1'b0;
           current.unconfirmed_held = 1'b0;
           if (current.slip_at >= 0 && current.unlock_after_slip < 0) begin
             current.unlock_after_slip = current.blocks_after_slip;
@@ -857,9 +887,9 @@ package tcd_model;
     function string describe(int t);
       trib_context current;
       current = tribs[t];
-      return $sformatf("tributary %0d: %0d words, %0d blocks (%0d stale), %0d slips, fill %0d, lock %0d, pass_run %0d, fail_count %0d, window %0d, unconfirmed %0d, aligned %0d, bound %0d to port %0d local %0d",
+      return $sformatf("tributary %0d: %0d words, %0d blocks (%0d stale), %0d slips, fill %0d, lock %0d, pass_run %0d, fail_count %0d, window %0d, unconfirmed %0d, clustered %0d, aligned %0d, bound %0d to port %0d local %0d",
                        t, current.words, current.blocks, current.stale_blocks, current.slips, current.fill, current.lock,
-                       current.pass_run, current.fail_count, current.window, current.unconfirmed, current.aligned(),
+                       current.pass_run, current.fail_count, current.window, current.unconfirmed, current.clustered, current.aligned(),
                        bind_enable[t], bind_port[t], bind_local[t]);
     endfunction
 

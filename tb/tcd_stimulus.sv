@@ -35,7 +35,8 @@ package tcd_stimulus;
     TRAFFIC_FRAMES,
     TRAFFIC_CONTAINED,
     TRAFFIC_IDLE,
-    TRAFFIC_LIGHT
+    TRAFFIC_LIGHT,
+    TRAFFIC_LONG
   } traffic_t;
 
   typedef enum int {
@@ -49,7 +50,8 @@ package tcd_stimulus;
     FAULT_C_INSIDE,
     FAULT_T_OUTSIDE,
     FAULT_C_CARRIED,
-    FAULT_ALL_CONTROL
+    FAULT_ALL_CONTROL,
+    FAULT_FLAG_BIT
   } fault_t;
 
   // Order state that a decoder holds between 66-bit blocks
@@ -137,6 +139,8 @@ package tcd_stimulus;
     longint restart_from;
     longint restart_until;
     longint restart_at;
+    longint flag_error_at;
+    longint flag_error_blocks[$];
     longint blocks_made;
     longint words_made;
     longint faults_made;
@@ -160,6 +164,7 @@ package tcd_stimulus;
       restart_from = -1;
       restart_until = -1;
       restart_at = -1;
+      flag_error_at = -1;
       mixed_left = 0;
       foreach (mixed_uses[p, state, kind]) mixed_uses[p][state][kind] = 0;
       frame = FRAME_UNKNOWN;
@@ -213,14 +218,18 @@ package tcd_stimulus;
     endfunction
 
     // A lightly loaded client sends frames of at most eight data blocks, with 8 to 40 idle blocks
-    // of zero payload between them
+    // of zero payload between them. A client of long frames sends 1,000 to 1,200 data blocks a
+    // frame (8 to 9.6 KB) with one to four control blocks between frames, so a 513-bit block
+    // with F = 1 comes only every 125 to 150 blocks.
     function int frame_length();
       if (traffic == TRAFFIC_LIGHT) return rng.below(9);
+      if (traffic == TRAFFIC_LONG) return 1000 + rng.below(201);
       return rng.below(longest_frame + 1);
     endfunction
 
     function int idle_length();
       if (traffic == TRAFFIC_LIGHT) return 8 + rng.below(33);
+      if (traffic == TRAFFIC_LONG) return 1 + rng.below(4);
       return rng.below(4);
     endfunction
 
@@ -426,6 +435,17 @@ package tcd_stimulus;
           for (int r = 0; r < 8; r++) block[511 - 64 * r] = 1'b1;
           return 1'b1;
         end
+
+        // The flag bit of an all-data block read as 1. Row 0 is client data, and we give it the
+        // bits of CB_TYPE code 0, so that the block fails the chain rule and leaves the order
+        // state UNKNOWN. Rows that passed could leave a wrong known state and fail the next block
+        // too.
+        FAULT_FLAG_BIT: begin
+          if (rows != 0) return 1'b0;
+          block[507:504] = 4'h0;
+          block[512] = 1'b1;
+          return 1'b1;
+        end
         default: return 1'b0;
       endcase
     endfunction
@@ -505,6 +525,17 @@ package tcd_stimulus;
           chain_broken = 1'b1;
         end
         planned.delete(blocks_made);
+      end
+
+      // Isolated bit errors, the first at or after block flag_error_at, then every 90 to 110
+      // blocks, each moved on to the next all-data block
+      if (!mixed && flag_error_at >= 0 && blocks_made >= flag_error_at) begin
+        if (chain_fault(FAULT_FLAG_BIT, block, rows)) begin
+          faults_made++;
+          chain_broken = 1'b1;
+          flag_error_blocks.push_back(blocks_made);
+          flag_error_at = blocks_made + 90 + longint'(rng.below(21));
+        end
       end
 
       // Follow the decoder's order state, and carry on from it after a mixed block

@@ -622,6 +622,8 @@ module tcd_tb;
   longint slot_reads = 0;
   realtime slot_latency_max = 0;
 
+  bit [31:0] trib_stat_value = '0;
+
   task automatic check_trib_stat(input int t);
     bit [31:0] data;
     bit error;
@@ -630,6 +632,7 @@ module tcd_tb;
     first = words_accepted - 3;
     start = $realtime;
     reg_read(addr_trib_stat(t), data, error);
+    trib_stat_value = data;
     slot_reads++;
     if ($realtime - start > slot_latency_max) slot_latency_max = $realtime - start;
     if (error) begin
@@ -644,6 +647,8 @@ module tcd_tb;
     end
   endtask
 
+  bit [31:0] trib_cnt_value = '0;
+
   task automatic check_trib_cnt(input int t);
     bit [31:0] data;
     bit error;
@@ -652,6 +657,7 @@ module tcd_tb;
     first = words_accepted - 3;
     start = $realtime;
     reg_read(addr_trib_cnt(t), data, error);
+    trib_cnt_value = data;
     slot_reads++;
     if ($realtime - start > slot_latency_max) slot_latency_max = $realtime - start;
     if (error) begin
@@ -2404,8 +2410,9 @@ module tcd_tb;
       $display("tributary %0d: %0d bits inserted before block %0d, unlocked at block %0d of the slip (bound %0d), locked again at block %0d after %0d slips",
                tribs[i], sources[tribs[i]].insert_count, slip_block, current.unlock_after_slip, UNLOCK_BOUND,
                current.relock_after_slip, current.slips);
-      $display("  charges: %0d failures, %0d charged more than one block, %0d with the failure count saturated, %0d after 31 unconfirmed blocks; %0d confirmations",
-               current.charged_fails, current.heavy_charges, current.saturated_charges, current.long_gaps, current.confirms);
+      $display("  charges: %0d failures, %0d charged more than one block, %0d with the failure count saturated, %0d charged 31 for 32 to 63 unconfirmed blocks, %0d charged 31 and %0d charged 1 after 64 or more with and without a cluster; %0d confirmations",
+               current.charged_fails, current.heavy_charges, current.saturated_charges, current.capped_charges, current.held_charges,
+               current.long_gaps, current.confirms);
     end
   endtask
 
@@ -2591,11 +2598,131 @@ module tcd_tb;
     end
   endtask
 
+  // Isolated bit errors on the true boundary of clients with long frames. From source block
+  // ISOLATED_FROM on, the flag bit of an all-data block reads 1 every 90 to 110 blocks. A block
+  // with F = 1 comes only every 125 to 150 blocks, so the next error often comes before the
+  // boundary is confirmed. It comes 64 or more blocks after the last failure, though, and no two
+  // failures come 2 to 63 blocks apart to form a cluster, so it is charged 1. No window holds two
+  // failures, and the tributaries must keep their lock at any UNLOCK_COUNT.
+  localparam int ISOLATED_FROM = 700;
+  localparam int ISOLATED_BLOCKS = 2200;
+
+  // Errored blocks up to a block of the tributary; source block s is block s + 1, as in
+  // boundary_errors
+  function automatic longint errored_blocks(int t, longint last_block, output string first_three);
+    longint count;
+    count = 0;
+    first_three = "";
+    foreach (sources[t].flag_error_blocks[k]) begin
+      if (sources[t].flag_error_blocks[k] + 1 <= last_block) begin
+        count++;
+        if (count <= 3) first_three = {first_three, $sformatf(" %0d", sources[t].flag_error_blocks[k] + 1)};
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic isolated_errors(input int unlock_count);
+    int tribs[$];
+    bit running;
+    realtime deadline;
+    realtime next_read;
+    restart_core();
+    configure(64, unlock_count);
+    pace_credits = 1'b0;
+    tribs = '{5, 14, 23, 32};
+    foreach (tribs[i]) begin
+      int t;
+      t = tribs[i];
+      start_source(t, TRAFFIC_LONG, 0, 0);
+      sources[t].flag_error_at = ISOLATED_FROM;
+      word_budget[t] = ISOLATED_FROM + ISOLATED_BLOCKS + 24;
+      bind_trib(t, t % 8, t / 8);
+      auto_tribs.push_back(t);
+    end
+    auto_mode = 1'b1;
+    wait_locked(tribs, 3000.0);
+
+    // Words on every core cycle until each budget is spent, with the lock state read every 2 us
+    deadline = $realtime + 40000.0;
+    next_read = $realtime + 2000.0;
+    do begin
+      #100.0;
+      running = 1'b0;
+      foreach (tribs[i]) begin
+        if (word_budget[tribs[i]] != 0) running = 1'b1;
+      end
+      if ($realtime >= next_read) begin
+        foreach (tribs[i]) begin
+          string first_errors;
+          longint blocks;
+          longint errored;
+          check_trib_stat(tribs[i]);
+          blocks = reference().tribs[tribs[i]].blocks;
+          errored = errored_blocks(tribs[i], blocks, first_errors);
+          if (!trib_stat_value[0]) begin
+            check_fail($sformatf("TRIB_STAT[%0d] read %h, unlocked by block %0d after %0d errored blocks, the first at%s",
+                                 tribs[i], trib_stat_value, blocks, errored, first_errors));
+          end
+        end
+        next_read = $realtime + 2000.0;
+      end
+    end while (running && $realtime < deadline);
+    stop_traffic();
+    wait_drained(3000.0);
+
+    // Counters and lock against the errored blocks
+    for (int p = 0; p < 8; p++) check_type_err(p, 1'b1);
+    foreach (tribs[i]) begin
+      trib_context current;
+      longint errored;
+      string first_errors;
+      int t;
+      t = tribs[i];
+      current = reference().tribs[t];
+      errored = errored_blocks(t, current.blocks, first_errors);
+      check_trib_stat(t);
+      check_trib_cnt(t);
+      $display("tributary %0d at UNLOCK_COUNT %0d: locked at block %0d, %0d errored blocks (the first at%s), %0d blocks in all, %0d lock losses; %0d failures charged more than one block, %0d charged 1 after 64 or more unconfirmed blocks, %0d confirmations; TRIB_CNT %h",
+               t, unlock_count, current.locked_at, errored, first_errors, current.blocks, current.losses,
+               current.heavy_charges, current.long_gaps, current.confirms, trib_cnt_value);
+      if (current.losses != 0 || current.slips != 0 || !current.lock || !current.aligned()) begin
+        check_fail($sformatf("tributary %0d lost its lock at block %0d, the first errored blocks%s: %s",
+                             t, current.lost_at, first_errors, reference().describe(t)));
+      end
+      if (current.locked_at > ISOLATED_FROM || current.blocks < ISOLATED_FROM + ISOLATED_BLOCKS) begin
+        check_fail($sformatf("tributary %0d locked at block %0d and ran to block %0d, not from before block %0d to block %0d",
+                             t, current.locked_at, current.blocks, ISOLATED_FROM + 1, ISOLATED_FROM + ISOLATED_BLOCKS));
+      end
+      if (errored < ISOLATED_BLOCKS / 110 || current.errors != errored) begin
+        check_fail($sformatf("tributary %0d: %0d errored blocks, %0d block errors counted by the model", t, errored, current.errors));
+      end
+      if (trib_cnt_value != {8'd0, 24'(errored)}) begin
+        check_fail($sformatf("TRIB_CNT[%0d] read %h after %0d errored blocks and no lock loss", t, trib_cnt_value, errored));
+      end
+      if (current.heavy_charges != 0 || current.long_gaps == 0) begin
+        check_fail($sformatf("tributary %0d: %0d failures charged more than one block and %0d charged 1 after 64 or more unconfirmed blocks, expected none and some",
+                             t, current.heavy_charges, current.long_gaps));
+      end
+    end
+    auto_tribs.delete();
+  endtask
+
+  task automatic isolated_error_cases();
+    isolated_errors(16);
+    isolated_errors(31);
+  endtask
+
+  task automatic run_isolated_errors();
+    bring_up(40.0);
+    isolated_error_cases();
+  endtask
+
   task automatic run_slip_lock();
     int tribs[$];
     longint charges;
     longint saturated;
-    longint long_gaps;
+    longint capped;
     bring_up(40.0);
     reg_write(ADDR_LOCK_CFG, 32'h0000_1F40);
     tribs = '{0, 9, 18, 27};
@@ -2606,15 +2733,15 @@ module tcd_tb;
     final_counters(tribs);
     charges = 0;
     saturated = 0;
-    long_gaps = 0;
+    capped = 0;
     foreach (tribs[i]) begin
       charges += reference().tribs[tribs[i]].heavy_charges;
       saturated += reference().tribs[tribs[i]].saturated_charges;
-      long_gaps += reference().tribs[tribs[i]].long_gaps;
+      capped += reference().tribs[tribs[i]].capped_charges;
     end
-    if (charges == 0 || saturated == 0 || long_gaps == 0) begin
-      check_fail($sformatf("the slips gave %0d failures charged more than one block, %0d that saturated the failure count and %0d after more than 31 unconfirmed blocks, where each needs one",
-                           charges, saturated, long_gaps));
+    if (charges == 0 || saturated == 0 || capped == 0) begin
+      check_fail($sformatf("the slips gave %0d failures charged more than one block, %0d that saturated the failure count and %0d charged 31 for 32 to 63 unconfirmed blocks, where each needs one",
+                           charges, saturated, capped));
     end
 
     // LOCK_CFG at its reset value. The slip comes earlier in the stream and is at most 64 bits,
@@ -2644,10 +2771,11 @@ module tcd_tb;
     wait_drained(3000.0);
     final_counters('{5, 35, 62});
 
-    // Lock search of idle-only clients. It shares this run because the sign-off command takes at
-    // most twelve runs.
+    // Lock search of idle-only clients and isolated bit errors. They share this run because the
+    // sign-off command takes at most twelve runs.
     restart_core();
     idle_lock_cases();
+    isolated_error_cases();
   endtask
 
   // AHB outputs during hrst_n
@@ -2937,8 +3065,12 @@ module tcd_tb;
         watchdog_limit = 15000.0;
         run_idle_lock();
       end
+      "isolated_errors": begin
+        watchdog_limit = 90000.0;
+        run_isolated_errors();
+      end
       "slip_lock": begin
-        watchdog_limit = 120000.0;
+        watchdog_limit = 200000.0;
         run_slip_lock();
       end
       "ahb_reset": begin
