@@ -2708,8 +2708,250 @@ module tcd_tb;
     auto_tribs.delete();
   endtask
 
+  // Failures placed by block number inside long frames, at UNLOCK_COUNT 16, one case on each
+  // of six tributaries. Every errored block is an all-data block with F read as 1, which fails
+  // alone and leaves the order state UNKNOWN. The first failure of a case starts a window after
+  // the lock, so that failures up to 63 blocks later fall in the same window.
+  localparam int CLUSTER_CASES = 6;
+  localparam int CLUSTER_BLOCKS = 1500;
+  localparam int CLUSTER_TRIBS [CLUSTER_CASES] = '{1, 10, 19, 28, 37, 46};
+
+  typedef struct {
+    longint block;
+    bit lock;
+    int errors;
+    int losses;
+  } lock_check_t;
+
+  function automatic string cluster_case_name(int c);
+    case (c)
+      0: return "failures 2 apart, a third 70 later";
+      1: return "failures in a row, a third 70 later";
+      2: return "failures 63 apart";
+      3: return "failures 64 apart";
+      4: return "failures 32 apart";
+      default: return "failures 2 apart, a confirming block, two failures 70 apart";
+    endcase
+  endfunction
+
+  // Lock block and block flags of a long-frame client that starts on its boundary, from two
+  // copies of its stream. Flag n - 1 is that of tributary block n.
+  function automatic longint trial_long_frames(longint unsigned seed, output bit flags[$]);
+    tcd_ref_model trial;
+    client_source stream;
+    int gap;
+    gap = reference().slip_gap;
+    trial = new("trial", gap);
+    trial.lock_count = reference().lock_count;
+    trial.unlock_count = reference().unlock_count;
+    stream = new(seed, TRAFFIC_LONG, 0, 0);
+    trial.set_true_offset(0, stream.true_offset);
+    for (longint cycle = 0; cycle < CLUSTER_BLOCKS && !trial.tribs[0].lock; cycle++) trial.accept_word(cycle, cycle, 0, 0, stream.next_word());
+    stream = new(seed, TRAFFIC_LONG, 0, 0);
+    flags.delete();
+    repeat (CLUSTER_BLOCKS) begin
+      bit [512:0] block;
+      block = stream.next_block();
+      flags.push_back(block[512]);
+    end
+    return trial.tribs[0].lock ? trial.tribs[0].locked_at : -1;
+  endfunction
+
+  function automatic bit all_data(bit flags[$], longint first, longint last);
+    if (first < 1 || last > flags.size()) return 1'b0;
+    for (longint n = first; n <= last; n++) begin
+      if (flags[n - 1]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // First block that starts a window and is followed by span more all-data blocks
+  function automatic longint window_start(bit flags[$], longint locked_at, int span);
+    for (longint first = locked_at + 1; first + span <= flags.size(); first += 64) begin
+      if (all_data(flags, first, first + span)) return first;
+    end
+    return -1;
+  endfunction
+
+  // Errored blocks, the checks with the TRIB_CNT counts since the previous read, and the model's
+  // counts of failures charged more than 1, capped at 31, held at 31 by a cluster and charged 1
+  // after 64 or more unconfirmed blocks, and of confirmations
+  function automatic bit plan_cluster_case(int c, bit flags[$], longint locked_at, output longint fails[$],
+                                           output lock_check_t checks[$], output longint charges[5]);
+    longint first;
+    longint later;
+    int seen;
+    fails.delete();
+    checks.delete();
+    if (locked_at < 0) return 1'b0;
+    case (c)
+      // The second failure sets the cluster flag, and the unconfirmed count stays at 63
+      0: begin
+        first = window_start(flags, locked_at, 72);
+        fails = '{first, first + 2, first + 72};
+        checks = '{'{first + 2, 1'b1, 2, 0}, '{first + 71, 1'b1, 0, 0}, '{first + 72, 1'b0, 1, 1}};
+        charges = '{2, 0, 1, 0, 0};
+      end
+
+      // No cluster, so the count wraps to 0 after 63
+      1: begin
+        first = window_start(flags, locked_at, 71);
+        fails = '{first, first + 1, first + 71};
+        checks = '{'{first + 1, 1'b1, 2, 0}, '{first + 71, 1'b1, 1, 0}};
+        charges = '{0, 0, 0, 1, 0};
+      end
+
+      2: begin
+        first = window_start(flags, locked_at, 63);
+        fails = '{first, first + 63};
+        checks = '{'{first, 1'b1, 1, 0}, '{first + 62, 1'b1, 0, 0}, '{first + 63, 1'b0, 1, 1}};
+        charges = '{1, 1, 0, 0, 0};
+      end
+
+      3: begin
+        first = window_start(flags, locked_at, 64);
+        fails = '{first, first + 64};
+        checks = '{'{first, 1'b1, 1, 0}, '{first + 64, 1'b1, 1, 0}};
+        charges = '{0, 0, 0, 1, 0};
+      end
+
+      // 1 + 31 saturates the failure count in one window
+      4: begin
+        first = window_start(flags, locked_at, 32);
+        fails = '{first, first + 32};
+        checks = '{'{first, 1'b1, 1, 0}, '{first + 31, 1'b1, 0, 0}, '{first + 32, 1'b0, 1, 1}};
+        charges = '{1, 1, 0, 0, 0};
+      end
+
+      // After the chain failure the first block with F = 1 starts in UNKNOWN, and the second
+      // confirms the boundary and clears the cluster
+      default: begin
+        first = window_start(flags, locked_at, 2);
+        later = first + 2;
+        seen = 0;
+        while (seen < 2 && later < flags.size()) begin
+          later++;
+          if (flags[later - 1]) seen++;
+        end
+        do begin
+          later++;
+        end while (later + 70 <= flags.size() && !all_data(flags, later, later + 70));
+        fails = '{first, first + 2, later, later + 70};
+        checks = '{'{first + 2, 1'b1, 2, 0}, '{later, 1'b1, 1, 0}, '{later + 70, 1'b1, 1, 0}};
+        charges = '{1, 0, 0, 1, 1};
+        if (seen < 2 || !all_data(flags, later, later + 70)) return 1'b0;
+      end
+    endcase
+    return first >= 0;
+  endfunction
+
+  task automatic cluster_errors();
+    longint planned_lock [CLUSTER_CASES];
+    longint planned_fails [CLUSTER_CASES][$];
+    lock_check_t checks [CLUSTER_CASES][$];
+    longint charges [CLUSTER_CASES][5];
+    int next_check [CLUSTER_CASES];
+    bit running;
+    realtime deadline;
+    restart_core();
+    configure(64, 16);
+    pace_credits = 1'b1;
+    for (int c = 0; c < CLUSTER_CASES; c++) begin
+      longint unsigned seed;
+      bit flags[$];
+      int t;
+      t = CLUSTER_TRIBS[c];
+      seed = rng.next64() ^ longint'(t);
+      planned_lock[c] = trial_long_frames(seed, flags);
+      next_check[c] = 0;
+      if (!plan_cluster_case(c, flags, planned_lock[c], planned_fails[c], checks[c], charges[c])) begin
+        check_fail($sformatf("tributary %0d: no room for %s within %0d blocks of the lock at block %0d",
+                             t, cluster_case_name(c), CLUSTER_BLOCKS, planned_lock[c]));
+        checks[c].delete();
+        continue;
+      end
+      start_seeded_source(t, TRAFFIC_LONG, 0, 0, seed);
+      for (int k = 0; k < planned_fails[c].size(); k++) sources[t].planned[planned_fails[c][k] - 1] = FAULT_FLAG_BIT;
+      word_budget[t] = 0;
+      bind_trib(t, t % 8, t / 8);
+      auto_tribs.push_back(t);
+    end
+    auto_mode = 1'b1;
+
+    // Each tributary stops at the block of its next check until the reads are done
+    deadline = $realtime + 30000.0;
+    do begin
+      #20.0;
+      running = 1'b0;
+      for (int c = 0; c < CLUSTER_CASES; c++) begin
+        lock_check_t check;
+        trib_context current;
+        int t;
+        if (next_check[c] >= checks[c].size()) continue;
+        running = 1'b1;
+        t = CLUSTER_TRIBS[c];
+        if (word_budget[t] != 0 || (offer_valid && offer_trib == t)) continue;
+        check = checks[c][next_check[c]];
+        current = reference().tribs[t];
+        if (current.blocks < check.block) begin
+          word_budget[t] = int'(check.block - current.blocks);
+          continue;
+        end
+        if (current.blocks != check.block || current.locked_at != planned_lock[c] || current.lock != check.lock) begin
+          check_fail($sformatf("tributary %0d, %s: model at block %0d with lock %0d, expected block %0d with lock %0d and the lock taken at block %0d: %s",
+                               t, cluster_case_name(c), current.blocks, current.lock, check.block, check.lock, planned_lock[c], reference().describe(t)));
+        end
+
+        // Each read is judged at once, since the run ends soon after the design leaves every model
+        check_trib_stat(t);
+        if (trib_stat_value[0] != check.lock) begin
+          check_fail($sformatf("tributary %0d, %s: TRIB_STAT %h after block %0d, expected lock %0d",
+                               t, cluster_case_name(c), trib_stat_value, check.block, check.lock));
+        end
+        check_trib_cnt(t);
+        if (trib_cnt_value != {8'(check.losses), 24'(check.errors)}) begin
+          check_fail($sformatf("tributary %0d, %s: TRIB_CNT %h after block %0d, expected %0d block errors and %0d lock losses",
+                               t, cluster_case_name(c), trib_cnt_value, check.block, check.errors, check.losses));
+        end
+        next_check[c]++;
+      end
+    end while (running && $realtime < deadline);
+    if (running) check_fail("the cluster cases did not reach their last block");
+    stop_traffic();
+    wait_drained(3000.0);
+    for (int p = 0; p < 8; p++) check_type_err(p, 1'b1);
+
+    // Parts of the charge rule that each case reached in the model
+    for (int c = 0; c < CLUSTER_CASES; c++) begin
+      trib_context current;
+      longint reached [5];
+      bit as_planned;
+      string failures_at;
+      int t;
+      t = CLUSTER_TRIBS[c];
+      current = reference().tribs[t];
+      reached = '{current.heavy_charges, current.capped_charges, current.held_charges, current.long_gaps, current.confirms};
+      as_planned = current.errors == planned_fails[c].size() && current.slips == 0;
+      for (int k = 0; k < 5; k++) begin
+        if (reached[k] != charges[c][k]) as_planned = 1'b0;
+      end
+      failures_at = "";
+      for (int k = 0; k < planned_fails[c].size(); k++) failures_at = {failures_at, $sformatf(" %0d", planned_fails[c][k])};
+      $display("tributary %0d, %s: locked at block %0d, failures at%s, %0d lock losses; %0d failures charged more than 1, %0d capped at 31, %0d held at 31, %0d charged 1 after 64 or more, %0d confirmations",
+               t, cluster_case_name(c), current.locked_at, failures_at, current.losses,
+               reached[0], reached[1], reached[2], reached[3], reached[4]);
+      if (!as_planned) begin
+        check_fail($sformatf("tributary %0d, %s: model counts %0d %0d %0d %0d %0d, %0d failures and %0d slips, expected %0d %0d %0d %0d %0d, %0d failures and none",
+                             t, cluster_case_name(c), reached[0], reached[1], reached[2], reached[3], reached[4], current.errors, current.slips,
+                             charges[c][0], charges[c][1], charges[c][2], charges[c][3], charges[c][4], planned_fails[c].size()));
+      end
+    end
+    auto_tribs.delete();
+  endtask
+
   task automatic isolated_error_cases();
     isolated_errors(16);
+    cluster_errors();
     isolated_errors(31);
   endtask
 
