@@ -267,8 +267,125 @@ lock rule's behavioural model (``runs/lock_rule.rst``). The LR rows give what it
      - constraints/rockling_tcd.shift.sdc
 
 The same review found the following sound: the bound after a slip (checked at every
-failure of 192 model runs and at all 512 wrong offsets of an idle-only client, worst
-unlock 255 blocks), the RTL against the Specification (confirmation, charge, saturation,
+failure of 192 model runs and at all 512 wrong offsets of an idle-only client), the RTL against the Specification (confirmation, charge, saturation,
 stale blocks, init and counter-read slots, the unconfirmed flops written in R5 order
 without a bypass), the AHB outputs at power-up and at the rise of hrst_n (no
 transition with nothing parked), and the reset bounds of the new path in both modes.
+
+Lock rule for isolated errors
+-----------------------------
+
+Release 1.7 charges 1 for a failure 64 or more blocks after the previous unconfirmed
+one, unless the failures have clustered (Specification, Block lock and Loss of lock).
+The rule was reviewed in the same way twice, before and after the cluster flag, each
+time with a random comparison of the lock unit against a reference written from the
+Specification (24 seeds of 2 million cycles, no mismatch; RTL mutants caught), exhaustive
+searches of the rule and runs of the lock model. The LI rows give what the two reviews
+found, LI-1 to LI-7 the first and LI-8 to LI-12 the second.
+
+.. list-table:: Review of the lock rule for isolated errors
+   :header-rows: 1
+   :widths: 7 35 9 29 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - LI-1
+     - With the count wrapping from 63 and no cluster flag, a light client at a wrong
+       offset unlocked later than under release 1.6 in 31 of 600 model runs, the slowest
+       at 429 blocks, two of them past the 320 that the slip run allows. It failed a few
+       times close together and then 64 or more blocks apart.
+     - high
+     - The cluster flag keeps release 1.6's charge once two failures came 2 to 63 blocks
+       apart. The slowest of 600 light runs is now 257 blocks, none past 320, and 17
+       still unlock later than under release 1.6. A client whose failures at a wrong
+       offset are all 64 or more blocks apart cannot be told from isolated errors.
+     - run lock-model-3 (``--tail``), slip_lock
+   * - LI-2
+     - The idle-only client unlocks later than under release 1.6 in most runs, by up to
+       60 blocks, and release 1.6 too could reach 316 blocks, not 255 as its review said.
+     - medium
+     - None needed: the Specification's 256 + 64 holds (latest unlock at block 317 after
+       the slip over every slip size, start phase and UNLOCK_COUNT).
+     - Specification, Loss of lock; run lock-model-3
+   * - LI-3
+     - The tolerance is stated for failures. One bit error can fail the next block
+       instead of its own, so errors exactly 64 blocks apart can give failures 63 apart,
+       charged 31, which unlock at any UNLOCK_COUNT.
+     - high
+     - The Specification gives the tolerance for failures 64 blocks apart and for bit
+       errors 65 blocks apart, and says what one bit error can fail.
+     - Specification, Loss of lock; run lock-model-3 (errors of kind any)
+   * - LI-4
+     - A bit error that clears F in the only control block between two long frames
+       joins their all-data runs; past 255 blocks every block fails and the tributary
+       unlocks. Release 1.5 did the same.
+     - medium
+     - Stated in the Specification. The zero-run rule stays, since an idle-only client
+       at a wrong offset needs it.
+     - Specification, Loss of lock
+   * - LI-5
+     - At the reviewed commit the testbench's reference model and the lock model still
+       followed release 1.6's rule.
+     - high
+     - Both follow the Specification's rule since commits db00ac2 and fc86c6c, before
+       the layout was built.
+     - sign-off bench, run lock-model-3
+   * - LI-6
+     - The model's isolated-error run only flipped F in blocks that fail alone, which
+       hides LI-3.
+     - medium
+     - ``--isolated`` now also flips F in any all-data block (kind any).
+     - run lock-model-3
+   * - LI-7
+     - The Bound bullet could be read to count the run's first failure, and "unlocks at"
+       should be "at the latest at". "An earlier failure" should be the previous one.
+       The sparse client had no stated bound, and two errors 16 blocks apart unlock at
+       UNLOCK_COUNT 17 when both fall in one window.
+     - low
+     - Reworded; the sparse client is stated to have no bound.
+     - Specification, Block lock and Loss of lock
+   * - LI-8
+     - With the cluster flag, a light client can still unlock later than under release
+       1.6: over 6,000 model runs at LOCK_CFG (64, 31) the slowest took 358 blocks (170
+       under release 1.6), and light clients with 64 to 200 idle 66B blocks between
+       frames went past 320 blocks in 7 to 21 of 200 runs, the slowest at 864. At such
+       offsets the first failures after the slip come 64 or more blocks apart.
+     - high
+     - None in the RTL. Failures 64 or more blocks apart must not unlock a tributary on
+       its true boundary, and no rule that sees only the sync test can tell them from
+       these. The Specification states that no bound holds while the failures come 64
+       or more blocks apart, with the model's figures, and the release note lists it.
+     - Specification, Loss of lock; run lock-model-4
+   * - LI-9
+     - The bit-error bullet gave the tolerance of errors 65 blocks apart without the
+       joined all-data runs, and said that a joined run unlocks at any UNLOCK_COUNT; in
+       the model one cleared F gave 9 to 13 failures in a row, which kept the lock at
+       UNLOCK_COUNT 16 and 31.
+     - medium
+     - Reworded: the joined run unlocks once UNLOCK_COUNT of its failures fall in one
+       window.
+     - Specification, Loss of lock
+   * - LI-10
+     - "Two of them came 2 to 63 blocks apart" also fits three failures in a row, which
+       do not set the flag.
+     - low
+     - Reworded to one failure 2 to 63 blocks after the one before it.
+     - Specification, Block lock and Loss of lock
+   * - LI-11
+     - The flag's clears on unlock and by the init slot cannot be seen at the ports,
+       since every processed block of an unlocked tributary writes the flag 0. A mutant
+       there is equivalent.
+     - low
+     - Kept, so that the flag's state follows the rule in every cycle; listed in the
+       release note with the count's clears, which behave the same.
+     - release note
+   * - LI-12
+     - The Interface's LOCK_CFG row restated the charge and used "clustered" without
+       defining it.
+     - low
+     - The row now gives the field, its range and the tolerance, and points to Block
+       lock.
+     - Interface, LOCK_CFG

@@ -572,11 +572,9 @@ unmapped.
      - unlock_count
      - RW
      - 16
-     - charged failures in a 64-block window to unlock, 1 to 31, 0 acts as 1. With no
-       confirming block since the previous failure, a failure is charged its distance
-       from it, up to 31, when that is under 64 blocks or the failures have clustered,
-       else 1, so failures 64 or more blocks apart never unlock at 2 or more
-       (Specification, Block lock and Loss of lock)
+     - charged failures in a 64-block window to unlock, 1 to 31, 0 acts as 1.
+       Failures 64 or more blocks apart never unlock at 2 or more (Specification, Block
+       lock gives the charge)
    * - STATUS
      - [0]
      - init_done
