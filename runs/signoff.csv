@@ -1,18 +1,18 @@
 name,figure,value
 rockling_tcd,bench_client_gbps,400
-rockling_tcd,cell_area_um2,5771.45
+rockling_tcd,cell_area_um2,6001.54
 rockling_tcd,core_area_um2,149591
 rockling_tcd,die_area_um2,151443
 rockling_tcd,excepted_endpoints,3077
 rockling_tcd,exceptions,29
-rockling_tcd,hold_slack_ns,0.005281
+rockling_tcd,hold_slack_ns,0.006338
 rockling_tcd,max_delays_ns,6.241
 rockling_tcd,period_ns,0.941
-rockling_tcd,power_mw,101.506
-rockling_tcd,setup_slack_ns,0.009113
-rockling_tcd,synth_cells,27093
-rockling_tcd,timed_endpoints,43502
-rockling_tcd,wire_length_um,831019
+rockling_tcd,power_mw,102.078
+rockling_tcd,setup_slack_ns,0.009051
+rockling_tcd,synth_cells,28392
+rockling_tcd,timed_endpoints,44014
+rockling_tcd,wire_length_um,846122
 rockling_tcd_eco1,bench_client_gbps,400
 rockling_tcd_eco1,cell_area_um2,5550.72
 rockling_tcd_eco1,core_area_um2,149591
