@@ -357,7 +357,9 @@ found, LI-1 to LI-7 the first and LI-8 to LI-12 the second.
      - None in the RTL. Failures 64 or more blocks apart must not unlock a tributary on
        its true boundary, and no rule that sees only the sync test can tell them from
        these. The Specification states that no bound holds while the failures come 64
-       or more blocks apart, with the model's figures, and the release note lists it.
+       or more blocks apart, with the model's figures (run lock-model-4: light clients
+       383 blocks at the slowest over 6,000 runs, 2 past 320; clients with 100 to 200
+       idle blocks between frames 676 past 320), and the release note lists it.
      - Specification, Loss of lock; run lock-model-4
    * - LI-9
      - The bit-error bullet gave the tolerance of errors 65 blocks apart without the

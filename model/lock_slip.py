@@ -32,7 +32,7 @@ def code_class(code):
 
 def client_blocks(traffic, rng):
     """66-bit blocks as (control, type, payload)."""
-    shape = TRAFFIC[traffic] if traffic in TRAFFIC else LONG_FRAMES[traffic]
+    shape = {**TRAFFIC, **LONG_FRAMES, **THIN}[traffic]
     while True:
         if shape is None:
             yield (1, IDLE, 0)
@@ -314,9 +314,18 @@ def tail_run(case):
             for rule in ("saturate", "wrap64", "charge")]
 
 
+# Short frames with more idle blocks between them than the light client
+THIN = {
+    "thin": ((0, 8), (100, 200)),
+}
+
+
 def tail(args):
     """Same slips under release 1.6's rule and the two wrapping ones, run by run."""
-    settings = [("light", 31), ("light", 16), ("busy", 31), ("long", 31), ("idle", 31)]
+    settings = [("light", 31), ("light", 16), ("busy", 31), ("long", 31), ("idle", 31),
+                ("thin", 31)]
+    if args.clients:
+        settings = [s for s in settings if s[0] in args.clients.split(",")]
     cases = [(traffic, unlock, 1000 * s + 17, args.blocks)
              for traffic, unlock in settings for s in range(args.runs)]
     with multiprocessing.Pool(args.jobs) as pool:
@@ -342,6 +351,7 @@ def main():
     parser.add_argument("--errors", action="store_true")
     parser.add_argument("--isolated", action="store_true")
     parser.add_argument("--tail", action="store_true")
+    parser.add_argument("--clients", help="clients of --tail, comma-separated")
     args = parser.parse_args()
     if args.tail:
         tail(args)

@@ -1,4 +1,4 @@
-Lock rule after a slip and under bit errors (behavioural model, runs lock-model-1 to 3)
+Lock rule after a slip and under bit errors (behavioural model, runs lock-model-1 to 4)
 ========================================================================================
 
 A tributary that stays locked after its stream gains or loses bits upstream sends every
@@ -163,7 +163,8 @@ may then fail the next block as well or instead. ``--tail`` runs the same slips 
 saturate, wrap64 and charge and compares them run by run. The figures below are from
 ``python3 model/lock_slip.py --rule R`` (16 runs a case, 6,000 blocks), ``--errors`` (8
 runs), ``--isolated`` (16 runs) and ``--tail --runs 600 --blocks 1500``, run
-lock-model-3, at the commit that brings this section.
+lock-model-3, at commit fc86c6c. Run lock-model-4 (below) ran ``--tail`` longer, at the
+commit that brings it.
 
 .. list-table:: Runs of 16 that lost lock, isolated F errors in long frames (both frame
    lengths alike)
@@ -259,3 +260,42 @@ blocks apart that fail the next block instead of their own give failures 63 apar
 14 of 16). Against release 1.6 the light client's slowest unlock after a slip rose from
 135 to 257 blocks over 600 runs. What was not run: as before, the model has no pipeline;
 errors of kinds other than a flipped F were not run at spacings of 64 blocks or more.
+
+Longer tails after a slip (run lock-model-4)
+--------------------------------------------
+
+A review of the cluster rule ran more slips than lock-model-3 and found light clients
+that still unlocked later than 320 blocks, and clients with more idle blocks between
+their frames that did so often. ``--tail`` now takes ``--clients`` and a client ``thin``
+(frames of 0 to 8 data blocks with 100 to 200 idle blocks between them). ``python3
+model/lock_slip.py --tail --clients light,thin --runs 6000 --blocks 1500`` gave:
+
+.. list-table:: Unlock after a slip at LOCK_COUNT 64, 6,000 runs a case (blocks)
+   :header-rows: 1
+
+   * - client, UNLOCK_COUNT
+     - release 1.6: slowest, past 320
+     - wrap64: slowest, past 320, later than release 1.6
+     - release 1.7: slowest, past 320, later than release 1.6
+   * - light, 31
+     - 253, 0
+     - 494, 10, 265
+     - 383, 2, 107
+   * - light, 16
+     - 253, 0
+     - 361, 2, 175
+     - 361, 1, 107
+   * - thin, 31
+     - 539, 25
+     - more than 1,500, 1,067, 2,701
+     - more than 1,500, 676, 1,856
+
+At a wrong offset the thin client fails about once a frame, and where those failures come
+64 or more blocks apart they look exactly like isolated bit errors, which must not
+unlock a tributary. It unlocks only when a failure comes 2 to 63 blocks after the one
+before it, and in 676 of 6,000 runs that took more than 320 blocks, in some more than
+1,500. The cluster flag halves the light client's late unlocks against wrap64, but it
+cannot help while no two failures have come close together. We found no rule that sees
+only the sync test and meets both the tolerance of isolated failures and release 1.6's
+unlock times for these clients; the Specification (Loss of lock) states that no bound
+holds for them, with these figures, and the release note lists it.
