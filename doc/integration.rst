@@ -162,9 +162,9 @@ at 100 MHz by the tester.
 The block's clock trees start at its clock pins. Insertion is the latest arrival at a
 register from the pin, and skew the spread over all registers of that clock, both levels
 included. The figures are nominal, and the derated ones add the 5% OCV on each side.
-Every row comes from the flat timing of run clean-6 (``make clock-tree``), where
-core_clk's skew with OCV less the credit for the shared tree is 93.8 ps at the slow corner
-and 69.9 ps at the fast one. The specification sets no target for hclk, so its rows are
+Every row comes from the flat timing of run clean-12 (``make clock-tree``), where
+core_clk's skew with OCV less the credit for the shared tree is 93.4 ps at the slow corner
+and 58.8 ps at the fast one. The specification sets no target for hclk, so its rows are
 reported and not judged; the insertion column gives the range over its 77 registers
 (earliest and latest, nominal) and the skew column the nominal and the derated spread.
 
@@ -178,56 +178,55 @@ reported and not judged; the insertion column gives the range over its 77 regist
      - Limits (insertion, skew)
    * - core_clk
      - slow
-     - 479.8, 511.9
-     - 48.5, 109.5
+     - 527.3, 562.2
+     - 45.4, 111.1
      - 600, 100
    * - core_clk
      - fast
-     - 301.5, 321.3
-     - 43.8, 79.8
+     - 327.3, 348.3
+     - 33.3, 72.5
      - 600, 100
    * - port_clkN
      - slow
-     - 124.7 to 124.8, 133.4 to 133.6
-     - 18.6, 34.3
+     - 128.6 to 128.8, 137.7 to 137.9
+     - 21.8, 37.8 to 37.9
      - 600, 80
    * - port_clkN
      - fast
-     - 73.1 to 73.2, 78.3 to 78.4
-     - 8.8, 18.0 to 18.1
+     - 73.3 to 73.4, 78.5 to 78.6
+     - 10.9, 20.2 to 20.3
      - 600, 80
    * - hclk
      - slow
-     - 154.8 to 157.3 (166.9 derated)
-     - 2.5, 21.8
+     - 149.4 to 159.1 (169.3 derated)
+     - 9.7, 29.2
      - none
    * - hclk
      - fast
-     - 90.4 to 92.2 (97.9 derated)
-     - 1.7, 12.8
+     - 84.1 to 95.7 (101.8 derated)
+     - 11.5, 22.8
      - none
 
 The ingress and AHB budgets of the Interface document count from the mean clock arrival
-at the block's port registers, which is 462.4 ps for core_clk and 147.8 ps for hclk at
-the slow corner, and 279.4 ps and 88.7 ps at the fast corner (run clean-11, sign-off clock
+at the block's port registers, which is 503.7 ps for core_clk and 155.9 ps for hclk at
+the slow corner, and 310.0 ps and 91.9 ps at the fast corner (run clean-12, sign-off clock
 check). The chip balances its own tree to these arrivals. Any skew that it leaves between
 its flops and the block's registers comes out of the slack that the block keeps at its
 pins. A block clock that arrives late costs hold slack at the inputs and setup slack at
 the outputs, and an early one costs the reverse.
 
-The table is from the released layout of run clean-11, measured on the candidate build
-cand-10, whose layouts clean-11 reproduced byte for byte. Every figure comes from
+The table is from the released layout of run clean-12. Every figure comes from
 ``checks/pin_slack.tcl`` (``make pin-slack``), which times the final database with the
 sign-off run's extracted parasitics, the functional constraints and the partition's views,
-one corner a session, except where the sign-off command reads a lower figure. It reads the
-block's worst hold at the fast corner as +5.2 ps, so the table times every ingress input
-at that, while ``checks/pin_slack.tcl`` reads the worst ingress input at +12.4 ps. The late
-and early bounds are the smaller of the two slacks that each direction costs: a late block
-clock takes hold slack at the inputs and setup slack at the outputs, an early one setup
-slack at the inputs and hold slack at the outputs. The ingress hold comes from the delay
-cells ahead of each input's fork and the hold ECO on the routed top.
+one corner a session; the sign-off command reads no lower figure at these pins (its worst
+hold is +6.3 ps). The late and early bounds are the smaller of the two slacks that each
+direction costs: a late block clock takes hold slack at the inputs and setup slack at the
+outputs, an early one setup slack at the inputs and hold slack at the outputs. The ingress
+hold comes from the delay cells ahead of each input's fork and the hold ECO on the routed
+top. Against release 1.6's layout the ingress inputs lost 15.2 ps of setup and 7.0 ps of
+hold, and the AHB inputs 61.6 ps of hold.
 
-.. list-table:: Slack at the pins and the skew that the chip may add (ps, release 1.6)
+.. list-table:: Slack at the pins and the skew that the chip may add (ps, release 1.7)
    :header-rows: 1
 
    * - Clock
@@ -238,26 +237,26 @@ cells ahead of each input's fork and the hold ECO on the routed top.
      - Block clock early by at most
    * - core_clk
      - in_data, in_trib, in_valid
-     - +102.7
-     - +5.2
-     - 5.2
-     - 74.5
+     - +87.5
+     - +5.4
+     - 5.4
+     - 63.1
    * - core_clk
      - in_ready
-     - +153.3
-     - +74.5
+     - +188.7
+     - +63.1
      -
      -
    * - hclk
      - AHB inputs
-     - +485.4
-     - +85.2
-     - 85.2
-     - 146.2
+     - +630.9
+     - +23.6
+     - 23.6
+     - 61.2
    * - hclk
      - AHB outputs
-     - +346.9
-     - +146.2
+     - +347.7
+     - +61.2
      -
      -
 
@@ -266,7 +265,7 @@ against other clocks matters to them, and the chip may add any. What does matter
 duty cycle of port_clkN at its pin. Each lane clock rises on the falling edge of
 port_clkN and its data leaves on the rising edge, so a duty cycle away from 50% moves
 every lane clock against its data by the same amount. The lane table of the release run
-clean-11 leaves 4.6 ps for it at the slow corner at the top's pins (see Lane skew
+clean-12 leaves 8.5 ps for it at the slow corner at the top's pins (see Lane skew
 below). The timing
 assumes a 50% duty cycle at the pin.
 
@@ -386,25 +385,26 @@ pins.
      - Limit
      - Run
    * - partition, from its M6 pins
-     - 1.30 mV (VSS)
-     - 0.19%
+     - 1.13 mV (VDD)
+     - 0.16%
      - 1%
-     - clean-6 (port-route-8)
+     - clean-12 (release 1.6's layout)
    * - top, from its M9 pins
-     - 10.1 mV (VDD, at u_ctx_ram1 in the SRAM row)
-     - 1.45%
+     - 7.70 mV (VDD, at u_ctx_ram6 in the SRAM row)
+     - 1.10%
      - 2%
-     - clean-6 (top-route-29)
+     - clean-12
    * - block, sum of both
-     - 11.4 mV
-     - 1.63%
+     - 8.83 mV
+     - 1.26%
      - 3%
      -
 
 The sum is an upper bound, because the worst points of the two levels are not at the same
-place. Taken against the slow corner's 0.63 V instead, the same 11.4 mV is 1.81%. The
-chip's grid down to the block's M9 pins may therefore take up to 9.6 mV (1.37% of 0.70 V)
-at the SRAM row and more elsewhere. The top's worst points lie at the SRAM row, whose
+place. Taken against the slow corner's 0.63 V instead, the same 8.83 mV is 1.40%. The
+chip's grid down to the block's M9 pins may therefore take up to 12.2 mV (1.74% of 0.70 V)
+at the SRAM row and more elsewhere. The top's VSS rail drops 7.11 mV (1.02%) at the same
+SRAM. The top's worst points lie at the SRAM row, whose
 power is an estimate (see "Figures that are estimates"). In run clean-3 the top's M6 straps
 were cut across the north row, and the cells in the north channel between u_port0 and
 u_port1 dropped 32.9 mV (4.70%); the top's M6 straps now lie outside the free bands of
@@ -413,25 +413,25 @@ both rows, with pieces in every channel (``runs/top_route.rst``).
 Power
 -----
 
-The block's power at the workload is 101.2 mW at the typical corner (release 1.6, the
-sign-off power check on cand-10's last layouts, which run clean-11 reproduced), against
-99.5 mW in releases 1.4 and 1.5 and 119.7 mW in release 1.3 (run clean-6). Release 1.4 clocks
+The block's power at the workload is 102.1 mW at the typical corner (release 1.7, the
+sign-off power check of run clean-12), against 101.2 mW in release 1.6, 99.5 mW in
+releases 1.4 and 1.5 and 119.7 mW in release 1.3 (run clean-6). Release 1.4 clocks
 each SRAM port through a clock gate with the port's own enable, because each macro's clock
 pins drew their full power on every core_clk edge while its ports are enabled in 67% of
 the workload's cycles. The record Cells and power by class and unit gives the split of
 both releases by class and unit.
 
-.. list-table:: Power of release 1.6 (mW, typical corner)
+.. list-table:: Power of release 1.7 (mW, typical corner)
    :header-rows: 1
 
    * - Part
      - Power
      - Source
    * - top's own cells
-     - 30.94
+     - 31.85
      - activity of the workload run
    * - nine SRAMs, from their Liberty view
-     - 36.40
+     - 36.35
      - the view's internal power and leakage at that activity
    * - nine SRAMs, stated
      - 13.50
@@ -440,7 +440,7 @@ both releases by class and unit.
      - 20.37
      - 2.546 mW each, from the partition's own sign-off run on the same workload
    * - total
-     - 101.20
+     - 102.08
      -
 
 The activity comes from the testbench's sustained workload run (``+test=workload``,
@@ -630,6 +630,27 @@ it came from.
      - top, partition
      - ``make lane-table-doc``, from the lane scripts over a run's extracted timing, with
        and without the derates
+
+Release 1.7
+-----------
+
+Release 1.7 changes the block lock alone and is a new layout of the top. A failure 64 or
+more blocks after the previous unconfirmed one is now charged 1 unless the failures have
+clustered (Specification, Block lock and Loss of lock), so a tributary on its true
+boundary keeps its lock at isolated bit errors whatever the length of its client's
+frames. Software sees the change only in TRIB_STAT, TRIB_CNT and the lock-loss count, and
+LOCK_CFG keeps its fields and reset value. After a slip, a client whose failures at the
+wrong offset come 64 or more blocks apart can stay locked on the wrong boundary for longer
+than under release 1.6, and the Specification gives no bound for it.
+
+The partition is unchanged: its LEF, Liberty and netlist are release 1.6's byte for byte,
+and its GDS and SPEF differ only in their date stamps. The top was laid out anew, so its views must be replaced, and every mask of the
+top changes outside the partitions. The ports, pins and their order, the outlines, the
+register map, the ID (0x5443_4402) and the SDC are unchanged, so software cannot tell
+release 1.7 from releases 1.5 and 1.6 by its ID. The mean core_clk arrival at the
+block's port registers, from which the ingress and AHB budgets count, moved from 462.4 to
+503.7 ps at the slow corner (Clocks above), and the hold slack at the ingress pins fell
+to 5.4 ps.
 
 Release 1.6
 -----------

@@ -197,3 +197,10 @@ After the release run clean-11 had ended, ``.ci/run`` ran in a fresh clone of co
 (release 1.6's records and documents on top of 4134b0b) with a new empty folder as HOME,
 the machine otherwise idle, and ended ``ci: 13 passed, 0 failed`` in 11 min 16 s
 (``/usr/bin/time``: 11:16.45 elapsed, 554% CPU).
+At release 1.7 the top's bench gained the run isolated_errors inside slip_lock (107 us of
+simulated time). ``.ci/run`` ran in a fresh clone of commit 866c795 (the release run's
+commit 3c3b69c with the lock model and its records on top) with a new empty folder as
+HOME, while the release run clean-12 built both levels and signed the partition off beside
+it (four and then eight threads), and ended ``ci: 13 passed, 0 failed`` in 12 min 04 s
+(``/usr/bin/time``: 12:04.05 elapsed, 523% CPU). The top's RTL bench took 21.6 s of
+simulation and its mutant check 722 s (26 of 30, control 20 of 20), the longest lane.

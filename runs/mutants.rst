@@ -162,3 +162,38 @@ specification can see (release note, Known weaknesses). None of them is in the d
 
 The survivors are release 1.4's: 14, 17, 18 and 23 at the top, 96 and 106 at the
 partition, with the reasons given above.
+
+Release 1.7
+-----------
+
+The lock unit's cluster rule changes the top's RTL alone. The testbench gained the run
+isolated_errors and its directed cases of the charge, which run inside slip_lock. Ten hand
+mutants of the lock unit were run against isolated_errors in the simulator (the cluster
+flag never set, set at a count of 1 or of 3, the count wrapping while clustered, the charge
+wrapping at 32, the failure sum not saturated, a confirmation keeping the flag or the
+count, the count set to 2 on a failure, the count saturating without a cluster), and every
+one failed at least one case; so did commit 7036fc7's lock unit, which has no flag. Two
+more, the flag's clears on unlock and by the init slot, are equivalent: every processed
+block of an unlocked tributary writes the flag 0 (release note, Known weaknesses). The
+sign-off draw, the same seed on the new RTL, put one mutant into the lock unit's new flops
+(2, bit 3 of the 6-bit unconfirmed count of tributary 35 inverted), which slip_lock kills.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules (bar 85% of 30)
+     - control logic (bar 70% of 20)
+     - mutant check
+   * - tcd_port
+     - 30 of 30
+     - 18 of 20
+     - 273 s (CI)
+   * - rockling_tcd
+     - 26 of 30 (86.7%)
+     - 20 of 20
+     - 722 s (CI)
+
+The survivors are release 1.4's: 14, 17, 18 and 23 at the top, 96 and 106 at the
+partition, with the reasons given above. The figures are from the CI run at commit
+866c795 (``runs/ci.rst``).

@@ -737,3 +737,25 @@ standard-cell area of the level alone.
      - PASS (sign-off deck, both levels)
      - partition 27,941, 6,207.4; top 38,285, 5,756.1
      - `clean11 <clean11.rst>`_
+   * - cand-11
+     - 28d9608, 7036fc7 and e7234e4, make final-top in a clone holding clean-11's build (the top alone laid out again); sign-off checks with --only and --record
+     - rockling_tcd
+     - GDS of the top three times (the first stopped at the clock tree), sign-off slack, electrical, corner and parasitics checks, record, own flat timing, clock-tree and lane checks, pin slack
+     - top +9.1 (sign-off, last layout)
+     - 0
+     - top +6.3 (sign-off, last layout)
+     - none left by the router
+     - not run on the candidate
+     - top 40,616, 6,001.5 (last layout)
+     - `clean12 <clean12.rst>`_
+   * - clean-12
+     - 3c3b69c, make signoff SIGNOFF_ARGS=--release SIGNOFF_THREADS=8 from an empty build folder (the release run of release 1.7)
+     - both
+     - GDS, sign-off of both levels with the release bars (SIGNOFF PASS), own checks (check-recovery missed, listed), hand-off views
+     - partition +24.6, top +9.1 (sign-off)
+     - 0
+     - partition +5.2, top +6.3 (sign-off)
+     - none left by the router
+     - PASS (sign-off deck, both levels)
+     - partition 27,941, 6,207.4; top 40,616, 6,001.5
+     - `clean12 <clean12.rst>`_
