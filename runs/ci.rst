@@ -204,3 +204,7 @@ HOME, while the release run clean-12 built both levels and signed the partition 
 it (four and then eight threads), and ended ``ci: 13 passed, 0 failed`` in 12 min 04 s
 (``/usr/bin/time``: 12:04.05 elapsed, 523% CPU). The top's RTL bench took 21.6 s of
 simulation and its mutant check 722 s (26 of 30, control 20 of 20), the longest lane.
+After the release run clean-12 had ended, ``.ci/run`` ran in a fresh clone of commit 39d66ab
+(release 1.7's records and documents on top of 866c795) with a new empty folder as HOME,
+the machine otherwise idle, and ended ``ci: 13 passed, 0 failed`` in 11 min 50 s
+(``/usr/bin/time``: 11:49.91 elapsed, 521% CPU).
